@@ -1,0 +1,446 @@
+Interface
+=========
+
+Atacamite-TIU takes decoded instructions for two resident warp groups, runs
+vector instructions on sixteen lanes (one 32-thread warp a lane, one thread a
+cycle) and uniform instructions on a scalar path, and reaches memory through
+one credited request and return port. A slow register port on its own clock
+sets the window, the lane-to-group map and the measurement counters.
+
+This note states what is seen at the ports and registers, fully enough to
+verify from. Internal rules appear only where two requests meet on one
+resource, and then as the outcome that the ports show. Sizes follow the
+package parameter ``LANES_PER_PAIR`` (planned 2). With 2, lanes 0 to 15 exist.
+With 1, only the even lanes exist.
+
+Clocks and resets
+-----------------
+
+========= ============ ================================================
+Clock     Period       Domain
+========= ============ ================================================
+clk       0.909 ns     everything except the register-port interface
+reg_clk   5.0 ns       register-port interface (``reg_*``)
+========= ============ ================================================
+
+The clocks are asynchronous. In scan shift both run at 10 ns and
+``scan_en`` is 1.
+
+Both resets are active low and synchronous to their own clock.
+
+* ``rst_n`` is sampled at every rising edge of ``clk``. The core enters reset
+  at the fourth rising edge after the edge that samples ``rst_n`` low, and
+  leaves it at the fourth rising edge after the edge that samples it high.
+  The whole ``clk`` domain, partitions included, enters and leaves reset at
+  the same edge. One sampled low level is the shortest reset.
+* ``reg_rst_n`` is sampled at every rising edge of ``reg_clk``. The register
+  side enters reset at the second ``reg_clk`` edge after the edge that
+  samples it low, and leaves it likewise.
+
+What each reset does on its own:
+
+=================== ==========================================================
+Reset               Effect seen at the ports
+=================== ==========================================================
+``rst_n`` alone     ``in_ready``, ``mem_req_valid`` and ``mem_rsp_credit`` are
+                    low while the core is in reset. Instructions accepted
+                    before the core entered reset, loads and stores not yet
+                    sent, request credits held and return credits granted are
+                    all dropped. Uniform tags are cleared, predicates are 0,
+                    registers hold undefined values, the window and the map
+                    return to their reset values and every counter is 0.
+                    ``mem_rsp_valid`` and ``mem_req_credit`` are ignored while
+                    the core is in reset. The memory side must be reset with
+                    ``rst_n`` (see the integration notes). A register access
+                    is handled as the register-port section states.
+``reg_rst_n`` alone ``reg_ack`` is low while the register side is in reset,
+                    and the core sees no request. An access in progress is
+                    abandoned. The core's registers keep their values.
+=================== ==========================================================
+
+No port accepts a transfer while the logic behind it is in reset.
+``in_ready`` first rises one cycle after the core leaves reset, so the
+earliest instruction is taken at the fifth edge after ``rst_n`` is sampled
+high. The first return credit is sent in the cycle after the core leaves
+reset. A request credit on ``mem_req_credit`` is counted from the edge at
+which the core leaves reset.
+
+Top ports
+---------
+
+Budgets are the specification's, counted from the mean clock arrival at the
+port registers, in the functional mode.
+
+============== ===== ====== ========= ======== ==============================
+Port           Dir   Width  Clock     Budget   Use
+============== ===== ====== ========= ======== ==============================
+clk            in    1                         core clock
+rst_n          in    1      clk                core reset, active low
+in_valid       in    1      clk       365 ps   instruction offered
+in_ready       out   1      clk       365 ps   instruction taken when both high
+in_instr       in    64     clk       365 ps   decoded instruction
+in_group       in    1      clk       365 ps   warp group of the instruction
+mem_req_valid  out   1      clk       455 ps   one request this cycle
+mem_req_data   out   128    clk       455 ps   request word
+mem_req_credit in    1      clk       455 ps   one request credit a cycle
+mem_rsp_valid  in    1      clk       455 ps   one return this cycle
+mem_rsp_data   in    128    clk       455 ps   returned block
+mem_rsp_tag    in    16     clk       455 ps   tag of the load
+mem_rsp_credit out   1      clk       455 ps   one return credit a cycle
+reg_clk        in    1                         register-port clock
+reg_rst_n      in    1      reg_clk            register-side reset
+reg_req        in    1      reg_clk   2.25 ns  access request
+reg_write      in    1      reg_clk   2.25 ns  1 write, 0 read
+reg_addr       in    8      reg_clk   2.25 ns  register address
+reg_wdata      in    32     reg_clk   2.25 ns  write data
+reg_ack        out   1      reg_clk   2.25 ns  access done
+reg_rdata      out   32     reg_clk   2.25 ns  read data
+scan_en        in    1                         scan shift enable
+scan_in        in    71                        scan chain inputs
+scan_out       out   71                        scan chain outputs
+============== ===== ====== ========= ======== ==============================
+
+Scan bits ``8p+7`` to ``8p`` are the chains of partition ``u_pair<p>``, bits
+64 to 69 are the top's own ``clk`` chains and bit 70 is its ``reg_clk`` chain.
+The chains invert (the kit's scan flop has only an inverted output).
+
+Instruction intake
+------------------
+
+An instruction is taken at a rising edge where ``in_valid`` and ``in_ready``
+are both high. ``in_ready`` comes from a flop. Instructions of both groups
+share the port and may be interleaved in any way. Within a group, program
+order is the order of intake. Nothing is reported back for an instruction:
+its effects are seen through memory and the counters.
+
+Instruction word
+----------------
+
+======= ====== =============================================================
+Bits    Field  Meaning
+======= ====== =============================================================
+63:58   op     operation (table below)
+57:53   rd     destination register
+52:48   ra     source a
+47:43   rb     source b
+42:38   rc     source c (three-source operations)
+37      pe     1: the instruction is predicated
+36      pn     1: the predicate is inverted
+35:34   ps     predicate register that masks the threads
+33:32   pd     predicate register written by a compare
+31      ua     filled by the front end: a is read from the uniform copy
+30      ub     filled by the front end: b is read from the uniform copy
+29      uc     filled by the front end: c is read from the uniform copy
+28      ud     filled by the front end: rd is tagged uniform
+27      bi     1: operand b is the immediate, not register rb
+26:16          must be 0
+15:0    imm    immediate
+======= ====== =============================================================
+
+Bits 31 to 28 are ignored at intake. When ``bi`` is 1, operand b is the
+immediate zero-extended for ``AND``, ``OR``, ``XOR``, ``SHL``, ``SHR`` and
+``SRA``, and sign-extended for every other operation. ``LD`` and ``ST`` use
+the immediate as a sign-extended byte offset and take ``bi`` as 0.
+
+Operations
+----------
+
+Each thread has 32 registers of 32 bits (``r0`` to ``r31``) and each lane has
+four predicate registers of 32 bits, one bit a thread (``p0`` to ``p3``).
+Class L operations run only on the lanes. Class A operations go to the scalar
+path when the steering rule below allows it, else to the lanes.
+
+===== ========= ===== ======= ================================================
+Code  Name      Class Reads   Result
+===== ========= ===== ======= ================================================
+0x00  NOP       none          dropped at intake
+0x01  BLOCK     none          block start for the group of ``in_group``
+0x02  IADD      A     a b     rd = a + b
+0x03  ISUB      A     a b     rd = a - b
+0x04  IMUL      A     a b     rd = low 32 bits of a * b
+0x05  IMAD      A     a b c   rd = low 32 bits of a * b + c
+0x06  AND       A     a b     rd = a & b
+0x07  OR        A     a b     rd = a | b
+0x08  XOR       A     a b     rd = a ^ b
+0x09  SHL       A     a b     rd = a << b[4:0]
+0x0A  SHR       A     a b     rd = a >> b[4:0], logical
+0x0B  SRA       A     a b     rd = a >> b[4:0], arithmetic
+0x0C  IMIN      A     a b     signed minimum
+0x0D  IMAX      A     a b     signed maximum
+0x0E  MOV       A     b       rd = b
+0x0F  LUI       A             rd = imm << 16
+0x10  FADD      A     a b     rd = a + b, FP32
+0x11  FMUL      A     a b     rd = a * b, FP32
+0x12  FFMA      A     a b c   rd = a * b + c, FP32, one rounding
+0x13  FMIN      A     a b     FP32 minimum
+0x14  FMAX      A     a b     FP32 maximum
+0x15  I2F       A     a       rd = a as a signed integer, converted to FP32
+0x16  F2I       A     a       rd = a converted to a signed integer
+0x18  ISETLT    L     a b     p[pd] bit = a < b, signed
+0x19  ISETEQ    L     a b     p[pd] bit = a == b
+0x1A  ISETLE    L     a b     p[pd] bit = a <= b, signed
+0x1B  FSETLT    L     a b     p[pd] bit = a < b, FP32
+0x1C  FSETEQ    L     a b     p[pd] bit = a == b, FP32
+0x1D  FSETLE    L     a b     p[pd] bit = a <= b, FP32
+0x20  TID       L             rd = 32 * lane + thread
+0x21  LD        L     a       rd = memory word at a + imm
+0x22  ST        L     a b     memory word at a + imm = b (bi is 0)
+===== ========= ===== ======= ================================================
+
+Any other code is taken as ``NOP``. The sources that an operation does not
+read are ignored, and operand b is not read from rb when ``bi`` is 1.
+
+FP32 arithmetic follows IEEE 754 binary32 with these rules:
+
+* Subnormal inputs are taken as zero of the same sign.
+* The exact result is rounded to nearest, ties to even, with an unbounded
+  exponent. A rounded magnitude below 2^-126 gives zero with the sign of the
+  exact result, and one of 2^128 or more gives infinity.
+* An exact zero sum is +0, except that two zeros of sign minus give -0.
+  ``FFMA`` takes the product's sign for a zero product.
+* Every NaN result is 0x7FC00000. Invalid operations (inf - inf, 0 * inf)
+  give it.
+* ``FMIN`` and ``FMAX`` return the other operand when one is NaN, 0x7FC00000
+  when both are, and order -0 below +0.
+* Compares are false when either operand is NaN. -0 equals +0.
+* ``I2F`` rounds to nearest even. ``F2I`` rounds toward zero, saturates to
+  -2^31 and 2^31 - 1, and gives 0 for NaN.
+
+Predicates
+----------
+
+When ``pe`` is 1, thread t of a lane executes only if bit t of ``p[ps]``,
+inverted when ``pn`` is 1, is 1. A masked thread keeps its destination
+register or predicate bit and sends no memory request. When ``pe`` is 0, all
+32 threads execute. Predicates are 0 after reset. Divergence reaches the
+block only as predicated instructions: there is no other active mask.
+
+Uniform steering
+----------------
+
+The front end keeps a uniform tag for every register of each group, all
+clear after reset. In intake order, for each instruction of group g:
+
+1. ``BLOCK`` clears every tag of group g and nothing else.
+2. A class A instruction with ``pe`` = 0 whose read registers (a, b unless
+   ``bi``, c for three sources) are all tagged uniform in g goes to the
+   scalar path. It computes its result once and sets the tag of rd. ``MOV``
+   with ``bi``, and ``LUI``, read no register and always go there.
+3. Every other instruction is a lane instruction. It is sent to every lane
+   of group g. The front end sets ``ua``, ``ub``, ``uc`` for each source that
+   is tagged uniform and ``ud`` when rd is tagged uniform, then clears the
+   tag of rd if the instruction writes a register.
+
+A register tagged uniform holds one value for every thread of every lane in
+its group. A lane instruction with ``ud`` = 1 writes that uniform value to
+its masked threads, so that every thread of rd holds a defined value after
+the instruction. This includes ``LD``: masked threads of a predicated load to
+a uniform register get the uniform value, and active threads get the loaded
+word.
+
+Every instruction of a group observes the values that program order gives.
+In particular, a lane instruction reads the uniform value written by the
+last earlier uniform instruction to that register, never a later one.
+
+After a ``BLOCK``, the registers of that group hold undefined values until
+written. After a write to the lane map, the registers of both groups hold
+undefined values until written, and every tag is clear.
+
+Skew window
+-----------
+
+Every lane counts the instructions that it has started. For any two lanes of
+one group, the counts never differ by more than the window ``W`` (register
+``WINDOW``). A lane starts an instruction as soon as the instruction is in
+its buffer and the window allows it, so a lane ahead by ``W`` waits until the
+slowest lane of its group starts its next instruction. Each lane has a
+128-entry instruction buffer; the front end sends a group a lane instruction
+only when every lane of the group has a free entry, and never in two cycles
+running.
+
+Throughput
+----------
+
+Each lane completes one two-source thread-operation a cycle when fed
+back-to-back independent two-source ALU or FP instructions without loads:
+every such instruction starts exactly 32 cycles after the previous one on
+that lane. Sixteen lanes give 16 thread-operations a cycle. The scalar path
+completes one independent two-source uniform instruction a cycle. A
+three-source uniform instruction takes two cycles, and a uniform instruction
+that depends on the one before it waits for its result. Sixteen busy lanes
+need one lane instruction every 16 cycles, so at full lane rate the intake
+has 15 of every 16 slots for uniform instructions.
+
+Memory port
+-----------
+
+A lane sends one request for each active thread of a ``LD`` or ``ST``, in
+ascending thread order. Each lane's requests leave the port in program order.
+The memory must perform requests to one address in port order, so a load
+after a store to the same address returns the stored word. Returns may come
+in any order.
+
+Request word, ``mem_req_data``:
+
+======= ==========================================================
+Bits    Field
+======= ==========================================================
+31:0    byte address (bits 1:0 are 0 for an aligned word)
+63:32   store data; 0 for a load
+64      1 store, 0 load
+80:65   tag: lane [80:77], thread [76:72], rd [71:67], address bits 3:2 [66:65]
+127:81  0
+======= ==========================================================
+
+A return carries the request's tag on ``mem_rsp_tag`` and, on
+``mem_rsp_data``, the aligned 16-byte block that holds the address. Word w of
+the block (bits ``32w+31`` to ``32w``) is the word at block address plus
+``4w``. The block takes the word that the tag's address bits name. Stores
+have no return.
+
+Credits run both ways and are counted from the core leaving reset:
+
+* The memory grants one request credit for each cycle that
+  ``mem_req_credit`` is high. The block sends a request only with a credit in
+  hand and holds at most 255. The memory must not grant more.
+* The block grants one return credit for each cycle that ``mem_rsp_credit``
+  is high: eight just after reset, one a cycle, then one for each return
+  that it has passed on. The memory sends a return only with a credit.
+
+The top keeps a count of loads in flight for each lane. A return whose lane
+has none in flight is dropped and sets ``STATUS.return_error``.
+
+Register port
+-------------
+
+The port is a four-phase handshake on ``reg_clk``.
+
+1. The host sets ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises
+   ``reg_req``. They stay stable while ``reg_req`` is high.
+2. The block raises ``reg_ack`` when the access is done. For a read,
+   ``reg_rdata`` is valid from that edge until the next access's ``reg_ack``.
+3. The host drops ``reg_req`` after it sees ``reg_ack``.
+4. The block drops ``reg_ack`` after it sees ``reg_req`` low. The host may
+   start the next access when ``reg_ack`` is low.
+
+The registers are in the core, so an access crosses to ``clk`` and back. The
+core performs an access only after it has seen ``reg_req`` low since the last
+one, and only while it is out of reset.
+
+============================== ==============================================
+Case                           Outcome
+============================== ==============================================
+Core in reset at the request   The access waits, and is performed after the
+                               core leaves reset.
+Core reset during an access    The access is performed again after the core
+                               leaves reset. A write is in effect when
+                               ``reg_ack`` rises, and a read returns the value
+                               at that time.
+Register-side reset during an  The access is abandoned. A write may or may not
+access                         have taken effect. The host must repeat it.
+Access in the first cycle      Performed normally.
+after either reset ends
+============================== ==============================================
+
+Registers
+---------
+
+Addresses are word addresses on ``reg_addr``. An address not listed is
+acknowledged, reads 0 and ignores writes. Fields not listed read 0.
+
+======= ============ ==== ============ =======================================
+Address Name         Type Reset        Meaning
+======= ============ ==== ============ =======================================
+0x00    ID           RO   0x54490001   block identity
+0x01    CONFIG       RO   lanes built  [7:0] number of lanes built (16 or 8)
+0x02    WINDOW       RW   16           [6:0] skew window; a write of 0 stores 1
+0x03    GROUP_MAP    RW   0xFF00       [15:0] bit l is the group of lane l
+0x04    STATUS       RO   0x3          [0] group 0 idle, [1] group 1 idle
+                     W1C  0            [8] return_error, [9] map_refused
+0x08    MEASURE      RW   0            writing n starts a window of n cycles
+0x09    CNT_INTAKE   RO   0            instructions taken at the intake
+0x0A    CNT_BCAST    RO   0            lane instructions sent to the lanes
+0x0B    CNT_UNIFORM  RO   0            uniform instructions completed
+0x0C    CNT_START    RO   0            instructions started, all lanes
+======= ============ ==== ============ =======================================
+
+``GROUP_MAP`` bits of lanes that are not built read 0. A map write is taken
+only while both groups are idle; otherwise it is ignored and sets
+``map_refused``. A group is idle when no instruction of it waits in the
+front end or the scalar path and every lane of it has started every
+instruction sent to it. A taken map write restarts the skew window of both
+groups: every lane's count is taken as equal to every other's.
+
+A write to ``MEASURE`` clears the four counters and opens a window of exactly
+n cycles, counted from the cycle after the write takes effect in the core.
+The counters count only while the window is open. A read of ``MEASURE``
+returns the cycles left. The throughput in a window is
+``32 * CNT_START / n`` thread-operations a cycle and ``CNT_UNIFORM / n``
+uniform instructions a cycle.
+
+Partition ports
+---------------
+
+Every partition input and output is registered next to its pin, except
+``clk``, ``scan_en``, ``scan_in`` and ``scan_out``. ``M`` is
+``LANES_PER_PAIR``, and local lane k of ``u_pair<p>`` is lane ``2p + k``.
+
+=========== ===== ====== =====================================================
+Port        Dir   Width  Use
+=========== ===== ====== =====================================================
+clk         in    1      core clock
+rst_n       in    1      core reset from the top's reset tree
+scan_en     in    1      scan shift enable
+scan_in     in    8      scan chain inputs
+scan_out    out   8      scan chain outputs
+cfg_pair    in    3      partition number p, tied at the top
+cfg_group   in    M      group of each lane
+bc_valid    in    1      lane instruction broadcast
+bc_lane_en  in    M      lanes that take it
+bc_instr    in    64     instruction with ua, ub, uc, ud filled
+trk_start   out   M      one-cycle pulse when a lane starts an instruction
+trk_hold    in    M      lane may not start another instruction
+ur_valid    in    1      uniform result
+ur_group    in    1      its group
+ur_reg      in    5      its register
+ur_data     in    32     its value
+mq_valid    out   1      memory request
+mq_data     out   128    request word (tag with the full lane number)
+mq_credit   in    1      one request credit a cycle from the top
+mr_valid    in    1      a return for this partition
+mr_data     in    128    returned block (shared bus)
+mr_tag      in    16     its tag (shared bus)
+=========== ===== ====== =====================================================
+
+Where requests meet
+-------------------
+
+============================= =================================================
+Resource and requests         Outcome
+============================= =================================================
+Instruction buffer: broadcast The write takes the SRAM port in its cycle and
+write against read-ahead      the read takes the next free cycle. One group
+                              gets a broadcast at most every other cycle, so a
+                              read waits at most one cycle and nothing is lost.
+Register bank: write-back     Base revision: a queued write-back always wins
+against collector reads       the bank. Changed revision: a write-back wins
+                              only when two or more wait; otherwise the oldest
+                              read wins. In both, a read never needs a queued
+                              write, so the values seen are the same and only
+                              timing differs.
+Uniform write against lane    Program order holds (see Uniform steering). The
+reads of the same register    write waits until every lane of the group has
+                              started the last earlier lane instruction that
+                              read the register or wrote it while tagged
+                              uniform.
+Load return against results   A lane instruction that writes a register with a
+                              load in flight waits for the load, so the later
+                              instruction's value stays. Returns to one thread
+                              pair are merged and the pair is written once.
+Store and load to one address Port order, which is each lane's program order;
+                              the memory keeps it (see Memory port).
+Register access against       See Register port.
+either reset
+Map write against traffic     Taken only while both groups are idle; else
+                              refused and reported.
+============================= =================================================
