@@ -1,0 +1,736 @@
+Plan
+====
+
+Atacamite-TIU is one processing block of a GPU shader core, built in ASAP7 for
+a 1.1 GHz core clock. It holds a shared front end and sixteen lanes. Each lane
+runs one 32-thread warp, one thread a cycle, so the lanes together complete
+sixteen thread-operations a cycle. A scalar path beside them completes one
+uniform instruction a cycle. The chip carries 480 copies of the block, four in
+each of its 120 shader cores.
+
+This plan is the block's specification. The Interface states what the ports and
+registers show, and this plan says how the block produces it and how it is
+built. Figures that no synthesis or layout has measured yet are estimates and
+are marked so. The run records will carry the measured values.
+
+Normal operation
+----------------
+
+An instruction goes through the block as follows.
+
+* **Intake.** The fetch and decode neighbour offers a decoded 64-bit
+  instruction and its warp group on ``in_`` at the west edge. A two-entry skid
+  buffer takes it, so ``in_ready`` comes straight from a flop. Two spine
+  registers carry it to the centre of the spine, where it waits in an
+  eight-entry landing buffer.
+* **Steering.** The steering stage takes one instruction a cycle from the
+  landing buffer, in intake order. It keeps a uniform tag for every register
+  of each group and applies the rule in the Interface, Uniform steering. A
+  uniform instruction goes to the scalar path. A lane instruction gets its
+  ``ua``, ``ub``, ``uc`` and ``ud`` bits filled and waits for a broadcast
+  grant. Both kinds leave through one in-order issue queue of two entries.
+* **Scalar path.** ``tiu_scalar`` reads the uniform register file, computes on
+  its own ``tiu_fma`` and loads the scalar result register. From there the
+  value goes into the uniform register file and, over the ``ur_`` bus, into
+  the uniform copy held by every lane of the group.
+* **Broadcast.** The skew tracker grants a group a broadcast when every lane of
+  the group has a free instruction-buffer entry. The instruction goes through
+  the broadcast register and one spine register to all eight partitions, and
+  ``bc_lane_en`` selects the lanes of its group.
+* **Lane.** A lane writes the instruction into its instruction buffer and
+  starts it when it reaches the head and ``trk_hold`` is low. The sequencer
+  steps the 16 thread pairs in order, the collector reads their operands from
+  two register banks, ``tiu_fma`` takes one thread a cycle, and the results
+  return to the banks through the write-back queues. Every start pulses
+  ``trk_start``, which the tracker counts.
+* **Memory.** A load or store sends one request for each active thread. The
+  lane queues its requests, the partition merges its lanes onto ``mq_``, and
+  the memory arbiter at the centre picks among the partitions round-robin and
+  sends one request a cycle to the west edge. Returns come back to the centre
+  and go out on one shared return bus. The lane merges them by thread pair
+  before it writes the bank.
+* **Registers.** A host on ``reg_clk`` reaches ``tiu_csr`` through
+  ``tiu_reg_port`` at the east edge. This is the only clock crossing.
+
+In steady two-source traffic each lane starts an instruction every 32 cycles
+and its banks keep pace (see Register file below). Sixteen busy lanes then take
+one broadcast every 16 cycles, which leaves 15 of every 16 intake slots for
+uniform instructions.
+
+Levels and sizes
+----------------
+
+We harden two levels and keep their names in the RTL, the flow, the sign-off
+configuration and the build folders.
+
+============== ================= ================================ ================ =====
+Level          Module            Copies                           Cells (estimate) SRAMs
+============== ================= ================================ ================ =====
+Top            ``atacamite_tiu`` 1                                30,000           none
+Partition      ``tiu_lane_pair`` 8 (``u_pair0`` to ``u_pair7``)   36,000           6
+============== ================= ================================ ================ =====
+
+Each lane holds three single-port SRAMs without a write mask, 48 in the block.
+
+================== ==================== ==================== =============== ========
+Use                Wrapper              Macro                Outline (um)    Per lane
+================== ==================== ==================== =============== ========
+Instruction buffer ``tiu_sram_128x64``  ``fakeram7_128x64``  16.72 x 21.6    1
+Register bank      ``tiu_sram_256x64``  ``fakeram_256x64``   16.72 x 42.0    2
+================== ==================== ==================== =============== ========
+
+The kit ships timing views of both macros at the typical corner only (TT,
+0.7 V, 25 C). Every SRAM timing figure in this plan is therefore an estimate,
+and timing applies a 10% derate to those instances. The views give read data
+218 ps after the clock (240 ps derated) and 50 ps of setup and hold on the
+inputs. The kit's model of the bank macro ORs write data into the old word and
+the instruction-buffer macro has no model, so we simulate both with behavioural
+models of our own that replace the word.
+
+Clock gates (``tiu_clock_gate``, the kit's ICG with its SE pin on ``scan_en``)
+and synchronizers (``tiu_sync``) also stand behind wrappers. Every flop has a
+synchronous reset or none, because the kit has no scan flop with an
+asynchronous reset. At each level at most 28% of the cells may be SLVT. LVT is
+unrestricted.
+
+The size parameter is ``LANES_PER_PAIR`` in ``tiu_pkg``, planned 2 and accepted
+1 to 2. It is set once, from the first synthesis, to come nearest 36,000 cells
+a partition, and no instantiation overrides it. Lane ``l = 2p + k`` is local
+lane ``k`` of ``u_pair<p>``. At size 1 only the even lanes are built. The
+tracker, the lane map, the broadcast enables and the partition's per-lane ports
+follow the parameter, and the top's ports do not change.
+
+Clocks, resets and modes
+------------------------
+
+========= ====== ======== ================= ================
+Clock     Mode   Period   Setup uncertainty Hold uncertainty
+========= ====== ======== ================= ================
+clk       func   0.909 ns 25 ps             8 ps
+reg_clk   func   5.0 ns   100 ps            8 ps
+both      shift  10 ns    25 ps             8 ps
+========= ====== ======== ================= ================
+
+Setup is met at SS (0.63 V, 100 C) and hold at SS and FF, with a 5% derate
+early and late on cells and nets. ``reg_clk`` clocks ``tiu_reg_port`` and the
+``reg_`` ports only. Everything else, partitions included, runs on ``clk``.
+
+**Crossing.** The two clocks are asynchronous. Three levels cross, each through
+a ``tiu_sync``: the request from ``tiu_reg_port`` into the core, and the
+acknowledge and the core-reset status back. The held fields (write flag,
+address and write data in ``reg_clk`` flops, read data in ``clk`` flops) stay
+stable while the level that guards them is up. The constraints bound each held
+field by a maximum delay of one period of the capturing clock, with clock
+latency ignored and no hold check. The reason is that the field is stable for
+at least one such period before the synchronized level lets the other side use
+it.
+
+**Resets.** ``rst_n`` resets the ``clk`` domain and ``reg_rst_n`` the
+``reg_clk`` domain. Both are active low and synchronous to their own clock.
+
+* ``rst_n`` passes four register stages. The first samples it at the west
+  edge and the second sits in the spine. The third is one register for each
+  partition, plus one for the top's own flops. The fourth is each partition's
+  pin register and, in the top, a few local copies. Every flop of the domain
+  sees the fourth stage, so the whole domain enters and leaves reset at one
+  edge. The top's copies are kept apart in synthesis, which would otherwise
+  merge them and undo the fan-out split.
+* ``reg_rst_n`` passes two stages at the east edge.
+* Every clock gate's enable includes its domain's reset, so a gated flop sees
+  its clock while reset is asserted.
+* The latencies and the port behaviour against each reset are stated in the
+  Interface, Clocks and resets, and in its Register port section.
+* A core reset sets a status flop that stays set until the ``reg_clk`` side
+  has dropped its request. This stretches the shortest core reset (one cycle)
+  so that the slower clock cannot miss it. The ``reg_clk`` side then raises
+  its request again, and the core, which serves a request only after it has
+  seen it low, performs the access afresh.
+* The memory must be reset with ``rst_n`` and drop its work in flight, because
+  credits and returns cannot survive a reset of one side (see the integration
+  notes).
+* Both resets must be applied after scan shift, before functional use.
+
+**Modes.** The block has two modes, ``func`` and ``shift``. Case analysis holds
+``scan_en`` at 0 in ``func`` and at 1 in ``shift``, where both clocks run at
+10 ns. Scan chains never mix the two clock domains.
+
+Paths and cycle counts
+----------------------
+
+Counts are rising edges of the path's clock, from the first register named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 56 26
+
+   * - Path
+     - Registers in order
+     - Count
+   * - Intake
+     - skid buffer (west edge), spine register (west), spine register
+       (centre), landing buffer
+     - landing buffer written 3 edges after the skid buffer
+   * - Landing credit
+     - landing buffer pop, credit register (centre), credit register (west),
+       skid buffer credit count
+     - a credit is back 6 cycles after it was spent
+   * - Steering
+     - decode register, steering and tag update, issue queue
+     - one edge a stage
+   * - Scalar
+     - operand register, ``tiu_fma`` (6 stages), scalar result register
+     - result 7 edges after the operand register
+   * - Uniform result
+     - scalar result register, ``ur_`` spine register, partition ``ur_``
+       register, collector copy
+     - copy written 3 edges after the scalar result register
+   * - Broadcast
+     - broadcast register, spine register, partition ``bc_`` register,
+       instruction buffer write, buffer read, start
+     - start at least 5 edges after the broadcast register
+   * - Hold set
+     - start, ``trk_start`` pin register, tracker input register, hold
+       register, partition ``trk_hold`` register
+     - hold seen 4 edges after the start
+   * - Hold release
+     - as above, with the position counter and the slowest-position register
+       between the input and hold registers
+     - 6 edges after the slowest lane's start
+   * - Memory request
+     - lane request queue, partition ``mq_`` register, arbiter queue (centre),
+       request register (centre), port register (west)
+     - ``mem_req_valid`` about 4 edges after the lane queue
+   * - Memory return
+     - port register (west), return bus register (centre), partition ``mr_``
+       register, return buffer
+     - return buffer written 3 edges after the port register
+   * - Register access
+     - ``reg_clk`` request level, two ``clk`` synchronizer flops, access and
+       acknowledge level, two ``reg_clk`` synchronizer flops, ``reg_ack``
+     - about 4 ``reg_clk`` cycles from request to acknowledge
+
+The landing buffer has eight entries against the six-cycle credit loop, so the
+intake sustains one instruction a cycle, and a stall at the centre never finds
+an instruction in flight without a place to land.
+
+Two comparisons in this table carry the design's ordering rules.
+
+* **Uniform results against broadcasts.** A lane instruction that reads the
+  uniform copy of register x is not broadcast before the result for x is in
+  the scalar result register (see Ordering around uniform values). The copy is
+  written 3 edges after that register, and the lane reads it no earlier than 5
+  edges after the broadcast register, so the copy always holds the value first
+  with two edges to spare. The specification's limit for the ``ur_`` path is 4
+  edges. A lane never bypasses its instruction buffer, because the length of that
+  path is what orders the two.
+* **Tracker loop against the instruction.** A lane starts at most one
+  instruction every 32 cycles and sees its own hold 4 edges after a start, so
+  it never starts past the window. The slowest position that the tracker uses
+  is up to two cycles old and positions only grow, so it can only under-read,
+  which holds a lane longer but never lets one run ahead.
+
+Front end
+---------
+
+The front end lies in the centre of the spine, with the intake and memory-port
+registers at the west end and ``tiu_reg_port`` and ``tiu_csr`` at the east end.
+
+* **Uniformity detector.** It keeps one tag a register and group (2 x 32
+  bits). A ``BLOCK`` clears its group's tags in stream order and leaves the
+  hazard records alone.
+* **Scalar path.** The uniform register file holds 64 x 32 bits in flops, one
+  32-register half a group, with two read ports and one write port. A
+  scoreboard entry for every stage between the operand register and the
+  scalar result register finds each write in flight, and a bypass from the
+  scalar result register feeds a dependent instruction. Independent two-source
+  instructions issue every cycle. A three-source instruction reads a and b in
+  its first cycle and c in its second.
+* **Issue.** One in-order queue of two entries serves both paths and both
+  groups. A lane instruction at its head leaves when its group has the grant
+  and the scoreboard shows no write in flight to a register whose uniform copy
+  it uses (``ua``, ``ub``, ``uc`` or ``ud``). A uniform instruction leaves when
+  the scalar path can take it and its hazard record allows it.
+* **Skew tracker.** It keeps a 9-bit position a lane (instructions started),
+  and for each group the count of lane instructions sent and the slowest
+  position of the group in a register of its own. The slowest position steps
+  when no lane of the group still sits on it, which needs only equality
+  compares. In one cycle the tracker takes the registered ``trk_start``
+  pulses, updates the positions, compares each lane with its group's slowest
+  position against the window, and registers the sixteen ``trk_hold`` bits and
+  the two grants. Positions are compared by modular difference. A lane is
+  never behind its group's slowest position, so every lane of a group has a
+  free entry when the group's sent count is less than 128 ahead of the slowest
+  position. The grant counts the broadcast leaving in the same cycle and never
+  goes to one group in two cycles running.
+* **Memory arbiter.** It holds a request queue for each partition, fed over
+  ``mq_`` with credits back on ``mq_credit``, and grants round-robin over the
+  eight partitions whenever it holds a request credit from the memory. It
+  counts loads in flight for each lane, so that it can drop a return that no
+  load is waiting for and set ``STATUS.return_error``. Every other return goes
+  out on the shared return bus in the cycle after it arrives, with a valid bit
+  for its partition. Each partition's lane reserved room for it, so the bus
+  never stalls, and eight return credits need only cover the returns between
+  the west edge and the centre.
+* **Registers.** ``tiu_csr`` holds the window, the lane map, the status bits
+  and the counters (see the Interface, Registers).
+
+Lane
+----
+
+Each lane runs the instructions of its warp in order, one thread a cycle.
+
+**Instruction buffer.** A 128-entry circular buffer in ``tiu_sram_128x64``
+with a head register. A broadcast write owns the SRAM port in its cycle. One
+group gets a broadcast at most every other cycle, so the read-ahead of the next
+instruction always finds a free cycle within one. An entry is freed when its
+instruction starts, not when it is read ahead.
+
+**Thread sequencer.** It holds the four predicate registers (32 bits each) and
+steps the 16 thread pairs of an instruction in at least 32 cycles. A masked
+thread keeps its issue slot. The predecessor GPU described in Analyse de
+l'architecture GPU Tesla, section Ordonnancement, drops instructions that are
+predicated false before execution. Our lanes keep the slot instead, so that
+every instruction takes at least 32 cycles, which the tracker loop and the
+register-file timing rely on.
+A start latches the instruction's uniform values, frees its buffer entry and
+pulses ``trk_start``.
+
+**Register file.** A lane holds 32 registers x 32 threads x 32 bits in two
+``tiu_sram_256x64`` banks, one 64-bit word for each thread pair and register.
+Register r of thread pair q lies in bank ``(r + q) mod 2`` at word
+``16 * (r >> 1) + q``. The predecessor's register file (Analyse de
+l'architecture GPU Tesla, section Banc de registres) keeps all of one warp's
+registers in one bank and reads an instruction's operands one after another,
+while other warps' reads use the other banks. A lane has only one warp, so we
+interleave each register across both banks by thread pair instead, and
+consecutive pairs take the place of the other warps.
+
+The access count follows from the mapping. A two-source instruction reads a
+and b and writes rd for every pair. Over two consecutive pairs (four cycles)
+each of the three registers lands once in each bank, whatever its number.
+Each bank therefore sees three accesses in every four cycles, and one
+two-source thread-operation a cycle is sustained with a quarter of each bank
+spare. The spare quarter serves the read of the old destination word for a
+pair with one masked thread, so the pair can be written whole. A three-source
+instruction fills both banks, so a masked three-source instruction takes more
+than 32 cycles.
+
+**Operand collector.** The collector works up to four thread pairs ahead of
+the FMA, with slots for the a, b and c operands and the old destination word.
+It holds its group's uniform copy (32 x 32 bits in flops), written from
+``ur_`` when ``ur_group`` matches the lane's group. At a start it latches the
+instruction's uniform values (sources with ``ua``, ``ub``, ``uc`` and the
+destination with ``ud``) over the next four cycles into one of two sets, so
+that the next instruction can start before the last one has issued. When
+``ud`` is set, masked threads take the latched destination value, so the pair
+is written whole with no extra read.
+
+**Bank arbiters.** Each bank has a ``tiu_bank_arbiter`` with a four-entry
+write-back queue, fed by results and by merged load returns. It keeps the
+queue count and the age order of the waiting collector reads in flops, and
+picks between the oldest read and the queue head through one priority term.
+In the base revision a queued write-back always wins the bank.
+
+A read must never need a result that is still queued. Take the cycle in
+which instruction n reads the operands of pair q. Its write of pair q reaches
+the bank at most 8 cycles (the read-ahead) plus about 9 cycles (collector, FMA,
+second thread and write-back staging) plus the queue wait later. Instruction
+n + 1 reads pair q at least 32 cycles after instruction n did, so the queue
+wait must stay under 15 cycles.
+
+* In the base revision a write waits at most 3 cycles, behind the other three
+  entries.
+* Under the change order a lone write also waits while reads of its bank
+  wait. In the traffic of the throughput target a second write reaches the
+  queue within four cycles and then wins, so the wait stays near 4 cycles.
+  The worst mixes (a masked three-source instruction followed by stores, whose
+  reads drain slowly with no write behind them) are not bounded by this
+  argument alone, and the changed revision's runs must show the wait under
+  15 cycles (planned).
+
+**FMA datapath.** ``tiu_fma`` does INT32 and FP32 fused multiply-add and the
+simpler operations in the Interface, Operations, in six pipeline stages at
+909 ps. Every lane has one, and the scalar path has a seventeenth.
+
+**Loads and stores.** A load or store builds one request for each active
+thread, in ascending thread order, into a four-entry request queue. The
+partition merges its two lanes' queues onto ``mq_``. Each lane's requests
+leave in program order along the whole path, because every queue on it is
+first in, first out.
+
+* A load sets its destination's pending bit at its start. Each load holds a
+  load tracker, which counts the pair writes that the load still owes the
+  banks, and the pending bit clears when the last of them reaches the bank, as
+  the arbiter reports.
+* A thread pair with an active thread gets an entry in the eight-entry return
+  buffer as it issues, before its requests leave. A masked thread's half of
+  the entry is filled at that moment, with the latched uniform value when
+  ``ud`` is set and with the old destination word otherwise. The entry is
+  complete when the active threads have returned, and the pair is then
+  written once, with no bank read.
+* A wholly masked pair with ``ud`` set is written with the latched uniform
+  value as it issues. A wholly masked pair without ``ud`` is left alone.
+* Returns are matched to their entry by the tag's register and thread fields
+  (see the Interface, Memory port).
+
+**Stalls.** The sequencer holds a start, or the issue of a pair, while any of
+these stands:
+
+* ``trk_hold`` is high.
+* A source or the destination has a pending load.
+* The collector has no free slot, or a slot's operands have not arrived.
+* The request queue lacks room for a pair, or the return buffer or the load
+  trackers are full.
+* The write-back queue has no space for the results in flight.
+
+Ordering around uniform values
+------------------------------
+
+Program order holds for uniform values within a group (see the Interface,
+Uniform steering). Two rules give it.
+
+* **Read after a uniform write.** A lane instruction that uses the uniform copy
+  of x, as a source or as a ``ud`` destination, is not broadcast before the
+  result for x is in the scalar result register. The scoreboard of the scalar
+  path gives this. The cycle count above then puts the value in every copy
+  before the lane latches it.
+* **Uniform write after lane reads.** Each group has a hazard record for every
+  register, a valid bit and a 9-bit count. When a lane instruction that uses
+  the copy of x, as a source or as a ``ud`` destination, is sent, x's record
+  takes the group's count of lane instructions sent before it and becomes
+  valid. A uniform instruction that writes x waits while x's record is valid
+  and the group's slowest position has not passed the count, that is, until
+  every lane of the group has started that instruction and so latched the old
+  value. A lane stalled on a load delays such a write but cannot hold it for
+  ever, because every load returns. This is the only way the front end waits
+  on lanes.
+
+**Record expiry.** A sweep visits one record of each group every cycle, so it
+sees every record once in 32 cycles, and clears a record that the group's
+slowest position has passed. An invalid record never blocks. The slowest
+position grows by about one instruction in 32 cycles, so a record is cleared
+within a few positions of being passed. A record is at most 128 plus a few
+instructions ahead of the slowest position when it is written, so a 9-bit
+modular difference never sees a stale record as ahead. Without the sweep, a
+record left behind by 300 later instructions would read as 212 ahead and stop
+the next uniform write to its register for good.
+
+**Predicated writes to a uniform-tagged register.** The ``ud`` bit makes the
+lane latch the destination's uniform value at the start and write it to the
+masked threads, so every thread of rd is defined afterwards. Such an
+instruction waits for the broadcast rule above like a reader, and leaves a
+hazard record like a reader. For loads, the masked threads take the value
+while the load issues (see Loads and stores), because both latched sets are
+reused long before the returns come back.
+
+Special cases
+-------------
+
+* **Lane map write.** A write to ``GROUP_MAP`` is taken only while both groups
+  are idle. A taken write restarts the window: every position, both
+  slowest-position registers and both sent counts go to zero, every hazard
+  record and uniform tag is cleared, and the record sweep starts again. A lane
+  moved to the other group otherwise kept its old position, which could hold
+  its new group for good.
+* **Block start.** A ``BLOCK`` clears its group's tags and nothing else. The
+  hazard records keep protecting earlier reads, because the block start does
+  not wait for the lanes.
+* **Memory ordering.** Each lane's requests reach the port in program order,
+  and the memory must perform requests to one address in port order (see the
+  Interface, Memory port). A load after a store to the same address in one
+  lane therefore returns the stored word. Between lanes the port order is the
+  arbiter's.
+* **Errors.** A window write of 0 is taken as 1. An unmapped register address
+  is acknowledged, reads 0 and ignores writes. A return that no load is
+  waiting for is dropped and sets the sticky ``return_error``.
+* **Size 1.** The tracker and the lane map cover only the lanes that are
+  built, so absent lanes never hold a group.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition outline comes from its area at 62% starting utilization. We count
+utilization as standard cells and macros over the core area, measured by our
+own script after placement, and the core fills the outline so that the SRAMs
+can sit flush with its edges.
+
+=================================================== =============
+Item                                                Area (um2)
+=================================================== =============
+36,000 cells at about 0.13 um2, scan flops included 4,680
+4 banks at 16.72 x 42.0 um                          2,809
+2 instruction buffers at 16.72 x 21.6 um            722
+Total                                               8,211
+Core at 62%                                         13,244
+=================================================== =============
+
+At 1.4:1 that is 136.2 x 97.3 um. The height must be a whole number of rows
+(0.27 um) and of M6 pitches (0.064 um), so it moves in steps of 8.64 um, and
+the width must fall on the common grid of the sites and the M1, M3 and M5
+pitches (0.432 um). The nearest steps give 95.04 um (11 steps) or 103.68 um.
+The taller one would cost 8% more area in every copy and start at 58%, so we
+take **136.08 x 95.04 um**, which is 1.43:1 and starts at 63.5% on the
+estimate. The outline is derived again by the same rule once the first
+synthesis gives the real area.
+
+Inside the partition, in its own frame with the pin edge to the south:
+
+* The four banks sit along the north edge, flush with it, lane 0 in the west
+  half and lane 1 in the east. Each lane's two banks face each other, MY and
+  R0, so that the kit's pin edge of each faces a channel of about 12 um. Lane
+  0's banks span x 0 to 45.4 um and lane 1's span 90.6 to 136.1 um.
+* The channel holds only the bank select, the write merge and the hold buffers
+  of the SRAM inputs. The inputs need 50 ps of hold, about five buffers each,
+  so the channel takes about 740 hold buffers and 200 select and merge cells,
+  near 100 um2 of its 504 um2 (estimate).
+* The write-back queues and bank arbiters sit at the channel's mouth, south of
+  the banks. The density at each mouth is kept below the partition's so that
+  the change order can be placed there.
+* The two instruction buffers sit on the west and east edges below the banks,
+  with their pins facing inward (MY in the west, R0 in the east).
+* The sequencers, collectors and FMAs lie between the SRAMs and the pin edge,
+  and the boundary registers line the pin edge.
+
+Top
+~~~
+
+Two rows of four partitions face a central east-west spine. The north row
+(``u_pair0`` to ``u_pair3``, west to east) is placed R0 and the south row
+(``u_pair4`` to ``u_pair7``) MX, so every pin edge faces the spine. Plain
+channels between partitions and at the die edge are about 10 um wide, within
+the limit of 12 um.
+
+* Width: 10 + 4 x 136.08 + 3 x 9.94 + 10 = 594.1 um.
+* Height: 10 + 95.04 + 24.03 + 95.04 + 10 = 234.1 um.
+* Die: about 594 x 234 um, 0.139 mm2.
+
+The spine's height is set by its wiring, not by its cells. At its busiest cut,
+just west of the centre, about 630 signals run east-west in it:
+
+=============================================== ========
+Bus                                             Signals
+=============================================== ========
+Intake to the centre, with its credit           67
+Memory requests to the west edge, with credit   130
+Memory returns to the centre, with credit       146
+Shared return bus to the west partitions        148
+Broadcast to the west partitions                73
+Uniform results                                 39
+Tracker starts and holds of the west lanes      16
+Lane map of the west lanes                      8
+Total                                           627
+=============================================== ========
+
+A 24 um spine holds 500 M4 and 375 M6 tracks, about 820 once the spine's own
+power straps are taken out, so the cut is about 77% full (estimate). The
+requests from the partitions to the centre do not use the spine. They run on
+the reserved M6 bands over the partitions, where a row carries at most 260
+request wires past the centre's neighbour against 496 band tracks.
+
+The spine's cells, about 3,900 um2 at 0.13 um2 a cell (estimate), are not
+what sizes it. The front end, tracker and arbiter cluster in about 200 um of
+spine length at the centre, and the intake and memory-port registers sit at
+its west end.
+
+The floorplan script snaps every partition to the top's M6 grid (and its x to
+the 0.432 um grid). The kit's M6 tracks start 0.016 um above a cell's origin,
+and mirroring moves that offset to 0.048 um, so a MX copy sits half an M6
+pitch (0.032 um) off the grid that a R0 copy sits on. That is why the spine is
+24.032 um and not a round figure. Because the partition height is a whole
+number of M6 pitches, the mirrored copy's tracks then fall on the top's
+tracks.
+
+Layers and reserved bands
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Partitions route M1 to M6. The top routes M1 to M7, and M8 and M9 carry only
+power.
+
+Over every partition the top owns one third of the M6 tracks, as horizontal
+bands of 16 tracks in every 48 (a band period of 3.072 um). Band k covers
+tracks 48k to 48k + 15 of the partition's M6 grid, counted from its lower edge
+in its own frame. A 95.04 um partition has 1,485 M6 tracks and 31 bands, 496
+tracks or 33.4%. The partition's flow blocks the bands, its LEF leaves them
+open, and a script of ours checks that no partition shape lies on them. The
+top runs its memory request buses on the bands.
+
+Pins
+~~~~
+
+A partition has 409 signal pins, all on M5 on the edge that faces the spine.
+At one pin every four M5 tracks (0.192 um) they take 78.5 um of the 136.08 um
+edge. ``bc_``, ``ur_``, ``trk_``, ``cfg_``, ``clk`` and ``rst_n`` sit in the
+middle of the edge, because the same partition sits at both ends of a row and
+the centre is east of one and west of the other. ``mq_`` and ``mr_`` flank
+them, and the scan pins sit at the ends.
+
+The top has 345 pins on the west edge (intake, memory port, ``clk`` and
+``rst_n``) and 220 on the east edge (register and scan ports), on M4 and M6
+next to the spine. At one pin every other track, the spine's 24 um of edge
+offers 250 M4 and 187 M6 places, so the west pins fit there. The rest of the
+edge channel takes any pins that routing pushes out.
+
+Power
+-----
+
+**Partition.** M1 and M2 rails follow the rows. M5 straps run north-south and
+M6 straps east-west outside the reserved bands, and the M6 straps are the
+partition's power pins. The M6 strap pitch is a whole number of band periods,
+planned at 12.288 um (four periods) with the VDD and VSS straps in the 32 free
+tracks of a period, so that no strap ever crosses a band. Strap widths and the
+M5 pitch are set at the first drop analysis.
+
+**Top.** The top adds M7 straps over the partitions, a dense M8 and M9 mesh
+and the spine's own M5 and M6 grid. The M7 straps cross every partition's M6
+power pins, about every 10 um (planned), and those crossings are where the
+partition is fed.
+
+**Drop budget.** The drops of the two levels add, so we share out the 3%
+static limit as 0.7% inside a partition and 2.3% at the top, 4.9 mV and
+16.1 mV at 0.7 V. A partition's drop is analysed fed at the points where the
+top's M7 straps cross its M6 pins, so the drop along its own M6 straps is
+counted once, at the partition. The top carries all the current sideways from
+the bumps, which is why it takes the larger share.
+
+The analysis takes fixed SRAM powers, 4 mW a bank and 2.5 mW an instruction
+buffer.
+
+* A partition: 4 x 4 + 2 x 2.5 = 21 mW, about 1.6 W/mm2 over its 0.0129 mm2.
+* The block: 8 x 21 = 168 mW, about 1.2 W/mm2 over 0.139 mm2, or 240 mA at
+  0.7 V from the SRAMs alone. The logic's share comes from the workload run
+  (planned).
+
+The mesh must therefore be fed at many points. The chip places
+a bump of each rail every 40 um (see the integration notes), about 85 a rail
+over the block, and the top's analysis feeds each rail at points along the M9
+straps under each bump's pad, not at one point a bump.
+
+Scan
+----
+
+Every flop is a scan flop. The kit's scan flop has only an inverted output, so
+every chain inverts. Chains are stitched by location after the first global
+placement, hold at most about 1,500 flops each and stay within one clock
+domain.
+
+* A partition has 8 chains, room for 12,000 flops. A lane is estimated at
+  about 5,000 flops (the uniform copy alone is 1,024), so the two lanes and
+  about 390 boundary registers fit with about 12% to spare (estimate).
+* The top has 7 chains, six on ``clk`` and one on ``reg_clk``.
+* The 71 chains come out on the ports in the order that the Interface, Top
+  ports, gives. Partition chains go straight to top scan ports.
+
+The chain count is fixed by the ports. If synthesis gives more flops than the
+chains were sized for, the chains grow past 1,500 and the count stays.
+
+``scan_en`` reaches every scan flop and clock gate through a buffer tree with
+no flop, in the top and in every partition. Registering it at the partition
+pins, like the other inputs, would shift chain data onto every SE pin.
+
+Timing budgets
+--------------
+
+Top ports
+~~~~~~~~~
+
+The budgets count from the mean clock arrival at the port registers. Every
+input is driven by a ``BUFx2_ASAP7_75t_L`` and every output sees 4 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - Ports
+     - Mode
+     - Outside delay, in and out
+   * - ``in_``
+     - func
+     - 365 ps (the specification's)
+   * - ``mem_``
+     - func
+     - 455 ps (the specification's)
+   * - ``reg_``, with ``reg_rst_n``
+     - func
+     - 2.25 ns on ``reg_clk`` (the specification's)
+   * - ``rst_n``
+     - func
+     - 365 ps, as the intake on the same edge
+   * - ``scan_in``, ``scan_out``
+     - func
+     - 0 ns, so the route to or from a chain end has the whole core period
+   * - ``rst_n``, ``scan_in``, ``scan_out``
+     - shift
+     - 3.0 ns of the 10 ns period
+
+``scan_en`` is held by case analysis in both modes.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+Every partition input and output is registered next to its pin, except
+``clk`` and the scan ports, so every hop across the boundary runs from a
+register in one level to a register in the other. A hop has 909 - 25 = 884 ps.
+
+The worst hop is about 290 um. The centre's registers sit in the spine near
+the die's middle (x about 297 um). The pins of ``u_pair0`` sit around x = 78
+um, spread about 39 um either side, and the spine adds about 13 um north or
+south. That gives 219 + 39 + 13 + about 20 um inside the centre block.
+
+* The top's part of the hop is about 290 um of buffered route, about 230 ps at
+  an assumed 0.8 ps/um at SS, plus about 50 ps for the launching register's
+  clock-to-output or the capturing register's setup, plus about 35 ps of
+  derate on the two trees below their common point. That is about 320 ps, and
+  we budget **0.40 ns** of outside delay on every partition input and output.
+* The partition's own part is then up to 909 - 400 - 25 = 484 ps, far more
+  than a pin register needs.
+
+The 0.8 ps/um rate is an assumption until the first top placement measures
+it. Flat timing across the hierarchy checks the real hops (planned).
+
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+We budget the partition's clock insertion delay at **about 250 ps at SS**. The
+tree reaches about 10,500 sinks in a 136 x 95 um outline through four buffer
+levels and a clock gate, and 250 ps leaves room for that (estimate). The
+partition's first clock tree confirms or revises the figure.
+
+The top does not use this number. Its tree takes the partition's real insertion
+delay from the partition's timing views, and brings the top's own boundary
+registers to the same latency as the partition's registers. The clocks then
+match across every hop, and the boundary needs no mass hold repair. The
+partition's views are written one corner a session, so that each carries its
+own corner's clock-to-output.
+
+Change order
+------------
+
+The change order alters only the bank arbiter's priority term. Write-back wins
+a bank only when two or more write-backs wait, and otherwise the oldest
+collector read wins. It is delivered as a patch to the RTL and a scripted ECO
+on the routed partition, with these limits:
+
+* Macros, pins, power grid and clock tree are frozen.
+* At most 250 cells are added or moved in a partition.
+* New flops join existing clock leaves and scan chains.
+* The ECO is proved equivalent to the changed RTL, and both levels are signed
+  off again.
+
+The base revision is built so that the change stays small and local.
+
+* The queue count and the age order of waiting reads are already flops, so the
+  new term is a compare of a 3-bit count with 2 gated by the read request, a
+  few cells a bank (estimate). Four banks a partition need a few tens of cells
+  of the 250.
+* The arbiter's select inputs come from flops, so the new term has slack into
+  the SRAM address and enable pins.
+* A load's pending bit clears only at the bank write, so a read that wins over
+  a lone queued write never needs that write. A same-word compare, which would
+  cost about 190 cells, is not needed.
+* The queue wait is held to the 32-cycle argument in both revisions (see
+  Bank arbiters).
+* The channel mouths, where the arbiters sit, are kept below the partition's
+  density to leave room for the new cells.
