@@ -197,11 +197,12 @@ FP32 arithmetic follows IEEE 754 binary32 with these rules:
   exponent. A rounded magnitude below 2^-126 gives zero with the sign of the
   exact result, and one of 2^128 or more gives infinity.
 * An exact zero sum is +0, except that two zeros of sign minus give -0.
-  ``FFMA`` takes the product's sign for a zero product.
+  A zero product has the sign of a XOR b and is added to c by that rule.
 * Every NaN result is 0x7FC00000. Invalid operations (inf - inf, 0 * inf)
   give it.
 * ``FMIN`` and ``FMAX`` return the other operand when one is NaN, 0x7FC00000
-  when both are, and order -0 below +0.
+  when both are, and order -0 below +0. They work on the flushed operands, so
+  a subnormal comes back as a zero of its sign.
 * Compares are false when either operand is NaN. -0 equals +0.
 * ``I2F`` rounds to nearest even. ``F2I`` rounds toward zero, saturates to
   -2^31 and 2^31 - 1, and gives 0 for NaN.
