@@ -472,21 +472,14 @@ module tiu_fma #(
   logic [6:0]       leading_zeros;
   logic [6:0]       trailing_zeros;
   logic             magnitude_zero;
-  logic [MAG_W-1:0] magnitude_reversed;
-
-  always_comb begin
-    for (int i = 0; i < MAG_W; i++) begin
-      magnitude_reversed[i] = s3_magnitude[MAG_W-1-i];
-    end
-  end
 
   tiu_fma_lzc #(.WIDTH(MAG_W)) u_leading (
     .value(s3_magnitude),
     .count(leading_zeros)
   );
 
-  tiu_fma_lzc #(.WIDTH(MAG_W)) u_trailing (
-    .value(magnitude_reversed),
+  tiu_fma_lzc #(.WIDTH(MAG_W), .FROM_LSB(1'b1)) u_trailing (
+    .value(s3_magnitude),
     .count(trailing_zeros)
   );
 
