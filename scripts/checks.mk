@@ -1,0 +1,96 @@
+# PROJECT CHECKS
+# The targets that sign-off does not measure. The simulator command comes from
+# SIMULATE and the layout session from the layout macro, both set in tools/.
+
+PYTHON ?= python3
+CHECKS_DIR = $(BUILD)/checks
+SIGNOFF_DIR = $(BUILD)/signoff
+CHECK_THREADS ?= 2
+CHECK_LEVELS := tiu_lane_pair atacamite_tiu
+PAIR_SCAN_OFFSETS := 0 8 16 24 32 40 48 56
+FLAT_RUNS := func_SS func_FF shift_SS shift_FF
+
+# The newest layout of a level: its final DEF once the flow writes one, else
+# the placed DEF. With neither, the final DEF is named and the check fails.
+level_def = $(firstword $(wildcard $(BUILD)/$(1)/final.def $(BUILD)/$(1)/place.def) $(BUILD)/$(1)/final.def)
+
+.PHONY: checks check-reset-x check-reset-x-netlist check-vt check-util check-scan check-flat check-selftest \
+        $(addprefix check-vt-,$(CHECK_LEVELS)) $(addprefix check-util-,$(CHECK_LEVELS)) \
+        $(addprefix check-scan-,$(CHECK_LEVELS))
+
+checks: check-reset-x check-reset-x-netlist check-vt check-util check-scan check-flat
+
+# FOUR-STATE RESET
+check-reset-x:
+	$(PYTHON) scripts/reset_x_check.py --work $(CHECKS_DIR)/reset_x
+
+check-reset-x-netlist:
+	$(PYTHON) scripts/reset_x_check.py --work $(CHECKS_DIR)/reset_x_netlist \
+	  --netlist $(call level_def,atacamite_tiu) $(call level_def,tiu_lane_pair)
+
+# VT MIX
+check-vt: $(addprefix check-vt-,$(CHECK_LEVELS))
+
+$(addprefix check-vt-,$(CHECK_LEVELS)): check-vt-%:
+	$(PYTHON) scripts/vt_mix.py $(call level_def,$*) --report $(CHECKS_DIR)/vt_mix_$*.txt
+
+# UTILIZATION
+UTIL_ARGS_tiu_lane_pair := --settings flow/tiu_lane_pair/config.tcl
+UTIL_ARGS_atacamite_tiu = --lef $(BUILD)/tiu_lane_pair/abstract/tiu_lane_pair.lef
+
+check-util: $(addprefix check-util-,$(CHECK_LEVELS))
+
+$(addprefix check-util-,$(CHECK_LEVELS)): check-util-%:
+	$(PYTHON) scripts/utilization.py $(call level_def,$*) --lef $(SC_LEF) $(MACRO_LEFS) $(UTIL_ARGS_$*) \
+	  --report $(CHECKS_DIR)/utilization_$*.txt
+
+# SCAN SHIFT
+check-scan: $(addprefix check-scan-,$(CHECK_LEVELS))
+
+check-scan-tiu_lane_pair:
+	$(PYTHON) scripts/scan_shift.py $(call level_def,tiu_lane_pair) \
+	  --chains $(BUILD)/tiu_lane_pair/reports/scan_chains.txt --work $(CHECKS_DIR)/scan_tiu_lane_pair
+
+# Every partition copy carries the partition's chains on its own eight scan ports.
+check-scan-atacamite_tiu:
+	$(PYTHON) scripts/scan_shift.py $(call level_def,atacamite_tiu) --extra $(call level_def,tiu_lane_pair) \
+	  --chains $(BUILD)/atacamite_tiu/reports/scan_chains.txt \
+	  $(foreach offset,$(PAIR_SCAN_OFFSETS),--chains $(BUILD)/tiu_lane_pair/reports/scan_chains.txt@$(offset)) \
+	  --work $(CHECKS_DIR)/scan_atacamite_tiu
+
+# FLAT TIMING
+# One session for each mode and corner, one after the other.
+check-flat: THREADS = $(CHECK_THREADS)
+check-flat:
+	@mkdir -p $(CHECKS_DIR)/flat
+	@failed=0; \
+	for run in $(FLAT_RUNS); do \
+	  export FLAT_MODE=$${run%_*} FLAT_CORNER=$${run#*_} FLAT_SIGNOFF_DIR=$(SIGNOFF_DIR) \
+	         FLAT_REPORT=$(CHECKS_DIR)/flat/$$run.txt; \
+	  $(call layout,scripts/flat_timing.tcl,$(CHECKS_DIR)/flat/$$run.log) || failed=1; \
+	  grep -h '^FLAT\|^Error' $(CHECKS_DIR)/flat/$$run.log || { echo "FLAT $$run: no result"; failed=1; }; \
+	done; \
+	exit $$failed
+
+# SELF TESTS
+# Each check is shown to fail on a small bad input under tests/cases/checks.
+FLAT_CASES := tests/cases/checks/flat
+FLAT_SELFTEST_DIR = $(CHECKS_DIR)/selftest/flat
+flat_case = FLAT_TOP_NETLIST=$(FLAT_CASES)/top.v FLAT_PARTITION_NETLIST=$(FLAT_CASES)/pair.v \
+            FLAT_TOP_SPEF=$(FLAT_CASES)/top.spef FLAT_PARTITION_SPEF=$(FLAT_CASES)/$(2) \
+            FLAT_SDC=$(FLAT_CASES)/$(1) FLAT_REPORT=$(FLAT_SELFTEST_DIR)/$(3).txt \
+            $(call layout,scripts/flat_timing.tcl,$(FLAT_SELFTEST_DIR)/$(3).log)
+
+check-selftest: THREADS = $(CHECK_THREADS)
+check-selftest:
+	$(PYTHON) scripts/utilization.py --selftest
+	$(PYTHON) scripts/vt_mix.py --selftest
+	$(PYTHON) scripts/scan_shift.py --selftest --work $(CHECKS_DIR)/selftest/scan_shift
+	$(PYTHON) scripts/reset_x_check.py --selftest --work $(CHECKS_DIR)/selftest/reset_x
+	@mkdir -p $(FLAT_SELFTEST_DIR)
+	$(call flat_case,good.sdc,pair.spef,good)
+	grep '^FLAT func SS .*: PASS' $(FLAT_SELFTEST_DIR)/good.log
+	! $(call flat_case,short_period.sdc,pair.spef,short_period)
+	grep '^FLAT func SS setup -.*: FAIL' $(FLAT_SELFTEST_DIR)/short_period.log
+	! $(call flat_case,good.sdc,no_such.spef,missing_spef)
+	grep 'no partition parasitics' $(FLAT_SELFTEST_DIR)/missing_spef.log

@@ -1,0 +1,120 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from scan_shift import SRAM_MODELS, cell_models, def_to_verilog, simulate, simulator_command  # noqa: E402
+from utilization import CASES, ROOT, run_cases  # noqa: E402
+
+BENCH = ROOT / "tests" / "reset_x" / "tb_reset_x.sv"
+RTL_LIST = ROOT / "rtl" / "files.f"
+RTL_MODELS = sorted((ROOT / "rtl" / "sim").glob("*.sv"))
+
+
+def read_list(path):
+    """Files of a list, each found from the repository root or else from the
+    list's own folder. Option lines pass through."""
+    path = Path(path)
+    entries = []
+    for line in path.read_text().splitlines():
+        line = line.split("//", 1)[0].split("#", 1)[0].strip()
+        if not line:
+            continue
+        if line.startswith(("+", "-")):
+            entries.append(line)
+            continue
+        for base in (ROOT, path.parent):
+            candidate = (base / line).resolve()
+            if candidate.is_file():
+                entries.append(candidate)
+                break
+        else:
+            raise FileNotFoundError(f"{path}: no file {line}")
+    return entries
+
+
+def run(args):
+    work = Path(args.work).resolve()
+    work.mkdir(parents=True, exist_ok=True)
+    try:
+        if args.netlist:
+            design = []
+            for entry in args.netlist:
+                if entry.endswith(".f"):
+                    design += read_list(entry)
+                elif entry.endswith(".def"):
+                    converted = work / f"{Path(entry).stem}_{len(design)}.v"
+                    def_to_verilog(entry, converted)
+                    design.append(converted)
+                else:
+                    design.append(Path(entry).resolve())
+            design = cell_models(work) + [path.resolve() for path in SRAM_MODELS] + design
+            source = "netlist"
+        elif args.rtl:
+            design = [Path(path).resolve() for path in args.rtl]
+            source = "given sources"
+        else:
+            design = read_list(RTL_LIST) + RTL_MODELS
+            source = "RTL"
+        missing = [str(path) for path in design if isinstance(path, Path) and not path.is_file()]
+        if missing:
+            raise FileNotFoundError(f"no file {missing[0]}")
+        template = args.simulator or os.environ.get("SIMULATE", "")
+        simulator_command(template, "", "")
+    except (OSError, ValueError) as error:
+        print(f"reset_x: cannot run: {error}")
+        return 1
+
+    print(f"reset_x: {source}, {len(design)} files")
+    status, output = simulate(template, design + [BENCH], "tb_reset_x", work / "reset_x.log", args.timeout)
+    for line in output.splitlines():
+        if "RESET_X" in line or line.startswith("UNKNOWN"):
+            print(line)
+    good = status == 0 and "RESET_X PASS" in output and "RESET_X FAIL" not in output
+    if good:
+        print("reset_x: PASS")
+    else:
+        print(f"reset_x: FAIL (simulator exit {status}, log {work / 'reset_x.log'})")
+    return 0 if good else 1
+
+
+# SELF TEST
+def selftest(args):
+    work = Path(args.work).resolve()
+    cases = [
+        ("RTL", [], 0, "RESET_X PASS"),
+        ("flops without reset", ["--rtl", str(CASES / "reset_x_unknown.sv")], 1,
+         "UNKNOWN in_ready"),
+        ("missing netlist", ["--netlist", str(CASES / "no_such.v")], 1, "no file"),
+    ]
+    extra = ["--simulator", args.simulator] if args.simulator else []
+    for index, case in enumerate(cases):
+        case[1].extend(extra + ["--work", str(work / f"case{index}")])
+    return run_cases(cases, lambda argv: run(parser().parse_args(argv)))
+
+
+def parser():
+    options = argparse.ArgumentParser(description="Four-state reset run: no control output unknown after reset.")
+    options.add_argument("--netlist", nargs="+", action="extend", default=[],
+                         help="netlists (Verilog or DEF), or lists of them (.f), of the top and its partitions; "
+                              "the kit's cell models and the SRAM models are added")
+    options.add_argument("--rtl", nargs="+", action="extend", default=[],
+                         help="sources to use in place of the RTL list")
+    options.add_argument("--work", default=str(ROOT / "build" / "checks" / "reset_x"), help="scratch folder")
+    options.add_argument("--simulator", help="simulator command with {files} and {top}; default $SIMULATE")
+    options.add_argument("--timeout", type=int, default=600, help="seconds for the simulation")
+    options.add_argument("--selftest", action="store_true", help="run the RTL and the cases in tests/cases/checks")
+    return options
+
+
+def main():
+    args = parser().parse_args()
+    if args.selftest:
+        return selftest(args)
+    return run(args)
+
+
+if __name__ == "__main__":
+    sys.exit(main())

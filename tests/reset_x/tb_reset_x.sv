@@ -1,0 +1,206 @@
+// Four-state bench that checks the block's control outputs after reset.
+`timescale 1ps/1ps
+
+module tb_reset_x;
+
+  // TIMING
+  localparam int CLK_HALF = 455;
+  localparam int REG_CLK_HALF = 2500;
+  localparam int RESET_CYCLES = 64;             // clk cycles with rst_n low, also 11 reg_clk cycles
+  localparam int SETTLE_CYCLES = 8;             // reset pipeline depth and the reset flops, with margin
+  localparam int CHECK_CYCLES = 400;            // clk cycles checked after the release
+  localparam int CREDIT_CYCLES = 48;            // request credits granted after the release
+
+  // OPERATIONS
+  localparam logic [5:0] OP_BLOCK = 6'h01;
+  localparam logic [5:0] OP_SHL = 6'h09;
+  localparam logic [5:0] OP_TID = 6'h20;
+  localparam logic [5:0] OP_ST = 6'h22;
+
+  logic clk = 1'b0;
+  logic reg_clk = 1'b0;
+
+  always #CLK_HALF clk = !clk;
+
+  // reg_clk starts a quarter period late so that its edges never meet clk's.
+  initial begin
+    #(REG_CLK_HALF / 2);
+    forever #REG_CLK_HALF reg_clk = !reg_clk;
+  end
+
+  // DUT
+  logic         rst_n = 1'b0;
+  logic         in_valid = 1'b0;
+  logic         in_ready;
+  logic [63:0]  in_instr = '0;
+  logic         in_group = 1'b0;
+  logic         mem_req_valid;
+  logic [127:0] mem_req_data;
+  logic         mem_req_credit = 1'b0;
+  logic         mem_rsp_valid = 1'b0;
+  logic [127:0] mem_rsp_data = '0;
+  logic [15:0]  mem_rsp_tag = '0;
+  logic         mem_rsp_credit;
+  logic         reg_rst_n = 1'b0;
+  logic         reg_req = 1'b0;
+  logic         reg_write = 1'b0;
+  logic [7:0]   reg_addr = '0;
+  logic [31:0]  reg_wdata = '0;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic         scan_en = 1'b0;
+  logic [70:0]  scan_in = '0;
+  logic [70:0]  scan_out;
+
+  atacamite_tiu dut (.*);
+
+  // PARTITION CONTROL OUTPUTS
+  logic [15:0] pair_start;
+  logic [7:0]  pair_request;
+
+  assign pair_start = {dut.u_pair7.trk_start, dut.u_pair6.trk_start, dut.u_pair5.trk_start, dut.u_pair4.trk_start,
+                       dut.u_pair3.trk_start, dut.u_pair2.trk_start, dut.u_pair1.trk_start, dut.u_pair0.trk_start};
+  assign pair_request = {dut.u_pair7.mq_valid, dut.u_pair6.mq_valid, dut.u_pair5.mq_valid, dut.u_pair4.mq_valid,
+                         dut.u_pair3.mq_valid, dut.u_pair2.mq_valid, dut.u_pair1.mq_valid, dut.u_pair0.mq_valid};
+
+  // CHECKS
+  // Outputs are sampled just before each rising edge, where a registered
+  // output has settled for the whole cycle.
+  bit core_checked = 1'b0;
+  bit reg_checked = 1'b0;
+  int unknown_count = 0;
+  int core_samples = 0;
+  int reg_samples = 0;
+  int starts_seen = 0;
+  int requests_seen = 0;
+  logic [31:0] identity = 'x;
+
+  task automatic report_unknown(input string name, input logic [15:0] value);
+    unknown_count++;
+    if (unknown_count <= 20) begin
+      $display("UNKNOWN %s = %b at %0t ps", name, value, $time);
+    end
+  endtask
+
+  always @(negedge clk) begin
+    #(CLK_HALF - 20);
+    if (core_checked) begin
+      core_samples++;
+      if ($isunknown(in_ready)) report_unknown("in_ready", 16'(in_ready));
+      if ($isunknown(mem_req_valid)) report_unknown("mem_req_valid", 16'(mem_req_valid));
+      if ($isunknown(mem_rsp_credit)) report_unknown("mem_rsp_credit", 16'(mem_rsp_credit));
+      if ($isunknown(pair_start)) report_unknown("trk_start", pair_start);
+      if ($isunknown(pair_request)) report_unknown("mq_valid", 16'(pair_request));
+      if (!$isunknown(pair_start)) starts_seen += $countones(pair_start);
+      if (!$isunknown(pair_request)) requests_seen += $countones(pair_request);
+    end
+  end
+
+  always @(negedge reg_clk) begin
+    #(REG_CLK_HALF - 20);
+    if (reg_checked) begin
+      reg_samples++;
+      if ($isunknown(reg_ack)) report_unknown("reg_ack", 16'(reg_ack));
+    end
+  end
+
+  // STIMULUS
+  function automatic logic [63:0] instruction(input logic [5:0] op, input logic [4:0] rd, input logic [4:0] ra,
+                                              input logic [4:0] rb, input logic [15:0] immediate = '0);
+    logic [63:0] word = '0;
+    word[63:58] = op;
+    word[57:53] = rd;
+    word[52:48] = ra;
+    word[47:43] = rb;
+    word[27] = (immediate != '0);
+    word[15:0] = immediate;
+    return word;
+  endfunction
+
+  task automatic offer(input logic [63:0] word, input logic group);
+    in_valid <= 1'b1;
+    in_instr <= word;
+    in_group <= group;
+    do @(posedge clk); while (!in_ready);
+    in_valid <= 1'b0;
+    in_instr <= '0;
+  endtask
+
+  task automatic read_register(input logic [7:0] address);
+    @(posedge reg_clk);
+    reg_addr <= address;
+    reg_write <= 1'b0;
+    reg_req <= 1'b1;
+    fork
+      begin
+        wait (reg_ack === 1'b1);
+        @(posedge reg_clk);
+        identity = reg_rdata;
+        reg_req <= 1'b0;
+        wait (reg_ack === 1'b0);
+      end
+      begin
+        repeat (200) @(posedge reg_clk);
+      end
+    join_any
+    disable fork;
+    reg_req <= 1'b0;
+  endtask
+
+  initial begin
+    // Both resets low from time zero, with every input driven.
+    repeat (SETTLE_CYCLES) @(posedge clk);
+    core_checked = 1'b1;
+    repeat (2) @(posedge reg_clk);
+    reg_checked = 1'b1;
+    repeat (RESET_CYCLES - SETTLE_CYCLES) @(posedge clk);
+
+    @(posedge reg_clk);
+    reg_rst_n <= 1'b1;
+    @(posedge clk);
+    rst_n <= 1'b1;
+
+    // A little traffic on every port, so that the lanes start instructions and
+    // send requests. Both groups open a block and store each thread's index at
+    // four times the index.
+    fork
+      begin
+        for (int group = 0; group < 2; group++) begin
+          offer(instruction(OP_BLOCK, 5'd0, 5'd0, 5'd0), group);
+          offer(instruction(OP_TID, 5'd1, 5'd0, 5'd0), group);
+          offer(instruction(OP_SHL, 5'd2, 5'd1, 5'd0, 16'd2), group);
+          offer(instruction(OP_ST, 5'd0, 5'd2, 5'd1), group);
+        end
+      end
+      begin
+        repeat (20) @(posedge clk);
+        mem_req_credit <= 1'b1;
+        repeat (CREDIT_CYCLES) @(posedge clk);
+        mem_req_credit <= 1'b0;
+      end
+      begin
+        read_register(8'h00);
+      end
+      begin
+        repeat (CHECK_CYCLES) @(posedge clk);
+      end
+    join
+
+    $display("RESET_X samples %0d clk, %0d reg_clk; lane starts seen %0d, requests seen %0d, ID read %h",
+             core_samples, reg_samples, starts_seen, requests_seen, identity);
+    if (unknown_count > 0) begin
+      $error("RESET_X FAIL: %0d unknown control outputs", unknown_count);
+    end else begin
+      $display("RESET_X PASS");
+    end
+    $finish;
+  end
+
+  // A design that never takes an instruction must still end the run.
+  initial begin
+    #((RESET_CYCLES + 4 * CHECK_CYCLES) * 2 * CLK_HALF);
+    $error("RESET_X FAIL: timed out, in_ready %b", in_ready);
+    $finish;
+  end
+
+endmodule
