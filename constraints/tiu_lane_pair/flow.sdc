@@ -14,8 +14,8 @@ source [file join [file dirname [info script]] common.sdc]
 # scan_en changes only between shift and capture, and the func and shift
 # constraints hold it by case analysis, so it is timed nowhere else. Here it is
 # bounded like an asynchronous input, so that its buffer tree settles within
-# one core cycle.
+# half of a 10 ns shift cycle. The partition takes 4 ns of it.
 set_input_delay -clock clk 0 [get_ports scan_en]
-set_max_delay -ignore_clock_latency -from [get_ports scan_en] 909
+set_max_delay -ignore_clock_latency -from [get_ports scan_en] 4000
 # No hold check on scan_en, which never changes next to a capture edge
 set_false_path -hold -from [get_ports scan_en]
