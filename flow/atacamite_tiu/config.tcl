@@ -1,0 +1,38 @@
+# FLOORPLAN
+set channel_aim 10.0            ;# between partitions and at the die edge, at most 12
+set spine_aim 24.0
+set pin_layers {M4 M6}
+set pin_track_step 3            ;# tracks from one port to the next on its layer
+set macro_halo {0.0 0.0}       ;# the partitions lie outside the core
+set port_register_depth 40.0    ;# from the die edge, in the spine
+
+# POWER
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 5.4
+set m5_strap_offset 0.3
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch 5.4
+set m7_strap_width 0.416
+set m7_strap_spacing 0.16
+set m7_strap_pitch 10.752
+set mesh_strap_width 1.6        ;# M8 and M9
+set mesh_strap_spacing 1.6
+set mesh_strap_pitch 20.0
+
+# PARASITICS
+# The platform gives M8 and M9 no resistance, which stops supply analysis.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# PLACEMENT
+set place_density 0.75
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# SCAN
+# Chains 64 to 69 hold the top's own clk flops and chain 70 its reg_clk flops.
+set scan_chains {clk {64 65 66 67 68 69} reg_clk {70}}
+set scan_chain_limit 1500
+set scan_sync_first_stage *sync_stage1*   ;# no chain may end on one

@@ -1,0 +1,21 @@
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(MACRO_LEFS) $::env(BLOCK_LEFS)] {
+  read_lef $lef
+}
+
+set corner_libs [expr {$::env(CORNER) eq "FF" ? "$::env(FAST_LIB_FILES) $::env(BLOCK_LIBS_FF)" \
+                                               : "$::env(SLOW_LIB_FILES) $::env(BLOCK_LIBS_SS)"}]
+foreach lib $corner_libs {
+  read_liberty $lib
+}
+
+if {[info exists load_stage]} {
+  read_db $::env(RESULTS_DIR)/$load_stage.odb
+} else {
+  read_verilog $::env(RESULTS_DIR)/synth.v
+  link_design $::env(DESIGN_NAME)
+}
+
+source $::env(SET_RC_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FLOW_DIR)/$::env(DESIGN_NAME)/config.tcl
