@@ -112,9 +112,9 @@ is acknowledged and reads 0.
 Scan
 ----
 
-The block has 71 scan chains, each within one clock domain.
+The block has 73 scan chains, each within one clock domain.
 
-* Each partition has eight chains and the top seven, six on ``clk`` and one
+* Each partition has eight chains and the top nine, eight on ``clk`` and one
   on ``reg_clk``. The Interface, Top ports, says which scan bit carries which.
 * Every chain inverts, because the kit's scan flop has only an inverted
   output. The tester must allow for an odd or even number of inversions on

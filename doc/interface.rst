@@ -96,12 +96,12 @@ reg_wdata      in    32     reg_clk   2.25 ns  write data
 reg_ack        out   1      reg_clk   2.25 ns  access done
 reg_rdata      out   32     reg_clk   2.25 ns  read data
 scan_en        in    1                         scan shift enable
-scan_in        in    71                        scan chain inputs
-scan_out       out   71                        scan chain outputs
+scan_in        in    73                        scan chain inputs
+scan_out       out   73                        scan chain outputs
 ============== ===== ====== ========= ======== ==============================
 
 Scan bits ``8p+7`` to ``8p`` are the chains of partition ``u_pair<p>``, bits
-64 to 69 are the top's own ``clk`` chains and bit 70 is its ``reg_clk`` chain.
+64 to 71 are the top's own ``clk`` chains and bit 72 is its ``reg_clk`` chain.
 The chains invert (the kit's scan flop has only an inverted output).
 
 Instruction intake
@@ -337,6 +337,10 @@ Core reset during an access    The access is performed again after the core
                                leaves reset. A write is in effect when
                                ``reg_ack`` rises, and a read returns the value
                                at that time.
+Core reset after the access    ``reg_ack`` still rises, but the reset has
+took effect, before            returned a written register to its reset
+``reg_ack`` rises              value. The window is the acknowledge's
+                               crossing, at most 15 ns.
 Register-side reset during an  The access is abandoned. A write may or may not
 access                         have taken effect. The host must repeat it.
 Access in the first cycle      Performed normally.

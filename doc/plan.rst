@@ -619,12 +619,15 @@ domain.
 * A partition has 8 chains, room for 12,000 flops. A lane is estimated at
   about 5,000 flops (the uniform copy alone is 1,024), so the two lanes and
   about 390 boundary registers fit with about 12% to spare (estimate).
-* The top has 7 chains, six on ``clk`` and one on ``reg_clk``.
-* The 71 chains come out on the ports in the order that the Interface, Top
+* The top has 9 chains, eight on ``clk`` and one on ``reg_clk``. The first
+  synthesis gave the top about 11,400 ``clk`` flops, which six chains would
+  have carried at about 1,900 a chain, so the top's ``clk`` chains went from
+  six to eight (about 1,430 a chain).
+* The 73 chains come out on the ports in the order that the Interface, Top
   ports, gives. Partition chains go straight to top scan ports.
 
-The chain count is fixed by the ports. If synthesis gives more flops than the
-chains were sized for, the chains grow past 1,500 and the count stays.
+The chain count is fixed by the ports, so a change of flop count that pushes
+a chain past 1,500 changes the ports.
 
 ``scan_en`` reaches every scan flop and clock gate through a buffer tree with
 no flop, in the top and in every partition. Registering it at the partition

@@ -20,7 +20,7 @@ package tiu_pkg;
 
   // SCAN
   localparam int PAIR_SCAN_CHAINS = 8;
-  localparam int TOP_SCAN_CHAINS = 7;
+  localparam int TOP_SCAN_CHAINS = 9;           // eight on clk, the last on reg_clk
   localparam int SCAN_CHAINS = NUM_PAIRS * PAIR_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // PIPELINE

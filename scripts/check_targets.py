@@ -33,7 +33,7 @@ TOP_WEST = ("clk", "rst_n", "in_", "mem_")
 TOP_EAST = ("reg_", "scan_")
 TOP_PIN_LAYERS = ("M4", "M6")
 PAIR_CHAINS = 8
-TOP_CHAINS = {"clk": range(64, 70), "reg_clk": range(70, 71)}
+TOP_CHAINS = {"clk": range(64, 72), "reg_clk": range(72, 73)}
 EDGE_TOLERANCE = 0.005
 
 LEVELS = {

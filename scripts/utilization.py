@@ -311,7 +311,7 @@ def selftest():
          "utilization: PASS"),
         ("crowded channel", [str(CASES / "util_channel_full.def"), "--lef", lef, "--settings", settings,
                              "--range", "50", "70"], 1, "FAIL channel0 density 46.3% over 40%"),
-        ("partition under its range", [good, "--lef", lef], 1, "FAIL utilization 56.9% outside 60 to 70%"),
+        ("partition under its range", [good, "--lef", lef], 1, "FAIL utilization 56.9% outside 57 to 67%"),
         ("command-line region", [good, "--lef", lef, "--range", "50", "70",
                                  "--region", "corner", "0", "0", "10", "10", "90"], 1, "FAIL corner density"),
         ("unknown master", [str(CASES / "util_unknown.def"), "--lef", lef], 1, "masters with no LEF"),

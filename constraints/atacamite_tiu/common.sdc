@@ -55,8 +55,8 @@ for {set chain 0} {$chain < 70} {incr chain} {
     lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
     lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
 }
-set register_scan_input [get_ports {scan_in[70]}]
-set register_scan_output [get_ports {scan_out[70]}]
+set register_scan_input [get_ports {scan_in[72]}]
+set register_scan_output [get_ports {scan_out[72]}]
 set_input_delay {*}$core_clock -max $scan_port_delay $core_scan_inputs
 set_input_delay {*}$core_clock -min 0 $core_scan_inputs
 set_output_delay {*}$core_clock -max $scan_port_delay $core_scan_outputs

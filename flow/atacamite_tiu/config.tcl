@@ -32,7 +32,19 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 
 # SCAN
-# Chains 64 to 69 hold the top's own clk flops and chain 70 its reg_clk flops.
-set scan_chains {clk {64 65 66 67 68 69} reg_clk {70}}
+# Chains 64 to 71 hold the top's own clk flops and chain 72 its reg_clk flops.
+set scan_chains {clk {64 65 66 67 68 69 70 71} reg_clk {72}}
 set scan_chain_limit 1500
 set scan_sync_first_stage *sync_stage1*   ;# no chain may end on one
+
+# CLOCK TREE
+set clock_root_cell BUFx16f_ASAP7_75t_L
+set clock_tree_cells {BUFx12f_ASAP7_75t_L}
+set clock_wire_layer M5
+set sram_masters {}
+set setup_margin 10.0           ;# ps
+set hold_margin 5.0             ;# ps
+
+# ROUTING
+set route_top_layer M7
+set global_route_adjustment 0.3

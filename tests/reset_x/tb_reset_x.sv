@@ -49,8 +49,8 @@ module tb_reset_x;
   logic         reg_ack;
   logic [31:0]  reg_rdata;
   logic         scan_en = 1'b0;
-  logic [70:0]  scan_in = '0;
-  logic [70:0]  scan_out;
+  logic [72:0]  scan_in = '0;
+  logic [72:0]  scan_out;
 
   atacamite_tiu dut (.*);
 

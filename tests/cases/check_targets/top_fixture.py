@@ -1,5 +1,5 @@
 # A placed top level in DEF for the self test of check_targets.py: eight
-# partitions in two rows, ports on their edges, and all 71 scan chains.
+# partitions in two rows, ports on their edges, and all 73 scan chains.
 # With faults, u_pair5 is not mirrored, the east channel is 15 um wide,
 # reg_ack sits on the west edge, chain 12 passes a top flop before its
 # partition and chain 70 takes a clk flop.
@@ -26,7 +26,7 @@ def build(faults=False):
         orient = "N" if index < 4 or (faults and index == 5) else "FS"
         components.append((f"u_pair{index}", "tiu_lane_pair", x, y, orient))
     flop_x = 300000
-    for chain in range(64, 71):
+    for chain in range(64, 73):
         for stage in "ab":
             components.append((f"u_scan/flop_{chain}_{stage}", "SDFHx1_ASAP7_75t_L", flop_x, 115000, "N"))
             flop_x += 2000
@@ -41,7 +41,7 @@ def build(faults=False):
     # PINS
     west = [("clk", "INPUT"), ("rst_n", "INPUT"), ("in_valid", "INPUT"), ("in_ready", "OUTPUT"), ("mem_req_valid", "OUTPUT")]
     east = [("reg_clk", "INPUT"), ("reg_rst_n", "INPUT"), ("reg_req", "INPUT"), ("scan_en", "INPUT")]
-    east += [(f"scan_in[{chain}]", "INPUT") for chain in range(71)] + [(f"scan_out[{chain}]", "OUTPUT") for chain in range(71)]
+    east += [(f"scan_in[{chain}]", "INPUT") for chain in range(73)] + [(f"scan_out[{chain}]", "OUTPUT") for chain in range(73)]
     if faults:
         west.append(("reg_ack", "OUTPUT"))
     else:
@@ -69,13 +69,13 @@ def build(faults=False):
         else:
             nets.append((f"scan_in[{chain}]", f"( PIN scan_in[{chain}] ) ( u_pair{pair} scan_in[{bit}] )"))
         nets.append((f"scan_out[{chain}]", f"( u_pair{pair} scan_out[{bit}] ) ( PIN scan_out[{chain}] )"))
-    for chain in range(64, 71):
+    for chain in range(64, 73):
         nets.append((f"scan_in[{chain}]", f"( PIN scan_in[{chain}] ) ( u_scan/flop_{chain}_a SI )"))
         nets.append((f"chain_{chain}", f"( u_scan/flop_{chain}_a QN ) ( u_scan/flop_{chain}_b SI )"))
         nets.append((f"scan_out[{chain}]", f"( u_scan/flop_{chain}_b QN ) ( PIN scan_out[{chain}] )"))
-    core_flops = [f"u_scan/flop_{chain}_{stage}" for chain in range(64, 70) for stage in "ab" if chain != 65]
-    register_flops = ["u_scan/flop_70_a"] + ([] if faults else ["u_scan/flop_70_b"])
-    core_flops += ["u_scan/flop_70_b"] if faults else []
+    core_flops = [f"u_scan/flop_{chain}_{stage}" for chain in range(64, 72) for stage in "ab" if chain != 65]
+    register_flops = ["u_scan/flop_72_a"] + ([] if faults else ["u_scan/flop_72_b"])
+    core_flops += ["u_scan/flop_72_b"] if faults else []
     core_flops += ["u_scan/stray"] if faults else []
     clock_loads = " ".join(f"( {flop} CLK )" for flop in core_flops)
     nets.append(("clk", f"( PIN clk ) {clock_loads} ( u_gate CLK ) " + " ".join(f"( u_pair{index} clk )" for index in range(8))))

@@ -40,8 +40,8 @@ module atacamite_tiu (
   output logic         reg_ack,
   output logic [31:0]  reg_rdata,
   input  logic         scan_en,
-  input  logic [70:0]  scan_in,
-  output logic [70:0]  scan_out
+  input  logic [72:0]  scan_in,
+  output logic [72:0]  scan_out
 );
 
   always_ff @(posedge clk) begin
