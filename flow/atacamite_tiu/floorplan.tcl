@@ -183,7 +183,7 @@ set west_ports [ordered_ports $block {
 set east_ports [ordered_ports $block {
   {scan_in 32 63} {scan_out 32 63}
   reg_clk reg_rst_n reg_req reg_write reg_addr reg_wdata reg_ack reg_rdata
-  scan_en {scan_in 64 70} {scan_out 64 70}
+  scan_en {scan_in 64 72} {scan_out 64 72}
   {scan_in 0 31} {scan_out 0 31}
 }]
 if {[llength $west_ports] + [llength $east_ports] != [llength [$block getBTerms]]} {
