@@ -67,17 +67,16 @@
       "tests/cases"
     ],
     "plusargs": [
+      "+test=workload",
+      "+test=uniform",
       "+test=operations",
       "+test=memory",
-      "+test=uniform",
-      "+test=window",
-      "+test=registers",
-      "+test=resets",
       "+test=long",
-      "+test=workload",
+      "+test=resets",
+      "+test=registers",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=murphi"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,0 +1,351 @@
+Verification
+============
+
+The block is verified at its top level by one self-checking testbench,
+``tiu_tb``, written from the Interface and the plan and not from the RTL. It
+drives the block only through its ports, as ``dut``, and sees results only in
+memory and in the registers. Every expected value comes from the reference
+model, ``model/tiu_model.py``, which executes the Interface in program order:
+FP32 and integer operations, predicates, uniform steering and tags, the lane
+map, memory and the registers.
+
+How the bench works
+-------------------
+
+``tests/gen_cases.py`` builds each run's script with the model beside it and
+writes it to ``tests/cases/<run>.hex``. A script is a list of 128-bit
+records: instructions for the intake, memory images, register accesses,
+memory behaviour, resets and checks. The bench plays the records in order.
+Instructions go into an intake queue and are offered as fast as the block
+takes them, so a script can push a whole program and then act on the
+registers while it runs.
+
+Three models surround the block:
+
+* The intake holds ``in_valid`` until the instruction is taken and drives
+  noise on ``in_instr`` and ``in_group`` while it is low. It can leave random
+  gaps.
+* The memory grants request credits up to a set capacity, performs requests
+  in random order except that requests to one word go in port order, returns
+  loads after a random latency in random order, and sends a return only with
+  a return credit. It holds loads of a chosen word or lane when a case asks.
+  It is reset with ``rst_n`` and drops its work in flight.
+* The register host runs the four-phase handshake on ``reg_clk``, which
+  starts at an unrelated phase. A register-side reset abandons its access.
+
+Inputs change at the falling edge and outputs are sampled at the rising edge,
+so the bench does not race the block's clock gates.
+
+Each case ends with a check. The bench first waits until the intake queue is
+empty, ``STATUS`` shows both groups idle and the memory port has been quiet
+for 128 cycles with nothing queued. It then compares:
+
+* every word of its 256 KB test memory with the model's image, except words
+  that the model holds undefined;
+* each lane's request stream since the case opened, as a count and a running
+  hash of address, load or store, thread and destination, in port order
+  (the model computes the same hash in program order, so a dropped, extra or
+  reordered request of one lane is caught);
+* ``CNT_INTAKE``, ``CNT_BCAST``, ``CNT_UNIFORM`` and ``CNT_START``, which
+  count the whole case and so check the steering of every instruction, and
+  ``STATUS``.
+
+Results are stored by the programs themselves. Each one ends by storing the
+registers it checks, one 2 KB slot a register at ``0x10000`` plus four times
+the thread index, or folds several registers into one with a multiply-add
+hash first. Every case uses registers tagged uniform and untagged, both
+groups and predicated, masked threads.
+
+Port rules are checked in every cycle:
+
+* ``in_ready``, ``mem_req_valid`` and ``mem_rsp_credit`` are low while the
+  core is in reset (from the fifth edge after ``rst_n`` is sampled low to the
+  fourth after it is sampled high), ``in_ready`` is high in the first cycle
+  after, and the eight first return credits come one a cycle from then;
+* a request needs a credit, bits 127 to 81 are 0, a load carries no data,
+  the tag's address bits match the address, and the memory never holds more
+  than eight return credits;
+* ``reg_ack`` is low while the register side is in reset, never rises
+  without a request, and a read's data stays until the next access's
+  acknowledge.
+
+A run prints ``BENCH PASS`` last when nothing missed, and ``BENCH FAIL``
+otherwise. Every miss is printed with its case and cycle, and memory misses
+give the word, lane and thread. A watchdog ends a run after three million
+cycles and every wait ends after 40,000, both as misses.
+
+Runs
+----
+
+The bench has ten runs, chosen by plusargs. The cycle counts were measured
+on the RTL with Verilator, which also runs the bench in sign-off. The nine
+runs that have scripts took 39 to 48 seconds together on a shared machine
+(load average 5 to 7), 2,200 to 2,700 cycles a second, over the 40
+seconds that sign-off allows. Most of that time is spent in the lanes: each
+lane model costs about 49,000 host instructions a cycle.
+
+To build and run the bench locally (add ``rtl/sim/*.sv`` for the SRAM and
+clock-gate models)::
+
+    verilator --binary --timing --top-module tiu_tb $(cat rtl/files.f) rtl/sim/*.sv \
+        tb/tiu_tb_pkg.sv tb/tiu_tb_memory.sv tb/tiu_tb_host.sv tb/tiu_tb.sv
+    obj_dir/Vtiu_tb +test=memory
+
+``+trace`` prints every intake transfer, request and return, and
+``+script=FILE`` runs another script. ``python3 tests/gen_cases.py`` writes
+the scripts again, and ``python3 model/tiu_model.py --seed N`` writes one
+random program. The runs also pass, with the same misses, in the four-state
+simulator that tools/ names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 10 20
+
+   * - Run
+     - Cases
+     - Cycles
+     - Prints
+   * - ``+test=workload``
+     - Back-to-back independent two-source lane instructions on all sixteen
+       lanes, eight register mixes (same bank, repeated register); then
+       independent two-source uniform instructions; then one lane instruction
+       in every sixteen intake slots with uniform ones between. Results are
+       stored and checked.
+     - 5,800
+     - ``thread_ops_per_cycle`` (target 16), ``uniform_ops_per_cycle``
+       (target 1), ``combined_uniform_ops_per_cycle`` and
+       ``combined_thread_ops_per_cycle``
+   * - ``+test=uniform``
+     - Uniform writes between lane readers and across a block start; a
+       uniform instruction first after a block start; predicated lane writes
+       to uniform registers, with the lanes busy and idle; predicated and
+       compare instructions with uniform sources; dependent and independent
+       uniform chains; uniform hazards at each offset of a full-rate stream.
+     - 9,600
+     -
+   * - ``+test=operations``
+     - Every operation on the lanes and on the scalar path with FP32 and
+       integer corner operands (signed zeros, subnormals, infinities, NaNs,
+       overflow, rounding ties, saturation); unused operation codes; the
+       intake's uniform bits set by the sender.
+     - 11,500
+     -
+   * - ``+test=memory``
+     - A load and a later predicated write of its register with returns out
+       of order; the last return held, then dependent instructions; a masked
+       three-source instruction during a return burst, with request credits
+       withheld and then trickled; a store then a load of the same address;
+       a predicated load to a uniform register; the exact window.
+     - 14,800
+     -
+   * - ``+test=long``
+     - A uniform write after 300 lane instructions past a lane read (group
+       0), and after 520 at window 127 (group 1), with group 1 running 220
+       instructions on alone; then a lane moved from group 1 to group 0 at
+       window 16 and a burst of 150 broadcasts into its empty buffers, which
+       fills them, then traffic in both groups.
+     - 26,500
+     -
+   * - ``+test=resets``
+     - Core resets of 1 and 7 cycles in mid-traffic, each followed by an
+       instruction at the first ``in_ready``, a request credit at the first
+       counted edge and a load return as soon as it can go; an unknown
+       return at the first return credit; core resets during a register
+       read at six offsets, in each of 24 cycles after an acknowledge, and
+       around a write; register-side resets during accesses while the core
+       runs, and an access in the first cycle after.
+     - 10,200
+     -
+   * - ``+test=registers``
+     - Every register after reset; read-only fields; window limits (0, 127,
+       wider values); unmapped addresses; counters inside and outside a
+       measuring window; a return with an unknown tag; map writes refused
+       while instructions wait, taken while a load is in flight but every
+       lane has started, and against a burst of uniform instructions.
+     - 10,700
+     -
+   * - ``+test=random +seed=1`` and ``+seed=2``
+     - A random program in each group: all operations, immediates,
+       predicates and inverted predicates, loads and stores (including two
+       threads storing to one word), uniform and lane instructions, with
+       random memory latency, credits and intake gaps.
+     - 8,100 and 6,400
+     -
+   * - ``+test=murphi``
+     - One case for each line of ``tests/cases/murphi_counterexamples.txt``.
+     - none yet
+     -
+
+The workload run measures with ``MEASURE``: it writes a window of n cycles
+once the traffic is steady, waits for ``MEASURE`` to read 0 and prints
+``32 * CNT_START / n`` and ``CNT_UNIFORM / n``. The lane window is 1,024
+cycles, the uniform one 256 and the combined one 512. The last results were
+16.000, 1.000, 0.938 and 16.000. The same run gives the activity for power.
+
+The Murphi list is replayed as follows. Each line is one counterexample, the
+intake steps of the lockstep model in order, each written as its rule
+parameters ``o:OP g:G x:X``, with ``OP`` one of ``UNIFORM_WRITE``,
+``BLOCK_START``, ``LANE_READ``, ``LANE_WRITE`` and ``LANE_LOAD``. Model
+register x is register 5 + x. A lane read stores what thread 0 of every lane
+read, a lane write gives the register a value that differs by thread, and a
+load reads a data word. A line that cannot be read stops the generator.
+
+Design review coverage
+----------------------
+
+The rows are those of the design review. Rows without a run are covered by
+other checks of the project, as the review says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Row
+     - Where the bench covers it
+   * - 1
+     - ``uniform`` case 1 (read, write, read in both groups, with the lanes
+       four instructions behind, and across a block start); ``murphi``
+   * - 2
+     - ``uniform`` case 2 (``u5 = 7``, predicated multiply to r5, then a
+       vector read of r5)
+   * - 3
+     - ``uniform`` case 2 (predicated add and multiply on uniform sources,
+       integer and FP compares of uniform registers)
+   * - 4
+     - ``long`` case 2 (150 broadcasts into empty buffers)
+   * - 5
+     - ``memory`` case 1 (load, then a predicated write of the same register,
+       returns out of order; two loads of one pair)
+   * - 6
+     - ``memory`` case 1 (last return held, then two dependent instructions).
+       The changed revision is not run by this bench.
+   * - 7
+     - ``long`` case 1 (group 1 runs 220 instructions while group 0 idles)
+       and case 2 (group 0 runs 156 while group 1 idles)
+   * - 8
+     - ``uniform`` case 1 (a uniform instruction first after a block start);
+       ``registers`` cases 5 to 7 (map writes while instructions wait, while
+       a load is in flight, against uniform traffic, and when idle)
+   * - 9
+     - ``resets`` cases 1 to 5
+   * - 10
+     - ``resets`` cases 6 to 9
+   * - 15
+     - ``uniform`` case 3
+   * - 16
+     - ``memory`` case 2
+   * - 17
+     - ``workload`` (eight register mixes at 16.000)
+   * - 18
+     - ``uniform`` case 3 (hazard stalls at offsets 0 to 7 of a full-rate
+       stream), ``long`` case 2 (intake held by full buffers), random intake
+       gaps in the random runs
+   * - 20
+     - ``long`` case 1 (group 1 passes 520 instructions at window 127)
+   * - 22
+     - Not run: the size is a package parameter, which the bench may not
+       override. ``CONFIG`` is checked to read 16.
+   * - 23
+     - ``registers`` cases 2 and 4 (window 0, unmapped addresses, unknown
+       return tag)
+   * - 24
+     - ``workload`` (separate windows; the combined rate is printed)
+   * - 27
+     - ``long`` case 1 (after 300 lane instructions in group 0 and after 520
+       in group 1; group 0's last stores must have left 3,000 cycles after its
+       lanes could have finished)
+   * - 28
+     - ``memory`` case 3 (r5 uniform 7; a load to r5 with thread 0 active,
+       thread 1 masked and whole pairs masked; two instructions with uniform
+       sources; then r5 read and stored)
+   * - 29
+     - ``uniform`` case 2 (scalar writes then a predicated lane write to the
+       same register, with lanes busy and with lanes idle)
+   * - 30
+     - ``long`` case 2 (lane 8 moves after group 1 ran 220 more instructions
+       than group 0; group 0 then runs 156)
+   * - 31
+     - ``memory`` case 3 (store then load of the same word in the next
+       instruction, two threads of one lane sharing a word) and the request
+       stream check in every case, against a memory that reorders other
+       addresses
+
+The five cases of the second review are rows 27 to 31. The first is run with
+group 0 as written there, and again in group 1 past 512 instructions. The
+fourth is run as written: group 1 ran long and group 0 not at all, at window
+16, and group 0 then runs more than 128 instructions.
+
+How the checks were shown to fail
+---------------------------------
+
+Each check was seen to miss once on a bad input:
+
+* a register expectation changed in a copy of the ``registers`` script
+  (``STATUS`` read as ``0xff``);
+* one expected memory word and one lane's request hash flipped in a copy of
+  a random script;
+* the watchdog cut to 2,000 cycles, and a run with no script;
+* in a copy of the bench, the reset monitor moved one edge early, the host's
+  held read data inverted in bit 0, and one request credit in 97 left
+  uncounted by the memory (all three checks then missed in ``resets``);
+* an early version of the RTL, in which uniform values read as 0 on the
+  lanes, and the present one in the exact-window case below.
+
+Coverage
+--------
+
+With Verilator's line coverage over the nine runs, 2,296 of 2,345 RTL lines
+and branches were reached (97.9%). What was missed is the constant function
+that lists the built lanes, the size-1 arm of the partition's request merge
+and one function of the multiply-add datapath. Sign-off measures coverage its
+own way, so this figure is only a guide.
+
+Known misses
+------------
+
+``tb/pending`` lists the runs that still miss:
+
+* ``memory`` case 4. At ``WINDOW`` 4, with lane 2 (group 0) and lane 13
+  (group 1) waiting on a held load, the other lanes send 34 or 35 requests in
+  600 cycles, so they start two or three instructions past the load, where
+  the Interface lets them start four (36 requests). The same case at window
+  2 passes, and at window 8 the lanes stop two to six instructions past the
+  load instead of eight.
+* ``murphi`` has no script until the counterexample list exists.
+* The runs take longer together than the 40 seconds that sign-off allows
+  (see Runs). The longest, ``long``, needs more than 512 lane instructions
+  of 32 cycles in one group.
+
+Readings of the Interface
+-------------------------
+
+Where the Interface leaves a choice, the model and bench read it as follows:
+
+* ``CNT_INTAKE`` counts every instruction taken, ``NOP`` and ``BLOCK``
+  included.
+* A lane has started an instruction once it begins its threads, after any
+  wait for a pending load, so a lane waiting on a load counts the load and
+  not the instruction after it.
+* After ``BLOCK`` the group's predicates are treated as undefined, like its
+  registers, so no program reads one before writing it.
+* A read that meets a core reset returns the old value if ``reg_ack`` rises
+  before the core enters reset, the reset value if it rises more than three
+  ``reg_clk`` periods after, and either in between.
+* ``FMIN`` and ``FMAX`` return a subnormal operand as a zero of its sign.
+* The register host keeps a request up for two ``reg_clk`` edges after it
+  sees ``reg_rst_n`` low, until the register side is in reset.
+
+What is not covered
+-------------------
+
+* The size-1 build, the scan chains, the change-order revision and any
+  netlist: other checks of the project cover them.
+* Transfers in the four cycles between ``rst_n`` being sampled low and the
+  core entering reset are made but not judged, and nothing is checked of
+  instructions that were in flight at a reset.
+* A register-side reset is not checked for its effect on ``reg_rdata``.
+* Loads with unaligned addresses, memory above 256 KB and two lanes storing
+  to one word are never generated, since the Interface gives no order
+  between lanes.
+* Timing between the clocks is exercised only at the one phase of
+  ``reg_clk`` and with the given periods.
