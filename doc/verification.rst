@@ -303,7 +303,7 @@ own way, so this figure is only a guide.
 Known misses
 ------------
 
-``tb/pending`` lists the runs that still miss:
+``signoff/pending`` lists the runs that still miss:
 
 * ``memory`` case 4. At ``WINDOW`` 4, with lane 2 (group 0) and lane 13
   (group 1) waiting on a held load, the other lanes send 34 or 35 requests in
