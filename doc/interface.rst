@@ -252,9 +252,13 @@ Skew window
 
 Every lane counts the instructions that it has started. For any two lanes of
 one group, the counts never differ by more than the window ``W`` (register
-``WINDOW``). A lane starts an instruction as soon as the instruction is in
-its buffer and the window allows it, so a lane ahead by ``W`` waits until the
-slowest lane of its group starts its next instruction. Each lane has a
+``WINDOW``). A lane starts an instruction once it is in its buffer, the lane
+has stepped every thread of its previous instruction, no register that it
+reads or writes waits on a load, and the window allows it. A lane ahead by
+``W`` then waits until the slowest lane of its group starts its next
+instruction. How soon the lanes reach the window depends on memory traffic,
+since the port takes one request a cycle for all lanes, so a test reads their
+counts only once none of them can start. Each lane has a
 128-entry instruction buffer; the front end sends a group a lane instruction
 only when every lane of the group has a free entry, and never in two cycles
 running.

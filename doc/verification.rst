@@ -305,12 +305,6 @@ Known misses
 
 ``signoff/pending`` lists the runs that still miss:
 
-* ``memory`` case 4. At ``WINDOW`` 4, with lane 2 (group 0) and lane 13
-  (group 1) waiting on a held load, the other lanes send 34 or 35 requests in
-  600 cycles, so they start two or three instructions past the load, where
-  the Interface lets them start four (36 requests). The same case at window
-  2 passes, and at window 8 the lanes stop two to six instructions past the
-  load instead of eight.
 * ``murphi`` has no script until the counterexample list exists.
 * The runs take longer together than the 40 seconds that sign-off allows
   (see Runs). The longest, ``long``, needs more than 512 lane instructions

@@ -530,7 +530,9 @@ def window_exact(script, data, window=4):
         script.instr(group, "ST", ra=ADDRESS_REG, rb=5, imm=SCRATCH_BASE, pe=1, ps=3)
         for step in range(window + 4):
             script.instr(group, "ST", ra=ADDRESS_REG, rb=1, imm=SCRATCH_BASE + 2048 * (1 + step), pe=1, ps=3)
-    script.wait(600)
+    # The sixteen lanes' loads share one request a cycle at the port, so the
+    # last lane reaches the window about 512 + 32 * W cycles after the loads.
+    script.wait(1500)
     for group in GROUPS:
         for lane in script.model.lanes_of(group):
             if lane != held[group]:
