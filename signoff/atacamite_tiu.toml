@@ -27,9 +27,9 @@ model = ["rtl/sim/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "tiu_lane_pair"
-lef = "build/tiu_lane_pair/tiu_lane_pair.lef"
+lef = "build/tiu_lane_pair/abstract/tiu_lane_pair.lef"
 gds = "build/tiu_lane_pair/final.gds"
-lib = { slow = "build/tiu_lane_pair/tiu_lane_pair_SS.lib", typical = "build/tiu_lane_pair/tiu_lane_pair_TT.lib", fast = "build/tiu_lane_pair/tiu_lane_pair_FF.lib" }
+lib = { slow = "build/tiu_lane_pair/abstract/tiu_lane_pair_SS.lib", typical = "build/tiu_lane_pair/abstract/tiu_lane_pair_TT.lib", fast = "build/tiu_lane_pair/abstract/tiu_lane_pair_FF.lib" }
 
 # PORT BUDGETS
 # The functional ports keep the specification's budgets in shift.

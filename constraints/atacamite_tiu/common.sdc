@@ -46,12 +46,12 @@ set_output_delay {*}$register_clock -max 2250 $register_outputs
 set_output_delay {*}$register_clock -min 0 $register_outputs
 
 # Scan ports
-# Chains 0 to 69 are clocked by clk and chain 70 by reg_clk. The kit's scan
+# Chains 0 to 71 are clocked by clk and chain 72 by reg_clk. The kit's scan
 # flops time the scan input in every mode, whatever scan_en holds, so these
 # ports get a delay in each mode, set by the mode file as scan_port_delay.
 set core_scan_inputs {}
 set core_scan_outputs {}
-for {set chain 0} {$chain < 70} {incr chain} {
+for {set chain 0} {$chain < 72} {incr chain} {
     lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
     lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
 }

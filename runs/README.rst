@@ -1,0 +1,99 @@
+Runs
+====
+
+One row per run that reached a stage worth recording. Slack is setup at SS
+at 909 ps with 5% OCV, the 10% SRAM derate and the setup uncertainty; hold is
+at the same corner with ideal clocks until the clock tree exists. Area is
+standard cells plus macros. Placed figures come from the flow's own reports
+(``reports/place_timing.txt``, ``reports/place_figures.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - r01
+     - before 08d80eb
+     - tiu_lane_pair
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 35,598
+     - 
+   * - r01
+     - before 08d80eb
+     - atacamite_tiu
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 32,596
+     - 
+   * - r02
+     - before 8cad7f7
+     - atacamite_tiu
+     - placement
+     - -150
+     - -5,600
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - r02
+     - 8cad7f7
+     - atacamite_tiu
+     - placement
+     - +20.0
+     - 0
+     - +5.4
+     - 
+     - 
+     - 39,972
+     - 7,673
+   * - r03
+     - 080ab48
+     - tiu_lane_pair
+     - placement
+     - +29.4
+     - 0
+     - -6.7
+     - 
+     - 
+     - 37,054
+     - 10,345
+   * - r03
+     - 080ab48
+     - atacamite_tiu
+     - placement
+     - -0.3
+     - -0.4
+     - +5.1
+     - 
+     - 
+     - 37,157
+     - 7,247
+
+The overflow and DRC columns stay empty until the flow routes. Top area is
+the top's own cells; the partitions are counted at their level.
+
+Records
+-------
+
+* ``r01_first_synthesis.rst``: cell counts and the size parameter.
+* ``r02_first_placement.rst``: the first placements and the scan-enable bound.
+* ``r03_ci_baseline.rst``: the first clean CI run, figures at a commit.
