@@ -21,6 +21,7 @@ BLACKBOXES_atacamite_tiu := $(PARTITION)
 # The top places against the placed partition's abstract.
 ABSTRACT_FILES := $(PARTITION_DIR)/abstract/$(PARTITION).lef \
                   $(PARTITION_DIR)/abstract/$(PARTITION)_SS.lib \
+                  $(PARTITION_DIR)/abstract/$(PARTITION)_TT.lib \
                   $(PARTITION_DIR)/abstract/$(PARTITION)_FF.lib
 BLOCK_VIEWS_tiu_lane_pair :=
 BLOCK_VIEWS_atacamite_tiu := $(ABSTRACT_FILES)
@@ -43,6 +44,7 @@ $(1)_ENV := DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD)/$(1) REPORTS_DIR=$(BUILD)/$(1)
             SYNTH_BLACKBOXES="$$(BLACKBOXES_$(1))" CORNER=SS \
             BLOCK_LEFS="$$(filter %.lef,$$(BLOCK_VIEWS_$(1)))" \
             BLOCK_LIBS_SS="$$(filter %_SS.lib,$$(BLOCK_VIEWS_$(1)))" \
+            BLOCK_LIBS_TT="$$(filter %_TT.lib,$$(BLOCK_VIEWS_$(1)))" \
             BLOCK_LIBS_FF="$$(filter %_FF.lib,$$(BLOCK_VIEWS_$(1)))"
 $(1)_LAYOUT_FILES := $$(LAYOUT_FILES) $$(SDC_$(1)) flow/$(1)/config.tcl
 
@@ -87,6 +89,7 @@ $(PARTITION_DIR)/abstract.sha: $(PARTITION_DIR)/place.odb FORCE
 $(ABSTRACT_FILES) &: $(PARTITION_DIR)/abstract.sha
 	@mkdir -p $(PARTITION_DIR)/abstract
 	$($(PARTITION)_ENV) CORNER=SS $(call layout,flow/scripts/abstract.tcl,$(PARTITION_DIR)/logs/abstract_SS.log)
+	$($(PARTITION)_ENV) CORNER=TT $(call layout,flow/scripts/abstract.tcl,$(PARTITION_DIR)/logs/abstract_TT.log)
 	$($(PARTITION)_ENV) CORNER=FF $(call layout,flow/scripts/abstract.tcl,$(PARTITION_DIR)/logs/abstract_FF.log)
 
 FORCE:

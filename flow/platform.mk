@@ -23,6 +23,7 @@ corner_libs = $(foreach vt,LVT SLVT,\
               $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_$(1)_nldm_220123.lib
 export MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_128x64.lib
 export SLOW_LIB_FILES := $(call corner_libs,SS) $(MACRO_LIBS)
+export TYPICAL_LIB_FILES := $(call corner_libs,TT) $(MACRO_LIBS)
 export FAST_LIB_FILES := $(call corner_libs,FF) $(MACRO_LIBS)
 export SET_RC_TCL := $(PLATFORM_DIR)/setRC.tcl
 

@@ -3,8 +3,14 @@ foreach lef [concat $::env(SC_LEF) $::env(MACRO_LEFS) $::env(BLOCK_LEFS)] {
   read_lef $lef
 }
 
-set corner_libs [expr {$::env(CORNER) eq "FF" ? "$::env(FAST_LIB_FILES) $::env(BLOCK_LIBS_FF)" \
-                                               : "$::env(SLOW_LIB_FILES) $::env(BLOCK_LIBS_SS)"}]
+# LIBRARIES
+# One corner a session, named by CORNER.
+switch $::env(CORNER) {
+  SS { set corner_libs [concat $::env(SLOW_LIB_FILES) $::env(BLOCK_LIBS_SS)] }
+  TT { set corner_libs [concat $::env(TYPICAL_LIB_FILES) $::env(BLOCK_LIBS_TT)] }
+  FF { set corner_libs [concat $::env(FAST_LIB_FILES) $::env(BLOCK_LIBS_FF)] }
+  default { error "unknown corner $::env(CORNER)" }
+}
 foreach lib $corner_libs {
   read_liberty $lib
 }
