@@ -815,7 +815,7 @@ def main():
     settings = args.settings or str(ROOT / "flow" / args.level / "config.tcl")
     lefs = args.lef or sorted(glob.glob(str(PLATFORM_LEF / "*.lef")))
     if not args.lef and args.level != PARTITION:
-        lefs.append(str(ROOT / "build" / PARTITION / f"{PARTITION}.lef"))
+        lefs.append(str(ROOT / "build" / PARTITION / "abstract" / f"{PARTITION}.lef"))
     report = run(args.level, def_path, lefs, settings)
     report.show()
     return 1 if report.failed() else 0
