@@ -87,6 +87,28 @@ standard cells plus macros. Placed figures come from the flow's own reports
      - 
      - 37,157
      - 7,247
+   * - r04
+     - 90e27ec
+     - tiu_lane_pair
+     - placement
+     - +29.4
+     - 0
+     - -6.7
+     - 
+     - 
+     - 37,054
+     - 10,345
+   * - r04
+     - 90e27ec
+     - atacamite_tiu
+     - placement
+     - +8.7
+     - 0
+     - +5.6
+     - 
+     - 
+     - 37,006
+     - 6,865
 
 The overflow and DRC columns stay empty until the flow routes. Top area is
 the top's own cells; the partitions are counted at their level.
@@ -96,4 +118,4 @@ Records
 
 * ``r01_first_synthesis.rst``: cell counts and the size parameter.
 * ``r02_first_placement.rst``: the first placements and the scan-enable bound.
-* ``r03_ci_baseline.rst``: the first clean CI run, figures at a commit.
+* ``r03_ci_baseline.rst``: the first clean CI run, and r04, the flow at 90e27ec.
