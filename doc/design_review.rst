@@ -9,9 +9,9 @@ carries each fix. A second review of the plan on the same terms found the five
 cases in rows 27 to 31, and the plan carries those fixes too.
 
 A case is serious where it loses data, hangs the block or misses a target, and
-minor otherwise. No test below has run yet, so every entry in the last column
-is planned. A later change to the architecture gets the same review, and its
-findings are added here.
+minor otherwise. The last column names the bench run or check that covers
+each row, or says that it is still planned. A later change to the
+architecture gets the same review, and its findings are added here.
 
 .. list-table::
    :header-rows: 1
@@ -33,8 +33,7 @@ findings are added here.
        ``trk_start`` pulses at the start, not at the read-ahead. A uniform
        write waits until every lane of the group has started the last earlier
        reader.
-     - planned: read x, write x, read x in both groups and across a block
-       start, and the lockstep model
+     - bench run ``uniform`` case 1; the Murphi replay run is listed open
    * - 2
      - ``u5 = 7``, then ``@p0 r5 = a * b`` with p0 set in threads 0 to 15.
        Threads 16 to 31 kept a stale bank value instead of 7.
@@ -42,8 +41,7 @@ findings are added here.
      - The front end marks a destination tagged uniform (``ud``), masked
        threads take the latched uniform value, and the instruction counts as
        a reader for row 1.
-     - planned: a uniform value overwritten under a predicate, then read as a
-       vector
+     - bench run ``uniform`` case 2
    * - 3
      - Steering ignored divergence and predicate writes. A uniform add inside a
        masked region wrote inactive threads, and a uniform compare wrote a
@@ -52,8 +50,7 @@ findings are added here.
      - Divergence reaches the block only as predicates, with no hidden active
        mask. Predicated, predicate-writing, memory and thread-index
        instructions never go to the scalar path.
-     - planned: a predicated add on uniform sources, and a compare on uniform
-       sources
+     - bench run ``uniform`` case 2
    * - 4
      - With a broadcast every cycle, the two-entry staging register of the
        instruction buffer overflowed at the third read (about cycle 35) while
@@ -62,7 +59,7 @@ findings are added here.
      - A group gets a broadcast at most every other cycle. The write owns the
        SRAM port, the read takes the free cycle, and an entry is freed at the
        start.
-     - planned: a burst of 130 broadcasts into empty buffers
+     - bench run ``long`` case 2 (150 broadcasts into empty buffers)
    * - 5
      - ``ld r5``, then ``@!p0 r5 = r2 + r3``. The late return overwrote the
        newer value. Two thread returns to one pair also raced their
@@ -71,8 +68,7 @@ findings are added here.
      - The sequencer waits on a pending destination, returns are merged by
        thread pair and written once, and the pending bit clears at the bank
        write.
-     - planned: out-of-order returns against a later write to the same
-       register
+     - bench run ``memory`` case 1
    * - 6
      - Under the change order a read passed a lone queued write of the same
        word and read stale data. A same-word compare in the ECO would cost
@@ -80,15 +76,14 @@ findings are added here.
      - serious
      - Built into the base revision. Pending bits clear at the bank write and
        the arbiter's selects come from flops.
-     - planned: the last return of a load, then a dependent instruction, on
-       both revisions
+     - bench run ``memory`` case 1 on the base revision; the changed revision only by the partition's unit bench with the patch applied
    * - 7
      - Group 0 ran 200 instructions while group 1 sat at position 0. Group 0
        was held, its buffers filled and the shared intake stopped.
      - serious
      - The slowest position, the holds and the grant are kept per group, over
        that group's lanes.
-     - planned: one group busy and the other idle, then the roles swapped
+     - bench run ``long`` cases 1 and 2
    * - 8
      - Tag clears and map changes through the register port landed at no
        defined point in the stream. A late clear wiped a new block's first
@@ -96,8 +91,7 @@ findings are added here.
      - serious
      - A ``BLOCK`` instruction clears its group's tags in stream order. Map
        writes are taken only while both groups are idle.
-     - planned: a block start followed by a uniform instruction, and map
-       writes at each stage of traffic
+     - bench runs ``uniform`` case 1 and ``registers`` cases 5 to 7
    * - 9
      - Core reset alone. Request credits restarted at 0 while the memory owed
        none, so the first load never left, and returns in flight landed in
@@ -106,8 +100,7 @@ findings are added here.
      - The memory side is reset with the core (see the integration notes).
        Reset reaches every flop through the same number of stages, and the
        port behaviour is stated against its latency.
-     - planned: a one-cycle core reset in mid-traffic, and an access in the
-       first cycle after each reset
+     - bench run ``resets`` cases 1 to 5
    * - 10
      - Register-port crossing under resets. A core reset just after an
        acknowledge cleared the read data. A register-side reset cleared the
@@ -116,15 +109,14 @@ findings are added here.
      - The held fields are flops without reset, the core-reset status is
        synchronized to ``reg_clk``, and the core serves a request only after
        it has seen it low.
-     - planned: a core reset swept over the cycles after an acknowledge, and
-       a register-side reset during an access
+     - bench run ``resets`` cases 6 to 9
    * - 11
      - Tracker loop. Update, eight-way minimum, compare and grant in one cycle
        closed at about 1.14 ns in LVT in a trial synthesis, against 909 ps.
      - serious
      - The group's slowest position is registered from the registered
        positions, one cycle older, which can only under-read.
-     - planned: placed timing of the top at SS
+     - placed timing of the top at SS, +8.7 ps (run r04)
    * - 12
      - No clock-latency plan across the boundary. About 2,000 registered
        partition inputs saw 100 to 230 ps of hold deficit, some 15,000 hold
@@ -133,8 +125,7 @@ findings are added here.
      - The partition's insertion delay is budgeted (about 250 ps at SS), and
        the top balances its boundary registers to it from the partition's
        timing views.
-     - planned: flat timing at SS and FF, and the hold-buffer count in the run
-       table
+     - planned: flat timing at SS and FF after the clock trees, and the hold-buffer count in the run table
    * - 13
      - A bank channel of 12 x 42 um held about 600 write-back flops and 740
        hold buffers, 94 to 98% of its usable rows, with no room for the change
@@ -143,7 +134,7 @@ findings are added here.
      - Write-back queues and arbiters move to the channel's mouth, only the
        select, merge and hold buffers stay in the channel, and the instruction
        buffers move to the side edges.
-     - planned: the first partition placement, with a channel density figure
+     - first partition placements (runs r02, r04): cell density 6 to 7% in the channels and 21 to 25% at their mouths
    * - 14
      - Top drop share. The SRAMs alone draw 1.2 W/mm2. With a 2% share and one
        feed point a bump, the top read about 2.0% from the SRAMs alone.
@@ -158,60 +149,58 @@ findings are added here.
      - serious
      - Scoreboard and bypass on the scalar path. The one-a-cycle target is
        for independent instructions.
-     - planned: dependent and independent uniform chains
+     - bench run ``uniform`` case 3
    * - 16
      - The sequencer had no stall for late operands, a full request queue or
        write-back space. A masked three-source instruction needs more than 32
        cycles.
      - serious
      - Those stalls are in, and an instruction takes at least 32 cycles.
-     - planned: masked three-source instructions during a return burst, and
-       stores with credits withheld
+     - bench run ``memory`` case 2
    * - 17
      - With two thread-pair slots, repeated ``FADD r1 = r2 + r4`` ran at 0.67
        a cycle.
      - serious
      - Four pair slots, with read-ahead, FMA latency and queue wait under 32
        cycles.
-     - planned: the workload at 16 thread-operations a cycle with the worst
-       register mixes
+     - bench run ``workload``, 16.000 thread-operations a cycle over eight register mixes
    * - 18
      - A stall at the centre against two spine registers. Instructions in
        flight had nowhere to go.
      - minor
      - A landing buffer of eight entries against a six-cycle credit loop, with
        credits back to the west edge.
-     - planned: a stall at every cycle offset during full-rate intake
+     - bench runs ``uniform`` case 3, ``long`` case 2 and the random runs
    * - 19
      - Registering ``scan_en`` at the partition pins would shift chain data
        onto every SE pin.
      - minor
      - The scan ports are exempt from the pin-register rule, and ``scan_en``
        gets a buffer tree.
-     - planned: the scan shift simulation through every chain
+     - the scan-shift check on the placed partition (eight chains shift); the top's chains after routing are planned
    * - 20
      - Positions and hazard records wrap.
      - minor
      - Positions of 9 bits, compared by modular difference. Records expire
        (row 27).
-     - planned: over 512 instructions at window 127
+     - bench run ``long`` case 1
    * - 21
      - Gated flops with a synchronous reset saw no clock during reset.
      - minor
      - Every clock gate's enable includes its domain's reset.
-     - planned: the four-state reset simulation
+     - the four-state reset check on the RTL and on the placed netlists
    * - 22
      - With one lane a partition, the missing lanes stalled the tracker.
      - minor
      - The tracker and the lane map follow the size parameter.
-     - planned: an RTL run at size 1
+     - the partition's and front end's unit benches at size 1, with a copy of the package; the top bench cannot override the size
    * - 23
      - Error inputs: a window of 0, unmapped addresses and returns with
        unknown tags.
      - minor
      - A window of 0 is taken as 1. An unmapped address is acknowledged and
        reads 0. An unknown return is dropped and sets a sticky error bit.
-     - planned: one test each
+     - bench run ``registers`` cases 2 and 4
    * - 24
      - Sixteen lane operations and one uniform instruction a cycle cannot
        pass one intake slot a cycle together (at most 15 uniform in 16 cycles
@@ -219,7 +208,7 @@ findings are added here.
      - minor
      - Separate measuring windows for the two targets, and the combined rate
        is printed.
-     - planned: the workload run
+     - bench run ``workload`` (separate windows, combined rate printed)
    * - 25
      - The SRAM area was taken as 3,440 um2 against 3,531 from the LEF
        outlines. Mirrored partitions and rounded placements missed the top's
@@ -227,7 +216,7 @@ findings are added here.
      - minor
      - Area corrected. The partition height moves in 8.64 um steps, and
        placements are snapped, with the mirrored copies' offset.
-     - planned: the reserved-band check on the top
+     - the target check's reserved-band item on the placed partition (run r04); on the routed top, planned
    * - 26
      - The centre arbiter needed about 2,140 wires along the spine, which
        holds about 820 tracks.
@@ -243,8 +232,7 @@ findings are added here.
      - A valid bit a record, and a sweep of one record a group every cycle
        that clears each record the group's slowest position has passed. An
        invalid record never blocks.
-     - planned: over 512 instructions after a lane read of a uniform
-       register, then a uniform write to it
+     - bench run ``long`` case 1
    * - 28
      - A predicated load to a uniform-tagged register. Its masked threads need
        the latched uniform value, but both latched sets are reused before the
@@ -254,28 +242,24 @@ findings are added here.
      - Masked threads of such a load end with the uniform value, which they
        take while the load issues. A wholly masked pair is written then, and a
        partly masked pair's return-buffer entry is filled then.
-     - planned: a predicated load to a uniform register, with slow returns and
-       later instructions in between
+     - bench run ``memory`` case 3
    * - 29
      - A predicated write latched its destination's uniform value before that
        value arrived, because the broadcast wait covered only uniform sources.
      - serious
      - The same broadcast wait for a lane instruction whose destination is
        tagged uniform.
-     - planned: a uniform write followed at once by a predicated lane write to
-       the same register
+     - bench run ``uniform`` case 2
    * - 30
      - A lane moved to the other group kept its old position, which could hold
        its new group for good.
      - serious
      - A taken map write restarts the window. Positions, slowest-position
        registers and sent counts go to zero and hazard records are cleared.
-     - planned: a map change after groups of unequal length, then traffic in
-       both groups
+     - bench run ``long`` case 2
    * - 31
      - The order of a store and a load to one address was undefined.
      - serious
      - Each lane's requests leave in program order, and the memory performs
        requests to one address in port order (see the Interface, Memory port).
-     - planned: a store, then a load of the same address, in one lane and
-       across lanes, against a memory model that reorders other addresses
+     - bench run ``memory`` case 3 and the request-stream check of every case
