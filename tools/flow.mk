@@ -11,6 +11,10 @@ export SDC_READ_DIR ?= /opt/signoff
 # $(call synthesize,log)
 synthesize = $(GATESYN) tools/synth.tcl > $(1) 2>&1
 
+# Settings of the layout tool's own, which the layout scripts source after
+# loading a design.
+export LAYOUT_TOOL_SETTINGS ?= $(CURDIR)/tools/layout_settings.tcl
+
 # $(call layout,script,log)
 layout = $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) $(1) > $(2) 2>&1
 
