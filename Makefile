@@ -18,7 +18,10 @@ SDC_atacamite_tiu ?= constraints/atacamite_tiu/flow.sdc
 BLACKBOXES_tiu_lane_pair :=
 BLACKBOXES_atacamite_tiu := $(PARTITION)
 
-# The top places against the placed partition's abstract.
+# The top is laid out against the finished partition's abstract. With
+# ABSTRACT_STAGE=place it can start from the placed partition instead, whose
+# views have ideal clocks and estimated wires.
+ABSTRACT_STAGE ?= final
 ABSTRACT_FILES := $(PARTITION_DIR)/abstract/$(PARTITION).lef \
                   $(PARTITION_DIR)/abstract/$(PARTITION)_SS.lib \
                   $(PARTITION_DIR)/abstract/$(PARTITION)_TT.lib \
@@ -30,10 +33,18 @@ rtl_files = $(shell sed -e 's/[#].*//' -e 's|//.*||' $(RTL_LIST) 2>/dev/null | \
               while read f; do [ -z "$$f" ] && continue; \
               if [ -f "$$f" ]; then echo "$$f"; else echo "$(dir $(RTL_LIST))$$f"; fi; done)
 SYNTH_FILES := flow/platform.mk tools/flow.mk tools/synth.tcl
-LAYOUT_FILES := flow/platform.mk tools/flow.mk flow/scripts/load.tcl
+LAYOUT_FILES := flow/platform.mk tools/flow.mk tools/layout_settings.tcl flow/scripts/load.tcl
+REPORT_FILES := flow/scripts/reports.tcl flow/scripts/clock_report.tcl
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: all FORCE $(foreach l,$(LEVELS),synth-$(l) floorplan-$(l) place-$(l)) abstract-$(PARTITION)
-all: place-atacamite_tiu
+GDS_BLOCKS_tiu_lane_pair :=
+GDS_BLOCKS_atacamite_tiu := $(PARTITION_DIR)/final.gds
+
+STAGE_TARGETS := synth floorplan place cts route final
+.PHONY: all layout FORCE abstract-$(PARTITION) \
+        $(foreach l,$(LEVELS),$(foreach stage,$(STAGE_TARGETS),$(stage)-$(l)))
+all: layout
+layout: final-tiu_lane_pair final-atacamite_tiu
 
 # STAGES OF ONE LEVEL
 # Each stage stamps the content of its inputs, and runs again only when that
@@ -46,11 +57,15 @@ $(1)_ENV := DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD)/$(1) REPORTS_DIR=$(BUILD)/$(1)
             BLOCK_LIBS_SS="$$(filter %_SS.lib,$$(BLOCK_VIEWS_$(1)))" \
             BLOCK_LIBS_TT="$$(filter %_TT.lib,$$(BLOCK_VIEWS_$(1)))" \
             BLOCK_LIBS_FF="$$(filter %_FF.lib,$$(BLOCK_VIEWS_$(1)))"
-$(1)_LAYOUT_FILES := $$(LAYOUT_FILES) $$(SDC_$(1)) flow/$(1)/config.tcl
+$(1)_LAYOUT_FILES := $$(LAYOUT_FILES) $$(SDC_$(1)) $$(wildcard $$(dir $$(SDC_$(1)))common.sdc) \
+                      flow/$(1)/config.tcl
 
 synth-$(1): $(BUILD)/$(1)/synth.v
 floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
 place-$(1): $(BUILD)/$(1)/place.odb $(BUILD)/$(1)/place.png
+cts-$(1): $(BUILD)/$(1)/cts.odb
+route-$(1): $(BUILD)/$(1)/route.odb
+final-$(1): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.png
 
 $(BUILD)/$(1)/synth.sha: FORCE
 	@$$(STAMP) $$@ --text "$$(BLACKBOXES_$(1))" $$(SYNTH_FILES) $$(SDC_$(1)) $(RTL_LIST) $$(rtl_files)
@@ -74,23 +89,59 @@ $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.sha
 	$$($(1)_ENV) $$(call layout,flow/scripts/place.tcl,$$(@D)/logs/place.log)
 
 $(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.odb flow/scripts/image.tcl
-	$$($(1)_ENV) $$(call draw,flow/scripts/image.tcl,$$(@D)/logs/image.log)
+	$$($(1)_ENV) IMAGE_STAGE=place $$(call draw,flow/scripts/image.tcl,$$(@D)/logs/image.log)
+
+$(BUILD)/$(1)/cts.sha: $(BUILD)/$(1)/place.odb FORCE
+	@$$(STAMP) $$@ $$($(1)_LAYOUT_FILES) $$(BLOCK_VIEWS_$(1)) $(BUILD)/$(1)/place.odb \
+	  flow/scripts/cts.tcl $(REPORT_FILES)
+
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.sha
+	$$($(1)_ENV) $$(call layout,flow/scripts/cts.tcl,$$(@D)/logs/cts.log)
+
+$(BUILD)/$(1)/route.sha: $(BUILD)/$(1)/cts.odb FORCE
+	@$$(STAMP) $$@ $$($(1)_LAYOUT_FILES) $$(BLOCK_VIEWS_$(1)) $(BUILD)/$(1)/cts.odb \
+	  flow/scripts/route.tcl $(REPORT_FILES)
+
+$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.sha
+	$$($(1)_ENV) $$(call layout,flow/scripts/route.tcl,$$(@D)/logs/route.log)
+
+# FINISH
+# Fill, the final database, DEF, netlist and parasitics, then the GDS with
+# the cells' and blocks' layouts, and a picture.
+$(BUILD)/$(1)/final.sha: $(BUILD)/$(1)/route.odb FORCE
+	@$$(STAMP) $$@ $$($(1)_LAYOUT_FILES) $$(BLOCK_VIEWS_$(1)) $(BUILD)/$(1)/route.odb \
+	  flow/scripts/final.tcl
+
+$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef &: \
+    $(BUILD)/$(1)/final.sha
+	$$($(1)_ENV) $$(call layout,flow/scripts/final.tcl,$$(@D)/logs/final.log)
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/scripts/stream.py $$(GDS_BLOCKS_$(1))
+	$(KLAYOUT_PYTHON) flow/scripts/stream.py --def $$< --top $(1) --tech $(LAYER_MAP_TECH) \
+	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $$(filter %.lef,$$(BLOCK_VIEWS_$(1))) \
+	  --gds $(SC_GDS) $$(GDS_BLOCKS_$(1)) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $$@ > $$(@D)/logs/stream.log 2>&1
+
+$(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.def flow/scripts/image.tcl
+	$$($(1)_ENV) IMAGE_STAGE=final $$(call draw,flow/scripts/image.tcl,$$(@D)/logs/final_image.log)
 endef
 $(foreach l,$(LEVELS),$(eval $(call level_rules,$(l))))
 
 # PARTITION ABSTRACT
 # LEF and one Liberty view a corner, each corner in a session of its own.
 abstract-$(PARTITION): $(ABSTRACT_FILES)
+final-$(PARTITION): $(ABSTRACT_FILES)
 
-$(PARTITION_DIR)/abstract.sha: $(PARTITION_DIR)/place.odb FORCE
-	@$(STAMP) $@ $($(PARTITION)_LAYOUT_FILES) $(PARTITION_DIR)/place.odb \
+ABSTRACT_SOURCE := $(PARTITION_DIR)/$(ABSTRACT_STAGE).odb $(if $(filter final,$(ABSTRACT_STAGE)),$(PARTITION_DIR)/final.spef)
+
+$(PARTITION_DIR)/abstract.sha: $(ABSTRACT_SOURCE) FORCE
+	@$(STAMP) $@ --text "$(ABSTRACT_STAGE)" $($(PARTITION)_LAYOUT_FILES) $(ABSTRACT_SOURCE) \
 	  flow/scripts/abstract.tcl
 
 $(ABSTRACT_FILES) &: $(PARTITION_DIR)/abstract.sha
 	@mkdir -p $(PARTITION_DIR)/abstract
-	$($(PARTITION)_ENV) CORNER=SS $(call layout,flow/scripts/abstract.tcl,$(PARTITION_DIR)/logs/abstract_SS.log)
-	$($(PARTITION)_ENV) CORNER=TT $(call layout,flow/scripts/abstract.tcl,$(PARTITION_DIR)/logs/abstract_TT.log)
-	$($(PARTITION)_ENV) CORNER=FF $(call layout,flow/scripts/abstract.tcl,$(PARTITION_DIR)/logs/abstract_FF.log)
+	$($(PARTITION)_ENV) ABSTRACT_STAGE=$(ABSTRACT_STAGE) CORNER=SS $(call layout,flow/scripts/abstract.tcl,$(PARTITION_DIR)/logs/abstract_SS.log)
+	$($(PARTITION)_ENV) ABSTRACT_STAGE=$(ABSTRACT_STAGE) CORNER=TT $(call layout,flow/scripts/abstract.tcl,$(PARTITION_DIR)/logs/abstract_TT.log)
+	$($(PARTITION)_ENV) ABSTRACT_STAGE=$(ABSTRACT_STAGE) CORNER=FF $(call layout,flow/scripts/abstract.tcl,$(PARTITION_DIR)/logs/abstract_FF.log)
 
 FORCE:
 

@@ -37,3 +37,17 @@ export TAP_CELL_NAME := TAPCELL_ASAP7_75t_L
 export TIEHI_CELL_AND_PORT := TIEHIx1_ASAP7_75t_L H
 export TIELO_CELL_AND_PORT := TIELOx1_ASAP7_75t_L L
 export MAKE_TRACKS := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Rows are filled after routing with plain fillers only, since decap cells
+# that come after the wires can break spacing to them. Each gap takes the
+# fillers of the Vt beside it, so all three are listed.
+export FILL_CELLS := $(foreach vt,L SL R,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# Layouts of the kit's cells, and the layer map for streaming out. The kit
+# ships no layout of either SRAM, so those cells stay empty in the GDS.
+export SC_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+                 $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+                 $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+export GDS_ALLOW_EMPTY := fakeram.*
+export LAYER_MAP_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+export EXTRACTION_RULES := $(PLATFORM_DIR)/rcx_patterns.rules

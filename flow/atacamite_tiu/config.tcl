@@ -1,6 +1,10 @@
 # FLOORPLAN
 set channel_aim 10.0            ;# between partitions and at the die edge, at most 12
-set spine_aim 24.0
+# The spine's height is set by its east-west wiring. At 21.6 um, the legal
+# height nearest the 24 um first planned, global routing sent the buses in
+# zigzags over the partitions' bands and missed the clock by 0.6 ns, so the
+# spine takes the next legal height, 30.24 um.
+set spine_aim 30.0
 set pin_layers {M4 M6}
 set pin_track_step 3            ;# tracks from one port to the next on its layer
 set macro_halo {0.0 0.0}       ;# the partitions lie outside the core
@@ -33,6 +37,7 @@ set clock_layers M4-M7
 
 # SCAN
 # Chains 64 to 71 hold the top's own clk flops and chain 72 its reg_clk flops.
+# The partitions' chains take the bits below them, eight a partition.
 set scan_chains {clk {64 65 66 67 68 69 70 71} reg_clk {72}}
 set scan_chain_limit 1500
 set scan_sync_first_stage *sync_stage1*   ;# no chain may end on one

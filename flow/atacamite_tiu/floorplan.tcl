@@ -179,13 +179,18 @@ set west_ports [ordered_ports $block {
   mem_req_valid mem_req_data mem_req_credit mem_rsp_credit mem_rsp_valid mem_rsp_tag mem_rsp_data
 }]
 # Scan ports of the south row's partitions lie south of the register port,
-# those of the north row north of it.
-set east_ports [ordered_ports $block {
-  {scan_in 32 63} {scan_out 32 63}
+# those of the north row north of it. The ranges follow the top's own chains
+# in the settings.
+set top_chains [concat {*}[dict values $scan_chains]]
+set top_first [tcl::mathfunc::min {*}$top_chains]
+set top_last [tcl::mathfunc::max {*}$top_chains]
+set north_last [expr {$top_first / 2 - 1}]
+set east_ports [ordered_ports $block [subst {
+  {scan_in [expr {$north_last + 1}] [expr {$top_first - 1}]} {scan_out [expr {$north_last + 1}] [expr {$top_first - 1}]}
   reg_clk reg_rst_n reg_req reg_write reg_addr reg_wdata reg_ack reg_rdata
-  scan_en {scan_in 64 72} {scan_out 64 72}
-  {scan_in 0 31} {scan_out 0 31}
-}]
+  scan_en {scan_in $top_first $top_last} {scan_out $top_first $top_last}
+  {scan_in 0 $north_last} {scan_out 0 $north_last}
+}]]
 if {[llength $west_ports] + [llength $east_ports] != [llength [$block getBTerms]]} {
   error "the pin order names [expr {[llength $west_ports] + [llength $east_ports]}] of [llength [$block getBTerms]] ports"
 }

@@ -1,4 +1,4 @@
-set load_stage place
+set load_stage $::env(ABSTRACT_STAGE)
 source $::env(FLOW_DIR)/scripts/load.tcl
 set corner $::env(CORNER)
 set design $::env(DESIGN_NAME)
@@ -9,10 +9,21 @@ set abstract_dir $::env(RESULTS_DIR)/abstract
 # also covers the files that the constraints source.
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
+if {$load_stage ne "place"} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FILE)
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
-estimate_parasitics -placement
+
+# A placed partition is timed on estimates with ideal clocks, a finished one
+# on its extracted wires and its own clock tree.
+if {$load_stage eq "place"} {
+  estimate_parasitics -placement
+} else {
+  set_propagated_clock [all_clocks]
+  read_spef $::env(RESULTS_DIR)/$load_stage.spef
+}
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $abstract_dir/${design}_$corner.lib
 if {$corner eq "SS"} {

@@ -4,15 +4,28 @@ foreach lef [concat $::env(SC_LEF) $::env(MACRO_LEFS) $::env(BLOCK_LEFS)] {
 }
 
 # LIBRARIES
-# One corner a session, named by CORNER.
-switch $::env(CORNER) {
-  SS { set corner_libs [concat $::env(SLOW_LIB_FILES) $::env(BLOCK_LIBS_SS)] }
-  TT { set corner_libs [concat $::env(TYPICAL_LIB_FILES) $::env(BLOCK_LIBS_TT)] }
-  FF { set corner_libs [concat $::env(FAST_LIB_FILES) $::env(BLOCK_LIBS_FF)] }
-  default { error "unknown corner $::env(CORNER)" }
+# One corner a session, named by CORNER, unless the stage lists several in
+# load_corners before it sources this file.
+proc corner_libraries {corner} {
+  switch $corner {
+    SS { return [concat $::env(SLOW_LIB_FILES) $::env(BLOCK_LIBS_SS)] }
+    TT { return [concat $::env(TYPICAL_LIB_FILES) $::env(BLOCK_LIBS_TT)] }
+    FF { return [concat $::env(FAST_LIB_FILES) $::env(BLOCK_LIBS_FF)] }
+  }
+  error "unknown corner $corner"
 }
-foreach lib $corner_libs {
-  read_liberty $lib
+
+if {[info exists load_corners]} {
+  define_corners {*}$load_corners
+  foreach corner $load_corners {
+    foreach lib [corner_libraries $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib [corner_libraries $::env(CORNER)] {
+    read_liberty $lib
+  }
 }
 
 if {[info exists load_stage]} {
@@ -25,3 +38,8 @@ if {[info exists load_stage]} {
 source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FLOW_DIR)/$::env(DESIGN_NAME)/config.tcl
+
+# Settings of the layout tool's own, which stay with the rest of what names it.
+if {[info exists ::env(LAYOUT_TOOL_SETTINGS)] && $::env(LAYOUT_TOOL_SETTINGS) ne ""} {
+  source $::env(LAYOUT_TOOL_SETTINGS)
+}

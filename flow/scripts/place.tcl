@@ -36,6 +36,10 @@ foreach region [[ord::get_db_block] getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# Every port that switches gets a buffer of its own, so that no port meets
+# logic directly, whatever the netlist has behind it.
+buffer_ports
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

@@ -79,3 +79,70 @@ proc report_placement_figures {file density_regions} {
   }
   close $out
 }
+
+# TIMING BY CORNER
+proc corner_figures {corner side} {
+  set ends [find_timing_paths -scenes $corner -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 \
+              -slack_max 0]
+  set total 0.0
+  foreach end $ends {
+    set total [expr {$total + [get_property $end slack]}]
+  }
+  set worst [find_timing_paths -scenes $corner -path_delay $side -group_path_count 1 -sort_by_slack]
+  set slack [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : "none"}]
+  return [list $slack $total [llength $ends]]
+}
+
+proc report_corner_timing {file corners path_count} {
+  set out [open $file w]
+  foreach corner $corners {
+    foreach side {max min} name {setup hold} {
+      lassign [corner_figures $corner $side] slack total count
+      puts $out [format "%s %-5s wns %8.1f ps  tns %10.1f ps  violating endpoints %d" $corner $name $slack $total $count]
+    }
+  }
+  foreach corner $corners {
+    foreach side {max min} name {setup hold} {
+      puts $out ""
+      puts $out "$corner $name, worst paths"
+      puts $out [format "%9s  %-64s %s" slack startpoint endpoint]
+      foreach path [find_timing_paths -scenes $corner -path_delay $side -group_path_count $path_count -sort_by_slack] {
+        puts $out [format "%9.1f  %-64s %s" [get_property $path slack] \
+                     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+      }
+    }
+  }
+  close $out
+}
+
+# CELLS
+# Hold buffers are counted by the name that hold repair gives them.
+proc report_cell_figures {file} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set counts [dict create cells 0 area 0.0 clock 0 hold 0 fill 0]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+      dict incr counts fill
+      continue
+    }
+    dict incr counts cells
+    dict set counts area [expr {[dict get $counts area] + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} {
+      dict incr counts clock
+    }
+    if {[string match hold* [$inst getName]]} {
+      dict incr counts hold
+    }
+  }
+  set out [open $file w]
+  puts $out [format "cells %d without taps and fill, area %.1f um2" [dict get $counts cells] [dict get $counts area]]
+  puts $out [format "clock tree buffers %d" [dict get $counts clock]]
+  puts $out [format "hold buffers %d" [dict get $counts hold]]
+  puts $out [format "fill and decap cells %d" [dict get $counts fill]]
+  close $out
+}

@@ -33,3 +33,15 @@ set clock_layers M4-M6
 set scan_chains {clk {0 1 2 3 4 5 6 7}}
 set scan_chain_limit 1500
 set scan_sync_first_stage *sync_stage1*   ;# no chain may end on one
+
+# CLOCK TREE
+set clock_root_cell BUFx16f_ASAP7_75t_L
+set clock_tree_cells {BUFx12f_ASAP7_75t_L}
+set clock_wire_layer M5
+set sram_masters {fakeram_256x64 fakeram7_128x64}
+set setup_margin 10.0           ;# ps
+set hold_margin 5.0             ;# ps
+
+# ROUTING
+set route_top_layer M6
+set global_route_adjustment 0.3
