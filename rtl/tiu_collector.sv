@@ -204,11 +204,6 @@ module tiu_collector #(
     if (rst) begin
       alloc_ptr_q <= '0;
       issue_ptr_q <= '0;
-      for (int s = 0; s < SLOTS; s++) begin
-        slot_valid_q[s] <= 1'b0;
-        want0_q[s] <= '0;
-        want1_q[s] <= '0;
-      end
     end else begin
       if (alloc_valid) begin
         alloc_ptr_q <= alloc_ptr_q + 2'd1;
@@ -216,31 +211,55 @@ module tiu_collector #(
       if (issue_done) begin
         issue_ptr_q <= issue_ptr_q + 2'd1;
       end
-      for (int s = 0; s < SLOTS; s++) begin
-        if (alloc_valid && alloc_ptr_q == 2'(s)) begin
-          slot_valid_q[s] <= 1'b1;
-          want0_q[s] <= alloc_need & ~alloc_bank;
-          want1_q[s] <= alloc_need & alloc_bank;
-        end else begin
-          if (issue_done && issue_ptr_q == 2'(s)) begin
-            slot_valid_q[s] <= 1'b0;
-          end
-          want0_q[s] <= want0_q[s] & ~read_grant0[s*OPS +: OPS];
-          want1_q[s] <= want1_q[s] & ~read_grant1[s*OPS +: OPS];
-        end
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < SLOTS; s++) begin
-      if (alloc_valid && alloc_ptr_q == 2'(s)) begin
-        slot_q_q[s] <= alloc_q;
-        slot_set_q[s] <= alloc_set;
-        slot_mask_q[s] <= alloc_mask;
-        slot_rows_q[s] <= alloc_rows;
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic           alloc_here;
+    logic           valid_q;
+    logic [OPS-1:0] want_bank0_q;
+    logic [OPS-1:0] want_bank1_q;
+    logic [3:0]     pair_q;
+    logic           set_q;
+    logic [1:0]     mask_q;
+    logic [15:0]    rows_q;
+
+    assign alloc_here = alloc_valid && alloc_ptr_q == 2'(s);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        valid_q <= 1'b0;
+        want_bank0_q <= '0;
+        want_bank1_q <= '0;
+      end else if (alloc_here) begin
+        valid_q <= 1'b1;
+        want_bank0_q <= alloc_need & ~alloc_bank;
+        want_bank1_q <= alloc_need & alloc_bank;
+      end else begin
+        if (issue_done && issue_ptr_q == 2'(s)) begin
+          valid_q <= 1'b0;
+        end
+        want_bank0_q <= want_bank0_q & ~read_grant0[s*OPS +: OPS];
+        want_bank1_q <= want_bank1_q & ~read_grant1[s*OPS +: OPS];
       end
     end
+
+    always_ff @(posedge clk) begin
+      if (alloc_here) begin
+        pair_q <= alloc_q;
+        set_q <= alloc_set;
+        mask_q <= alloc_mask;
+        rows_q <= alloc_rows;
+      end
+    end
+
+    assign slot_valid_q[s] = valid_q;
+    assign want0_q[s] = want_bank0_q;
+    assign want1_q[s] = want_bank1_q;
+    assign slot_q_q[s] = pair_q;
+    assign slot_set_q[s] = set_q;
+    assign slot_mask_q[s] = mask_q;
+    assign slot_rows_q[s] = rows_q;
   end
 
   // LATCHED UNIFORM SOURCES

@@ -33,21 +33,16 @@ module tiu_fma #(
   localparam logic [1:0] SPECIAL_NAN = 2'd3;
 
   // VALID AND TAG
-  logic [FMA_LATENCY-1:0] valid_q;
-  logic [TAG_W-1:0]       tag_q [FMA_LATENCY];
+  logic [FMA_LATENCY-1:0]            valid_q;
+  logic [FMA_LATENCY-1:0][TAG_W-1:0] tag_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       valid_q <= '0;
-      for (int i = 0; i < FMA_LATENCY; i++) begin
-        tag_q[i] <= '0;
-      end
+      tag_q <= '0;
     end else begin
       valid_q <= {valid_q[FMA_LATENCY-2:0], in_valid};
-      tag_q[0] <= in_tag;
-      for (int i = 1; i < FMA_LATENCY; i++) begin
-        tag_q[i] <= tag_q[i-1];
-      end
+      tag_q <= {tag_q[FMA_LATENCY-2:0], in_tag};
     end
   end
 

@@ -69,12 +69,19 @@ module tiu_fma_alu (
   assign shift_left = op == OP_SHL;
   assign shift_fill = (op == OP_SRA) & a[31];
 
-  always_comb begin
-    for (int i = 0; i < 32; i++) begin
-      a_reversed[i] = a[31-i];
-      shifted_reversed[i] = shifted[31-i];
-    end
-  end
+  // Bit reversal as five swap steps of whole words, which are only wiring
+  function automatic logic [31:0] reverse(input logic [31:0] word);
+    logic [31:0] value;
+    value = {word[15:0], word[31:16]};
+    value = ((value & 32'h00FF_00FF) << 8) | ((value >> 8) & 32'h00FF_00FF);
+    value = ((value & 32'h0F0F_0F0F) << 4) | ((value >> 4) & 32'h0F0F_0F0F);
+    value = ((value & 32'h3333_3333) << 2) | ((value >> 2) & 32'h3333_3333);
+    value = ((value & 32'h5555_5555) << 1) | ((value >> 1) & 32'h5555_5555);
+    return value;
+  endfunction
+
+  assign a_reversed = reverse(a);
+  assign shifted_reversed = reverse(shifted);
 
   assign shift_in = shift_left ? a_reversed : a;
   assign shifted = 32'({{32{shift_fill}}, shift_in} >> b[4:0]);

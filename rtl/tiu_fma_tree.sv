@@ -24,14 +24,13 @@ module tiu_fma_tree (
   // PARTIAL PRODUCTS
   // Only the bits that an integer product (columns below 32) or an FP32
   // product (both operands below 2^24) can use are built.
+  function automatic logic [31:0] used_bits(input int row);
+    return (row < 24) ? (32'hFFFF_FFFF >> row) | 32'h00FF_FFFF : 32'hFFFF_FFFF >> row;
+  endfunction
+
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      level0[i] = '0;
-      for (int j = 0; j < 32; j++) begin
-        if ((i + j < 32) || (i < 24 && j < 24)) begin
-          level0[i][i+j] = multiplier[i] & multiplicand[j];
-        end
-      end
+      level0[i] = (W'(multiplicand & used_bits(i)) & {W{multiplier[i]}}) << i;
     end
   end
 

@@ -71,8 +71,6 @@ module tiu_lsu #(
   // destination stays pending until the count is zero after the last pair.
   logic             trk_valid_q [TRACKERS];
   logic [4:0]       trk_rd_q    [TRACKERS];
-  logic [4:0]       trk_count_q [TRACKERS];
-  logic             trk_done_q  [TRACKERS];
   logic             pair_owed;
   logic             last_pair;
 
@@ -90,34 +88,41 @@ module tiu_lsu #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int j = 0; j < TRACKERS; j++) begin
-        trk_valid_q[j] <= 1'b0;
-        trk_count_q[j] <= '0;
-        trk_done_q[j] <= 1'b0;
-      end
-    end else begin
-      for (int j = 0; j < TRACKERS; j++) begin
-        if (trk_alloc && trk_free_index == TRK_W'(j)) begin
-          trk_valid_q[j] <= 1'b1;
-          trk_rd_q[j] <= trk_alloc_rd;
-          trk_count_q[j] <= '0;
-          trk_done_q[j] <= 1'b0;
-        end else begin
-          trk_count_q[j] <= trk_count_q[j]
-                            + 5'(pair_owed && in_trk == TRK_W'(j))
-                            - 5'(load_done0 && load_done_trk0 == TRK_W'(j))
-                            - 5'(load_done1 && load_done_trk1 == TRK_W'(j));
-          if (last_pair && in_trk == TRK_W'(j)) begin
-            trk_done_q[j] <= 1'b1;
-          end
-          if (trk_valid_q[j] && trk_done_q[j] && trk_count_q[j] == 5'd0) begin
-            trk_valid_q[j] <= 1'b0;
-          end
+  for (genvar j = 0; j < TRACKERS; j++) begin : g_trk
+    logic       alloc_here;
+    logic       valid_q;
+    logic [4:0] rd_q;
+    logic [4:0] count_q;
+    logic       done_q;
+
+    assign alloc_here = trk_alloc && trk_free_index == TRK_W'(j);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        valid_q <= 1'b0;
+        count_q <= '0;
+        done_q <= 1'b0;
+      end else if (alloc_here) begin
+        valid_q <= 1'b1;
+        rd_q <= trk_alloc_rd;
+        count_q <= '0;
+        done_q <= 1'b0;
+      end else begin
+        count_q <= count_q
+                   + 5'(pair_owed && in_trk == TRK_W'(j))
+                   - 5'(load_done0 && load_done_trk0 == TRK_W'(j))
+                   - 5'(load_done1 && load_done_trk1 == TRK_W'(j));
+        if (last_pair && in_trk == TRK_W'(j)) begin
+          done_q <= 1'b1;
+        end
+        if (valid_q && done_q && count_q == 5'd0) begin
+          valid_q <= 1'b0;
         end
       end
     end
+
+    assign trk_valid_q[j] = valid_q;
+    assign trk_rd_q[j] = rd_q;
   end
 
   logic [31:0] pending_next;
@@ -256,44 +261,59 @@ module tiu_lsu #(
   end
 
   for (genvar e = 0; e < RB_ENTRIES; e++) begin : g_rb
-    logic ret_hit;
+    logic             ret_hit;
+    logic             alloc_here;
+    logic             valid_q;
+    logic             sealed_q;
+    logic [1:0]       have_q;
+    logic [4:0]       rd_q;
+    logic [3:0]       pair_q;
+    logic [TRK_W-1:0] trk_q;
 
     assign ret_hit = ret_valid && rb_valid_q[e] && rb_rd_q[e] == ret_rd && rb_pair_q[e] == ret_thread[4:1];
     assign rb_complete[e] = rb_valid_q[e] && rb_sealed_q[e] && rb_have_q[e] == 2'b11;
     assign rb_bank[e] = rb_rd_q[e][0] ^ rb_pair_q[e][0];
     assign rb_ready[e] = rb_complete[e] &&
                          (rb_bank[e] ? (space_two1 && !fma_push1) : (space_two0 && !fma_push0));
+    assign alloc_here = rb_alloc && rb_free_index == RB_W'(e);
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        rb_valid_q[e] <= 1'b0;
-        rb_sealed_q[e] <= 1'b0;
-        rb_have_q[e] <= '0;
-      end else if (rb_alloc && rb_free_index == RB_W'(e)) begin
-        rb_valid_q[e] <= 1'b1;
-        rb_sealed_q[e] <= 1'b0;
-        rb_have_q[e] <= {1'b0, !in_mask[0]};
+        valid_q <= 1'b0;
+        sealed_q <= 1'b0;
+        have_q <= '0;
+      end else if (alloc_here) begin
+        valid_q <= 1'b1;
+        sealed_q <= 1'b0;
+        have_q <= {1'b0, !in_mask[0]};
       end else begin
         if (rb_second && rb_last_q == RB_W'(e)) begin
-          rb_sealed_q[e] <= 1'b1;
-          rb_have_q[e][1] <= rb_have_q[e][1] || !in_mask[1];
+          sealed_q <= 1'b1;
+          have_q[1] <= have_q[1] || !in_mask[1];
         end
         if (ret_hit) begin
-          rb_have_q[e][ret_thread[0]] <= 1'b1;
+          have_q[ret_thread[0]] <= 1'b1;
         end
         if (wb_push && rb_push_index == RB_W'(e)) begin
-          rb_valid_q[e] <= 1'b0;
+          valid_q <= 1'b0;
         end
       end
     end
 
     always_ff @(posedge clk) begin
-      if (rb_alloc && rb_free_index == RB_W'(e)) begin
-        rb_rd_q[e] <= in_rd;
-        rb_pair_q[e] <= in_q;
-        rb_trk_q[e] <= in_trk;
+      if (alloc_here) begin
+        rd_q <= in_rd;
+        pair_q <= in_q;
+        trk_q <= in_trk;
       end
     end
+
+    assign rb_valid_q[e] = valid_q;
+    assign rb_sealed_q[e] = sealed_q;
+    assign rb_have_q[e] = have_q;
+    assign rb_rd_q[e] = rd_q;
+    assign rb_pair_q[e] = pair_q;
+    assign rb_trk_q[e] = trk_q;
 
     for (genvar t = 0; t < 2; t++) begin : g_half
       logic fill_write;

@@ -453,7 +453,7 @@
 
   // WATCHDOG
   initial begin
-    #64'd2_000_000_000;
+    #(64'd2_000_000_000);
     fail("bench time-out");
     $display("%0d passed, %0d failed", checks - errors, errors);
     $error("top unit bench failed");
