@@ -146,9 +146,9 @@ $(ABSTRACT_FILES) &: $(PARTITION_DIR)/abstract.sha
 FORCE:
 
 # CONTINUOUS INTEGRATION
-# Sign-off's source checks at both levels, the flow at full size as far as it
-# goes, sign-off's early check on each placed layout, and the floorplan and
-# scan targets. Each sign-off run has its own output folder.
+# Sign-off's source checks at both levels, the flow at full size to GDS,
+# sign-off's early check on each placed layout, and the floorplan and scan
+# targets. Each sign-off run has its own output folder.
 SIGNOFF ?= signoff
 CI_DIR := $(BUILD)/ci
 CI_SIGNOFF_ONLY ?= lock,design,bench
@@ -164,7 +164,7 @@ ci-source:
 	$(SIGNOFF) run signoff/tiu_lane_pair.toml --only $(CI_SIGNOFF_ONLY) --out $(CI_DIR)/source_tiu_lane_pair
 	$(SIGNOFF) run signoff/atacamite_tiu.toml --only $(CI_SIGNOFF_ONLY) --out $(CI_DIR)/source_atacamite_tiu
 
-ci-flow: place-tiu_lane_pair place-atacamite_tiu
+ci-flow: layout
 
 ci-early: ci-flow
 	$(SIGNOFF) run signoff/tiu_lane_pair.toml --early $(BUILD)/tiu_lane_pair/place.def --out $(CI_DIR)/early_tiu_lane_pair
@@ -173,3 +173,17 @@ ci-early: ci-flow
 ci-targets: ci-flow
 	$(PYTHON) scripts/check_targets.py tiu_lane_pair
 	$(PYTHON) scripts/check_targets.py atacamite_tiu
+
+# SIGN-OFF
+# Both levels from the RTL to GDS, sign-off of the partition and then of the
+# top, one whole run at a time, and the project's own checks.
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff signoff-tiu_lane_pair signoff-atacamite_tiu
+signoff: signoff-tiu_lane_pair signoff-atacamite_tiu checks
+
+signoff-tiu_lane_pair: final-tiu_lane_pair
+	$(SIGNOFF) run signoff/tiu_lane_pair.toml -j $(SIGNOFF_JOBS)
+
+signoff-atacamite_tiu: final-atacamite_tiu signoff-tiu_lane_pair
+	$(SIGNOFF) run signoff/atacamite_tiu.toml -j $(SIGNOFF_JOBS)
