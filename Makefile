@@ -2,6 +2,7 @@ include tools/flow.mk
 include flow/platform.mk
 include scripts/checks.mk
 
+.DEFAULT_GOAL := all
 BUILD ?= build
 RTL_LIST ?= rtl/files.f
 STAMP := python3 flow/scripts/stamp.py
@@ -153,8 +154,8 @@ SIGNOFF ?= signoff
 CI_DIR := $(BUILD)/ci
 CI_SIGNOFF_ONLY ?= lock,design,bench
 
-.PHONY: ci ci-source ci-flow ci-early ci-targets ci-selftest
-ci: ci-selftest ci-source ci-flow ci-early ci-targets
+.PHONY: ci ci-source ci-flow ci-early ci-targets ci-selftest ci-equiv
+ci: ci-selftest ci-source ci-flow ci-early ci-targets ci-equiv
 
 ci-selftest:
 	$(PYTHON) scripts/check_targets.py --selftest
@@ -174,6 +175,10 @@ ci-targets: ci-flow
 	$(PYTHON) scripts/check_targets.py tiu_lane_pair
 	$(PYTHON) scripts/check_targets.py atacamite_tiu
 
+# The last netlist of the flow against the RTL, at each level.
+ci-equiv: ci-flow
+	$(MAKE) equiv
+
 # SIGN-OFF
 # Both levels from the RTL to GDS, sign-off of the partition and then of the
 # top, one whole run at a time, and the project's own checks.
@@ -187,3 +192,5 @@ signoff-tiu_lane_pair: final-tiu_lane_pair
 
 signoff-atacamite_tiu: final-atacamite_tiu signoff-tiu_lane_pair
 	$(SIGNOFF) run signoff/atacamite_tiu.toml -j $(SIGNOFF_JOBS)
+
+include tools/equiv.mk
