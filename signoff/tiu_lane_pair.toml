@@ -60,3 +60,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops after the floorplan and stitches the chains after a first placement; the RTL leaves scan_in unread and ties scan_out low"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["mr_tag[13]", "mr_tag[14]", "mr_tag[15]"]
+reason = "the tag's lane bits 3 to 1 name the partition, which the top has already decoded into this partition's mr_valid; the partition reads only the bit of its own lane"
