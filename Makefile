@@ -1,6 +1,7 @@
 include tools/flow.mk
 include flow/platform.mk
 include scripts/checks.mk
+include model/murphi/model.mk
 
 .DEFAULT_GOAL := all
 BUILD ?= build
