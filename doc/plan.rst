@@ -470,18 +470,30 @@ Core at 62%                                         13,244
 At 1.4:1 that is 136.2 x 97.3 um. The height must be a whole number of rows
 (0.27 um) and of M6 pitches (0.064 um), so it moves in steps of 8.64 um, and
 the width must fall on the common grid of the sites and the M1, M3 and M5
-pitches (0.432 um). The nearest steps give 95.04 um (11 steps) or 103.68 um.
-The taller one would cost 8% more area in every copy and start at 58%, so we
-take **136.08 x 95.04 um**, which is 1.43:1 and starts at 63.5% on the
-estimate. The outline is derived again by the same rule once the first
-synthesis gives the real area.
+pitches (0.432 um).
+
+The first synthesis gave 35,598 cells, about 0.185 um2 a cell once the scan
+flops are swapped in, against the 0.13 um2 of the estimate. The floorplan
+script derives the outline from the synthesized area by the rule above, and
+takes the height step whose utilization lies nearest 62%:
+
+=================== ===================== ==================
+Height              Outline               Start utilization
+=================== ===================== ==================
+12 steps, 103.68 um 145.152 x 103.680 um  67.8%
+13 steps, 112.32 um 157.248 x 112.320 um  57.1%
+=================== ===================== ==================
+
+The partition is therefore **157.248 x 112.320 um**, exactly 1.4:1, and
+placement brings it to about 59% (run r04). One step of height moves
+utilization by about ten points at this aspect, so 62% itself is not on the
+grid.
 
 Inside the partition, in its own frame with the pin edge to the south:
 
 * The four banks sit along the north edge, flush with it, lane 0 in the west
   half and lane 1 in the east. Each lane's two banks face each other, MY and
-  R0, so that the kit's pin edge of each faces a channel of about 12 um. Lane
-  0's banks span x 0 to 45.4 um and lane 1's span 90.6 to 136.1 um.
+  R0, so that the kit's pin edge of each faces a channel of about 12 um.
 * The channel holds only the bank select, the write merge and the hold buffers
   of the SRAM inputs. The inputs need 50 ps of hold, about five buffers each,
   so the channel takes about 740 hold buffers and 200 select and merge cells,
@@ -503,9 +515,9 @@ Two rows of four partitions face a central east-west spine. The north row
 channels between partitions and at the die edge are about 10 um wide, within
 the limit of 12 um.
 
-* Width: 10 + 4 x 136.08 + 3 x 9.94 + 10 = 594.1 um.
-* Height: 10 + 95.04 + 24.03 + 95.04 + 10 = 234.1 um.
-* Die: about 594 x 234 um, 0.139 mm2.
+* Width: 9.936 + 4 x 157.248 + 3 x 9.936 + 9.936 = 678.672 um.
+* Height: 9.99 + 112.32 + 30.24 + 112.32 + 9.99 = 274.86 um.
+* Die: 678.672 x 274.86 um, 0.187 mm2.
 
 The spine's height is set by its wiring, not by its cells. At its busiest cut,
 just west of the centre, about 630 signals run east-west in it:
@@ -524,8 +536,9 @@ Lane map of the west lanes                      8
 Total                                           627
 =============================================== ========
 
-A 24 um spine holds 500 M4 and 375 M6 tracks, about 820 once the spine's own
-power straps are taken out, so the cut is about 77% full (estimate). The
+A 24 um spine would hold 500 M4 and 375 M6 tracks, about 820 once the
+spine's own power straps are taken out, so the cut would be about 77% full
+(estimate). The
 requests from the partitions to the centre do not use the spine. They run on
 the reserved M6 bands over the partitions, where a row carries at most 260
 request wires past the centre's neighbour against 496 band tracks.
@@ -535,13 +548,13 @@ what sizes it. The front end, tracker and arbiter cluster in about 200 um of
 spine length at the centre, and the intake and memory-port registers sit at
 its west end.
 
-The floorplan script snaps every partition to the top's M6 grid (and its x to
-the 0.432 um grid). The kit's M6 tracks start 0.016 um above a cell's origin,
-and mirroring moves that offset to 0.048 um, so a MX copy sits half an M6
-pitch (0.032 um) off the grid that a R0 copy sits on. That is why the spine is
-24.032 um and not a round figure. Because the partition height is a whole
-number of M6 pitches, the mirrored copy's tracks then fall on the top's
-tracks.
+The floorplan script snaps every partition to the top's row and M6 grids
+(and its x to the 0.432 um grid). With the partition on 8.64 um steps, a
+mirrored south row stays on both grids only for spine heights of 21.6 or
+30.24 um near the plan's 24 um. The first top layout used 21.6 um and
+overflowed at global route, with -604 ps at that stage, because the buses
+zigzagged over the partitions' M6 bands for want of spine tracks. The spine
+is therefore **30.24 um**, which adds 8.64 um to the die's height.
 
 Layers and reserved bands
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -552,8 +565,8 @@ power.
 Over every partition the top owns one third of the M6 tracks, as horizontal
 bands of 16 tracks in every 48 (a band period of 3.072 um). Band k covers
 tracks 48k to 48k + 15 of the partition's M6 grid, counted from its lower edge
-in its own frame. A 95.04 um partition has 1,485 M6 tracks and 31 bands, 496
-tracks or 33.4%. The partition's flow blocks the bands, its LEF leaves them
+in its own frame. A 112.32 um partition has 1,755 M6 tracks and 37 bands, 592
+tracks or 33.7%. The partition's flow blocks the bands, its LEF leaves them
 open, and a script of ours checks that no partition shape lies on them. The
 top runs its memory request buses on the bands.
 
@@ -561,7 +574,7 @@ Pins
 ~~~~
 
 A partition has 409 signal pins, all on M5 on the edge that faces the spine.
-At one pin every four M5 tracks (0.192 um) they take 78.5 um of the 136.08 um
+At one pin every four M5 tracks (0.192 um) they take 78.5 um of the 157.248 um
 edge. ``bc_``, ``ur_``, ``trk_``, ``cfg_``, ``clk`` and ``rst_n`` sit in the
 middle of the edge, because the same partition sits at both ends of a row and
 the centre is east of one and west of the other. ``mq_`` and ``mr_`` flank
@@ -569,8 +582,8 @@ them, and the scan pins sit at the ends.
 
 The top has 345 pins on the west edge (intake, memory port, ``clk`` and
 ``rst_n``) and 220 on the east edge (register and scan ports), on M4 and M6
-next to the spine. At one pin every other track, the spine's 24 um of edge
-offers 250 M4 and 187 M6 places, so the west pins fit there. The rest of the
+next to the spine. At one pin every other track, the spine's 30.24 um of edge
+offers about 315 M4 and 236 M6 places, so the west pins fit there. The rest of the
 edge channel takes any pins that routing pushes out.
 
 Power
@@ -697,13 +710,17 @@ Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
 
 We budget the partition's clock insertion delay at **about 250 ps at SS**. The
-tree reaches about 10,500 sinks in a 136 x 95 um outline through four buffer
-levels and a clock gate, and 250 ps leaves room for that (estimate). The
-partition's first clock tree confirms or revises the figure.
+tree reaches about 10,800 sinks in a 157 x 112 um outline through four buffer
+levels and a clock gate, and 250 ps leaves room for that. The routed
+partition of run r05 measured a mean of 218 ps at SS (128 ps at FF) over its
+registers, with a spread of 57 ps, and its port registers within 4 ps of that
+mean.
 
 The top does not use this number. Its tree takes the partition's real insertion
 delay from the partition's timing views, and brings the top's own boundary
-registers to the same latency as the partition's registers. The clocks then
+registers to the same latency as the partition's registers. In run r05 the
+top's registers next to each partition sat within -2 to +9 ps at SS of that
+partition's clock pin plus the insertion in its view. The clocks then
 match across every hop, and the boundary needs no mass hold repair. The
 partition's views are written one corner a session, so that each carries its
 own corner's clock-to-output.

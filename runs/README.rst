@@ -109,9 +109,33 @@ standard cells plus macros. Placed figures come from the flow's own reports
      - 
      - 37,006
      - 6,865
+   * - r05
+     - ee67d52
+     - tiu_lane_pair
+     - GDS
+     - +28.8
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 42,815
+     - 10,919
+   * - r05
+     - ee67d52
+     - atacamite_tiu
+     - GDS
+     - -0.4
+     - -0.4
+     - +6.0 (FF)
+     - 0
+     - 0
+     - 53,675
+     - 8,226
 
-The overflow and DRC columns stay empty until the flow routes. Top area is
-the top's own cells; the partitions are counted at their level.
+The overflow and DRC columns are empty until the flow routes; overflow is
+the global route's before detailed routing, and DRC the router's count at
+the end. Top area is the top's own cells; the partitions are counted at
+their level.
 
 Records
 -------
@@ -119,3 +143,4 @@ Records
 * ``r01_first_synthesis.rst``: cell counts and the size parameter.
 * ``r02_first_placement.rst``: the first placements and the scan-enable bound.
 * ``r03_ci_baseline.rst``: the first clean CI run, and r04, the flow at 90e27ec.
+* ``r05_layout_both_levels.rst``: both levels to GDS.
