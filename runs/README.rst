@@ -116,7 +116,7 @@ standard cells plus macros. Placed figures come from the flow's own reports
      - +28.8
      - 0
      - +8.6 (FF)
-     - 0
+     - 6 markers
      - 0
      - 42,815
      - 10,919
@@ -127,14 +127,14 @@ standard cells plus macros. Placed figures come from the flow's own reports
      - -0.4
      - -0.4
      - +6.0 (FF)
-     - 0
+     - 10,194 markers
      - 0
      - 53,675
      - 8,226
 
 The overflow and DRC columns are empty until the flow routes; overflow is
-the global route's before detailed routing, and DRC the router's count at
-the end. Top area is the top's own cells; the partitions are counted at
+the number of congestion markers of the global route before detailed
+routing (``reports/congestion.rpt``), and DRC the router's count at the end. Top area is the top's own cells; the partitions are counted at
 their level.
 
 Records

@@ -24,10 +24,17 @@ SS setup WNS / TNS               +28.8 ps / 0        -0.4 ps / -0.4 ps
 SS hold                          +26.6 ps            +26.3 ps
 FF setup                         +235.0 ps           +173.2 ps
 FF hold                          +8.6 ps             +6.0 ps
+Global-route congestion markers  6                   10,194
 Router DRC, antenna              0, 0                0, 0
 Clock insertion, SS mean         218.3 ps            502.4 ps
 Clock spread at the registers    56.9 ps             31.5 ps
 ================================ =================== ===================
+
+The top went to detailed routing with 10,194 congestion markers left by its
+global route (horizontal, in the spine, up to 27 wires on 18 tracks), against
+the rule of starting detailed routing only with no overflow. The detailed
+router cleared them with no violation left, but the spine is the top's
+routing risk and the next place to look when the top changes.
 
 The top's one failing endpoint (-0.4 ps) runs from the uniformity unit's
 landing entry to the scalar path's operand register. The partition's worst
