@@ -148,12 +148,13 @@ $(ABSTRACT_FILES) &: $(PARTITION_DIR)/abstract.sha
 FORCE:
 
 # CONTINUOUS INTEGRATION
-# Sign-off's source checks at both levels, the flow at full size to GDS,
-# sign-off's early check on each placed layout, and the floorplan and scan
-# targets. Each sign-off run has its own output folder.
+# Sign-off's source checks (lock, design, bench and mutants) at both levels,
+# the flow at full size to GDS, sign-off's early check on each placed layout,
+# the floorplan and scan targets, and the equivalence of each level's last
+# netlist. Each sign-off run has its own output folder.
 SIGNOFF ?= signoff
 CI_DIR := $(BUILD)/ci
-CI_SIGNOFF_ONLY ?= lock,design,bench
+CI_SIGNOFF_ONLY ?= lock,design,bench,mutants
 
 .PHONY: ci ci-source ci-flow ci-early ci-targets ci-selftest ci-equiv
 ci: ci-selftest ci-source ci-flow ci-early ci-targets ci-equiv
@@ -163,8 +164,8 @@ ci-selftest:
 	$(MAKE) check-selftest
 
 ci-source:
-	$(SIGNOFF) run signoff/tiu_lane_pair.toml --only $(CI_SIGNOFF_ONLY) --out $(CI_DIR)/source_tiu_lane_pair
-	$(SIGNOFF) run signoff/atacamite_tiu.toml --only $(CI_SIGNOFF_ONLY) --out $(CI_DIR)/source_atacamite_tiu
+	$(SIGNOFF) run signoff/tiu_lane_pair.toml --only $(CI_SIGNOFF_ONLY) -j $(THREADS) --out $(CI_DIR)/source_tiu_lane_pair
+	$(SIGNOFF) run signoff/atacamite_tiu.toml --only $(CI_SIGNOFF_ONLY) -j $(THREADS) --out $(CI_DIR)/source_atacamite_tiu
 
 ci-flow: layout
 
