@@ -155,6 +155,7 @@ FORCE:
 SIGNOFF ?= signoff
 CI_DIR := $(BUILD)/ci
 CI_SIGNOFF_ONLY ?= lock,design,bench,mutants
+CI_JOBS ?= 8
 
 .PHONY: ci ci-source ci-flow ci-early ci-targets ci-selftest ci-equiv
 ci: ci-selftest ci-source ci-flow ci-early ci-targets ci-equiv
@@ -164,8 +165,8 @@ ci-selftest:
 	$(MAKE) check-selftest
 
 ci-source:
-	$(SIGNOFF) run signoff/tiu_lane_pair.toml --only $(CI_SIGNOFF_ONLY) -j $(THREADS) --out $(CI_DIR)/source_tiu_lane_pair
-	$(SIGNOFF) run signoff/atacamite_tiu.toml --only $(CI_SIGNOFF_ONLY) -j $(THREADS) --out $(CI_DIR)/source_atacamite_tiu
+	$(SIGNOFF) run signoff/tiu_lane_pair.toml --only $(CI_SIGNOFF_ONLY) -j $(CI_JOBS) --out $(CI_DIR)/source_tiu_lane_pair
+	$(SIGNOFF) run signoff/atacamite_tiu.toml --only $(CI_SIGNOFF_ONLY) -j $(CI_JOBS) --out $(CI_DIR)/source_atacamite_tiu
 
 ci-flow: layout
 
