@@ -23,25 +23,25 @@ invariant or assertion, no deadlock, no failed liveness property and every
 cover reached. ``make model-mutants`` runs the models again with one rule
 broken at a time (see Counterexamples), on one thread so that every run stops
 at the same first error, and fails unless every mutant is caught with its
-expected message. It takes about nine minutes.
+expected message. It takes about eight minutes.
 
 Message model
 -------------
 
 Each step of the model is one message or one decision:
 
-* the intake offers a lane read of x, a lane write of x, a load, a uniform
-  write of x or a block start, for either group, in stream order;
-* the front end issues the instruction at the head: a block start clears its
+* The intake offers a lane read of x, a lane write of x, a load, a uniform
+  write of x or a block start, for either group, in stream order.
+* The front end issues the instruction at the head. A block start clears its
   group's tags, a uniform write goes to the scalar path, and a lane
-  instruction is broadcast with its uniform bits filled;
-* the scalar result register sends the result on ``ur_``;
-* each lane takes a ``ur_`` result into its copy, or starts its next
+  instruction is broadcast with its uniform bits filled.
+* The scalar result register sends the result on ``ur_``.
+* A lane takes a ``ur_`` result into its copy, or starts its next
   instruction, latching the uniform value that it reads and pulsing
-  ``trk_start``;
-* the tracker takes a ``trk_start``, updates its counts, the holds and the
-  hazard records;
-* the memory serves a request and returns it.
+  ``trk_start``.
+* The tracker takes a ``trk_start`` and updates its counts, the holds and
+  the hazard records.
+* The memory serves a request and returns it.
 
 A lane instruction that uses the copy of x (``ua`` or ``ud`` set) carries
 the program-order value of x with it, and the lane asserts at the start that
@@ -74,19 +74,19 @@ the model runs in three configurations:
      - 1
      - 2
      - both groups
-     - 1,585,872, 48 s
+     - 1,585,872, 46 s
    * - ``group_w2``
      - both in group 0
      - 2
      - 3
      - group 0 only
-     - 1,221,276, 33 s
+     - 1,221,276, 31 s
    * - ``split``
      - one in each group
      - 1
      - 1
      - both groups
-     - 1,324,800, 33 s
+     - 1,324,800, 30 s
 
 In ``group_w1`` the instructions for group 1 go to a group with no lanes.
 The buffer is one entry deeper than the window, the smallest depth at which
@@ -142,7 +142,7 @@ see the hold that answers its own start before it can start again. The
 release path is longer (six cycles) but only delays a lane. The scalar path
 has one stage before the result register instead of seven, since the
 scoreboard makes its length irrelevant. The sweep visits the one record of a
-group every other cycle. One run takes 1,334,588 states and 191 s.
+group every other cycle. One run takes 1,334,588 states and 178 s.
 
 Positions, slowest positions, sent counts and records are compared only by
 modular difference within a group, so the model stores them less the group's
@@ -369,7 +369,9 @@ broken on purpose:
   and a lane instruction for that group would hold the intake of both
   groups for hundreds of cycles. Fix: the slowest position stops at the sent
   count. This changes only groups with no lanes, and the plan (Front end,
-  Skew tracker) should say so.
+  Skew tracker) should say so. The mutant ``slowest-runs-ahead`` puts the
+  plan's rule back and is caught by the invariant that the slowest position
+  stays behind the sent count.
 
 Single runs outside ``make model`` measured the margins. With K = 4, equal
 to the hold set path, the pipeline model passes in full (208 s). With a

@@ -575,8 +575,9 @@ end;
 -- MAP WRITE
 -- Taken only while both groups are idle, in a cycle in which the front end
 -- stalls. Positions, slowest positions and sent counts restart at zero, the
--- hazard records and uniform tags clear and the sweep starts again. Lane 0 stays in group 0; the two
--- maps left out differ from these only by the names of lanes or groups.
+-- hazard records and uniform tags clear and the sweep starts again. Lane 0
+-- stays in group 0. The two maps left out differ from these only by the
+-- names of lanes or groups.
 ruleset lane1_group: group_t do
   rule "map write"
     quiet
