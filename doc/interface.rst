@@ -228,7 +228,8 @@ clear after reset. In intake order, for each instruction of group g:
    scalar path. It computes its result once and sets the tag of rd. ``MOV``
    with ``bi``, and ``LUI``, read no register and always go there.
 3. Every other instruction is a lane instruction. It is sent to every lane
-   of group g. The front end sets ``ua``, ``ub``, ``uc`` for each source that
+   of group g. When the map gives group g no lane, it is taken and has no
+   effect. The front end sets ``ua``, ``ub``, ``uc`` for each source that
    is tagged uniform and ``ud`` when rd is tagged uniform, then clears the
    tag of rd if the instruction writes a register.
 
