@@ -65,7 +65,8 @@
       "+test=registers",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=murphi"
+      "+test=murphi",
+      "+test=pressure"
     ]
   },
   "spec": "doc/interface.rst",

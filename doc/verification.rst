@@ -31,7 +31,10 @@ Three models surround the block:
   a return credit. It holds loads of a chosen word or lane when a case asks.
   It is reset with ``rst_n`` and drops its work in flight.
 * The register host runs the four-phase handshake on ``reg_clk``, which
-  starts at an unrelated phase. A register-side reset abandons its access.
+  starts at an unrelated phase. It drives noise on ``reg_write``,
+  ``reg_addr`` and ``reg_wdata`` while ``reg_req`` is low, since the fields
+  need to be stable only while it is high. A register-side reset abandons
+  its access.
 
 Inputs change at the falling edge and outputs are sampled at the rising edge,
 so the bench does not race the block's clock gates.
@@ -77,12 +80,12 @@ cycles and every wait ends after 40,000, both as misses.
 Runs
 ----
 
-The bench has ten runs, chosen by plusargs. The cycle counts were measured
-on the RTL with Verilator, which also runs the bench in sign-off. The nine
-runs that have scripts took 39 to 48 seconds together on a shared machine
-(load average 5 to 7), 2,200 to 2,700 cycles a second, over the 40
-seconds that sign-off allows. Most of that time is spent in the lanes: each
-lane model costs about 49,000 host instructions a cycle.
+The bench has eleven runs, chosen by plusargs. The cycle counts were
+measured on the RTL with Verilator, which also runs the bench in sign-off.
+On the present RTL the eleven runs took 29.9 seconds together on a shared
+machine (load average about 11), 3,800 to 5,500 cycles a second, against the
+40 seconds that sign-off allows. ``long`` is the longest at 5.7 seconds.
+Most of the time is spent in the lanes.
 
 To build and run the bench locally (add ``rtl/sim/*.sv`` for the SRAM and
 clock-gate models)::
@@ -114,7 +117,8 @@ simulator that tools/ names.
      - 5,800
      - ``thread_ops_per_cycle`` (target 16), ``uniform_ops_per_cycle``
        (target 1), ``combined_uniform_ops_per_cycle`` and
-       ``combined_thread_ops_per_cycle``
+       ``combined_thread_ops_per_cycle``; the counters behind them are
+       checked (see below)
    * - ``+test=uniform``
      - Uniform writes between lane readers and across a block start; a
        uniform instruction first after a block start; predicated lane writes
@@ -171,9 +175,22 @@ simulator that tools/ names.
        random memory latency, credits and intake gaps.
      - 8,100 and 6,400
      -
+   * - ``+test=pressure``
+     - Eight one-pair loads in flight in every lane with all returns held,
+       more than a lane's load trackers, with one thread of each pair masked
+       or both active; a reader of the oldest load first, then a writer of a
+       loaded register and a predicated load to a uniform register; both
+       threads of a pair returning in either order; predicated instructions
+       with the odd threads masked while one-pair loads wait; each of the 32
+       registers written on the scalar path by one group between the other
+       group's write and lane read of it, in both orders; a core reset during
+       loads and uniform-operand instructions, then a lane instruction with
+       a uniform operand first and more loads; the exact window at 37.
+     - 21,500
+     -
    * - ``+test=murphi``
      - One case for each line of ``tests/cases/murphi_counterexamples.txt``.
-     - none yet
+     - 16,600
      -
 
 The workload run measures with ``MEASURE``: it writes a window of n cycles
@@ -181,6 +198,21 @@ once the traffic is steady, waits for ``MEASURE`` to read 0 and prints
 ``32 * CNT_START / n`` and ``CNT_UNIFORM / n``. The lane window is 1,024
 cycles, the uniform one 256 and the combined one 512. The last results were
 16.000, 1.000, 0.938 and 16.000. The same run gives the activity for power.
+
+The rates that the Interface gives are also checked as counts, because a
+lane instruction starts exactly every 32 cycles and the scalar path
+completes one instruction a cycle:
+
+========================= ============ ============ ============
+Window                    Length       CNT_START    CNT_UNIFORM
+========================= ============ ============ ============
+lane instructions         1,024        512
+uniform instructions      256                       256
+combined (1 lane in 16)   512          256          480
+========================= ============ ============ ============
+
+A lost bank cycle or a late start in steady state then fails the run,
+although every result is right.
 
 The Murphi list is replayed as follows. Each line is one counterexample, the
 intake steps of the lockstep model in order, each written as its rule
@@ -281,7 +313,8 @@ How the checks were shown to fail
 Each check was seen to miss once on a bad input:
 
 * a register expectation changed in a copy of the ``registers`` script
-  (``STATUS`` read as ``0xff``);
+  (``STATUS`` read as ``0xff``), and the lane window's ``CNT_START`` of 512
+  changed to 511 in a copy of the ``workload`` script;
 * one expected memory word and one lane's request hash flipped in a copy of
   a random script;
 * the watchdog cut to 2,000 cycles, and a run with no script;
@@ -289,7 +322,9 @@ Each check was seen to miss once on a bad input:
   held read data inverted in bit 0, and one request credit in 97 left
   uncounted by the memory (all three checks then missed in ``resets``);
 * an early version of the RTL, in which uniform values read as 0 on the
-  lanes, and the present one in the exact-window case below.
+  lanes, and the present one in the exact-window case below;
+* each case of ``pressure`` except the window at 37 against a mutant of the
+  present RTL from sign-off's mutant check (see Mutants).
 
 Coverage
 --------
@@ -300,15 +335,111 @@ that lists the built lanes, the size-1 arm of the partition's request merge
 and one function of the multiply-add datapath. Sign-off measures coverage its
 own way, so this figure is only a guide.
 
+Mutants
+-------
+
+Sign-off's mutant check draws 30 mutants over all modules and 20 more in
+control logic, and needs 26 and 14 of them caught. A trial on the RTL before
+its simulation rewrite caught 26 of 30 and 9 of 20. The survivors were read
+for what each changes at the ports, and were answered with new cases where
+the ports can show it. The design and the draw were not changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Trial
+     - Mutant
+     - Answer
+   * - 2
+     - load tracker: a pair issued is not counted (``in_trk`` compare stuck
+       at 0)
+     - ``pressure`` case 1: eight loads in flight in every lane, readers of
+       the early ones first. Not drawn again on the rewritten RTL.
+   * - 7
+     - collector slot reset lost (``want1_q``)
+     - ``pressure`` cases 4 and 5: a core reset during loads and three-source
+       instructions, then loads at once. Not drawn again.
+   * - 11
+     - window threshold less one, bit 6 stuck at 1
+     - None: see below.
+   * - 30
+     - bank read arbiter finds no read at one age
+     - ``workload``: the counters behind the figures are checked exactly.
+       Its twin on the present RTL fails there (``CNT_START`` 506, not 512).
+   * - 90
+     - an ``LD`` starts with no free load tracker
+     - ``pressure`` case 1, with the returns of every lane held
+   * - 91
+     - reset value of the uniform pre-read flag inverted
+     - ``pressure`` case 5: a lane instruction with a uniform operand is the
+       first after a core reset
+   * - 93, 105
+     - return-buffer entry sealed at allocation, or at reset
+     - ``pressure`` case 2 (odd threads masked while returns wait). Not drawn
+       again.
+   * - 95, 104
+     - load tracker never allocated, or marked done by another load
+     - ``pressure`` case 1. Not drawn again.
+   * - 96
+     - reset term lost in the clock enable of a uniform copy
+     - None: see below.
+   * - 98
+     - register port captures the request fields in every cycle
+     - The host now drives noise on the fields while ``reg_req`` is low. The
+       mutant still survives: see below.
+   * - 101
+     - uniform copy written by the other group (or with no write)
+     - ``pressure`` case 3, each register in both group orders
+   * - 103
+     - return buffer: second thread marked present in the wrong cycles
+     - ``pressure`` case 2
+   * - 109
+     - clock enable of a write-back queue entry always on
+     - None: see below. Not drawn again.
+
+Four kinds of mutant change nothing that the ports can show, so no test was
+forced on them:
+
+* A threshold bit (trial 11). ``reach_window`` is used only in the cycle after
+  a lane starts an instruction. A lane steps 16 pairs, one every other cycle,
+  before it can start again, and from the second cycle the hold comes from
+  the exact threshold. A late hold of one cycle cannot let a lane start.
+* The reset term of a clock enable of registers without reset (trial 96).
+  A uniform copy is written on the scalar path before any lane reads it as
+  uniform, and every tag is clear after a reset.
+* The register port's field capture (trial 98). The fields are used only
+  while the port waits for the core or retries after a core reset, and the
+  host holds them stable then, since ``reg_req`` is high from the capture
+  until ``reg_ack``.
+* A write-back queue entry clocked in every cycle (trial 109). A queued write
+  always wins the bank, so the queue never holds more than one entry, and the
+  entry keeps its value for the one cycle in which it is written.
+
+With the new cases and checks, the mutant check on the present RTL and its
+default draw gave:
+
+========= ============== ============== ==========================
+Draw      Trial          Now            Needed
+========= ============== ============== ==========================
+all       26 of 30       28 of 30       26
+control   9 of 20        18 of 20       14
+========= ============== ============== ==========================
+
+``pressure`` caught four of the control mutants (an ``LD`` started with no
+free tracker, the uniform pre-read flag's reset value, a tracker's done flag
+held in reset, and the uniform copy written by the other group), and
+``workload``'s counter checks one of all modules. The survivors are the
+threshold bit and the register port's field capture above, the reset term of
+a uniform copy's clock enable, and bit 4 of a load tracker's pair count. That
+count reaches 16 only if all 16 pairs of one load are owed at once. The
+return buffer holds eight pairs, and we found no port sequence that reaches
+it.
+
 Known misses
 ------------
 
-``signoff/pending`` lists the runs that still miss:
-
-* ``murphi`` has no script until the counterexample list exists.
-* The runs take longer together than the 40 seconds that sign-off allows
-  (see Runs). The longest, ``long``, needs more than 512 lane instructions
-  of 32 cycles in one group.
+None of the eleven runs misses on the present RTL.
 
 Readings of the Interface
 -------------------------

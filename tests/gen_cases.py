@@ -81,6 +81,7 @@ def workload(scale):
             script.instr(group, name, rd=rd, ra=ra, rb=rb)
     script.wait(160)
     script.measure(1024 * scale, "thread_ops_per_cycle")
+    script.reg_read(R_CNT_START, 512 * scale)
     script.wait_idle()
 
     # Independent two-source uniform instructions, back to back
@@ -97,6 +98,7 @@ def workload(scale):
         script.instr(group, name, rd=rd, ra=ra, rb=rb)
     script.wait(60)
     script.measure(256 * scale, "uniform_ops_per_cycle")
+    script.reg_read(R_CNT_UNIFORM, 256 * scale)
     script.wait_idle()
 
     # Combined: one lane instruction in every sixteen intake slots
@@ -111,6 +113,8 @@ def workload(scale):
     script.wait(200)
     script.measure(512 * scale, "combined_uniform_ops_per_cycle")
     script.record("FIGURE", a=tm.FIGURES["combined_thread_ops_per_cycle"], c=512 * scale)
+    script.reg_read(R_CNT_UNIFORM, 480 * scale)
+    script.reg_read(R_CNT_START, 256 * scale)
     script.wait_idle()
 
     # Results: two registers directly, the rest folded, uniform ones from one thread a lane
@@ -529,10 +533,11 @@ def window_exact(script, data, window=4):
         script.instr(group, "LD", rd=5, ra=ADDRESS_REG, imm=DATA_BASE)
         script.instr(group, "ST", ra=ADDRESS_REG, rb=5, imm=SCRATCH_BASE, pe=1, ps=3)
         for step in range(window + 4):
-            script.instr(group, "ST", ra=ADDRESS_REG, rb=1, imm=SCRATCH_BASE + 2048 * (1 + step), pe=1, ps=3)
+            script.instr(group, "ST", ra=ADDRESS_REG, rb=1, imm=SCRATCH_BASE + 2048 * (1 + step % 8),
+                         pe=1, ps=3)
     # The sixteen lanes' loads share one request a cycle at the port, so the
     # last lane reaches the window about 512 + 32 * W cycles after the loads.
-    script.wait(1500)
+    script.wait(max(1500, 1000 + 32 * window))
     for group in GROUPS:
         for lane in script.model.lanes_of(group):
             if lane != held[group]:
@@ -828,6 +833,150 @@ def register_cases():
     return script
 
 
+# LOAD PRESSURE, UNIFORM COPIES AND RESETS IN TRAFFIC
+
+def pressure_cases():
+    script = Script(seed=101)
+    data = data_words(101)
+    held = (1, 6, 9, 14)
+
+    # A one-pair load takes one return-buffer entry, so eight of them in a held lane
+    # need eight load trackers at once, more than a lane has. Every lane is held,
+    # and the first reader takes the oldest load's register alone.
+    script.case("more loads in flight than a lane tracks, one thread of a pair masked", memory=data)
+    script.memory_mode(min_latency=10, spread=80, capacity=255)
+    for group in GROUPS:
+        open_group(script, group)
+        for reg in range(1, 13):
+            lane_values(script, group, reg, 2 * reg + 1)
+        set_predicate(script, group, 0, 0x00000020 if group == 0 else 0x04000000)
+        set_predicate(script, group, 1, 0x00003000)
+    script.wait_idle()
+    for lane in range(16):
+        script.hold_lane(lane)
+    for group in GROUPS:
+        for reg, pattern in ((1, 0), (2, 1), (3, 0), (4, 0), (5, 1), (6, 0), (7, 0), (8, 1)):
+            script.instr(group, "LD", rd=reg, ra=ADDRESS_REG, imm=DATA_BASE + 64 * (reg - 1), pe=1, ps=pattern)
+        script.instr(group, "IADD", rd=9, ra=1, bi=1, imm=7)
+        script.instr(group, "ISUB", rd=10, ra=6, rb=2)
+        script.instr(group, "IADD", rd=4, ra=THREAD_REG, bi=1, imm=5)
+        script.instr(group, "IADD", rd=9, ra=9, rb=8)
+        script.instr(group, "MOV", rd=11, bi=1, imm=0x77 + group)
+        script.instr(group, "LD", rd=11, ra=ADDRESS_REG, imm=DATA_BASE + 512, pe=1, ps=0)
+        script.instr(group, "IADD", rd=12, ra=11, rb=3)
+    script.wait(700)
+    script.release()
+    for lane, thread in ((3, 12), (11, 13)):
+        script.hold_word(DATA_BASE + 4 * (32 * lane + thread) + 64)
+    for group in GROUPS:
+        script.instr(group, "LD", rd=13, ra=ADDRESS_REG, imm=DATA_BASE + 64, pe=1, ps=1)
+        script.instr(group, "IADD", rd=14, ra=THREAD_REG, rb=5)
+    script.wait(300)
+    script.release()
+    for group in GROUPS:
+        dump(script, group, 4, 0)
+        dump(script, group, 11, 1)
+        dump(script, group, 13, 3)
+        fold(script, group, list(range(1, 13)), seed_value=group + 1)
+        dump(script, group, FOLD_REG, 2)
+    script.check()
+
+    # Odd threads masked while a one-pair load waits for its returns
+    script.case("predicated work with one thread of a pair masked while returns wait", memory=data)
+    script.memory_mode(min_latency=20, spread=100, capacity=200)
+    for group in GROUPS:
+        open_group(script, group)
+        for reg in range(1, 4):
+            lane_values(script, group, reg, 4 * reg + 3)
+        set_predicate(script, group, 1, 0x00C00000)
+        set_predicate(script, group, 2, 0x55555555)
+    script.wait_idle()
+    for lane in held:
+        script.hold_lane(lane)
+    for group in GROUPS:
+        script.instr(group, "LD", rd=13, ra=ADDRESS_REG, imm=DATA_BASE + 600, pe=1, ps=1)
+        script.instr(group, "IADD", rd=15, ra=1, rb=2, pe=1, ps=2)
+        script.instr(group, "IADD", rd=16, ra=1, rb=3, pe=1, pn=1, ps=2)
+        script.instr(group, "LD", rd=14, ra=ADDRESS_REG, imm=DATA_BASE + 1200, pe=1, ps=1)
+        script.instr(group, "IMAD", rd=17, ra=1, rb=2, rc=3, pe=1, ps=2)
+        script.instr(group, "ST", ra=ADDRESS_REG, rb=2, imm=SCRATCH_BASE, pe=1, pn=1, ps=2)
+        script.instr(group, "XOR", rd=18, ra=2, rb=3, pe=1, pn=1, ps=2)
+        script.instr(group, "LD", rd=19, ra=ADDRESS_REG, imm=DATA_BASE + 1800, pe=1, ps=2)
+    script.wait(500)
+    script.release()
+    for group in GROUPS:
+        dump(script, group, 13, 0)
+        dump(script, group, 14, 1)
+        dump(script, group, 19, 2)
+        fold(script, group, [15, 16, 17, 18], seed_value=group + 5)
+        dump(script, group, FOLD_REG, 3)
+    script.check()
+    script.memory_mode()
+
+    # Each register of one group is written on the scalar path between the other
+    # group's write of it and the other group's lane read of it
+    script.case("uniform writes of the other group while a lane reads, every register")
+    for group in GROUPS:
+        open_group(script, group)
+    for tested, sums in ((range(0, 16), range(16, 24)), (range(16, 32), range(0, 8))):
+        for group in GROUPS:
+            for reg in sums:
+                script.instr(group, "TID", rd=reg)
+        for reg in tested:
+            for order in (GROUPS, GROUPS[::-1]):
+                for group in order:
+                    script.instr(group, "MOV", rd=reg, bi=1, imm=0x100 * (group + 1) + 3 * reg + order[0])
+                for group in order:
+                    total = sums[reg % len(sums)]
+                    script.instr(group, "IMAD", rd=total, ra=reg, bi=1, imm=2 * reg + 1, rc=total)
+        for group in GROUPS:
+            if tested[0] == 16:
+                open_group(script, group)
+            fold(script, group, list(sums), seed_value=group + 9)
+            dump(script, group, FOLD_REG, tested[0] // 16)
+    script.check()
+
+    # A core reset while loads and uniform-operand instructions are under way; the
+    # first lane instruction after it reads the uniform copy
+    script.case("core reset in load traffic", memory=data)
+    script.memory_mode(min_latency=10, spread=60, capacity=100)
+    for group in GROUPS:
+        open_group(script, group)
+        lane_values(script, group, 1, 5)
+        set_predicate(script, group, 0, 0x00000300)
+        script.instr(group, "MOV", rd=5, bi=1, imm=0x44 + group)
+    for group in GROUPS:
+        script.instr(group, "ISETEQ", pd=1, ra=5, bi=1, imm=0x44 + group)
+        script.instr(group, "LD", rd=2, ra=ADDRESS_REG, imm=DATA_BASE + 100)
+        script.instr(group, "IMAD", rd=3, ra=1, rb=5, rc=2)
+        for reg in (6, 7, 8, 9, 10):
+            script.instr(group, "LD", rd=reg, ra=ADDRESS_REG, imm=DATA_BASE + 40 * reg, pe=1, ps=0)
+        script.instr(group, "IADD", rd=4, ra=3, rb=5)
+    script.wait(180)
+    script.core_reset(3)
+    script.memory_mode(min_latency=10, spread=60, capacity=100)
+    script.case("uniform operand first and loads after a core reset", memory=data, after_reset=True)
+    for group in GROUPS:
+        script.instr(group, "MOV", rd=5, bi=1, imm=0x33 + group)
+        script.instr(group, "ISETEQ", pd=1, ra=5, bi=1, imm=0x33 + group)
+    for group in GROUPS:
+        open_group(script, group)
+        lane_values(script, group, 1, 7)
+        set_predicate(script, group, 0, 0x00000300)
+        for reg in (6, 7, 8, 9, 10, 11):
+            script.instr(group, "LD", rd=reg, ra=ADDRESS_REG, imm=DATA_BASE + 40 * reg, pe=1, ps=0)
+        script.instr(group, "IMAD", rd=12, ra=6, rb=11, rc=5)
+        dump(script, group, THREAD_REG, 0, pe=1, ps=1)
+        fold(script, group, [1, 6, 7, 8, 9, 10, 11, 12], seed_value=group + 3)
+        dump(script, group, FOLD_REG, 1)
+    script.check(counters=False)
+    script.memory_mode()
+
+    # The window's thresholds at other values than the memory cases' own
+    window_exact(script, data, window=37)
+    return script
+
+
 # MURPHI COUNTEREXAMPLES
 # Each line of the list is one counterexample: the intake steps of the lockstep
 # model in order, as "o:OP g:G x:X" groups (the model's rule parameters), where
@@ -919,6 +1068,7 @@ def main():
     write(long_cases(wrap_count=300, wrap_lane_count=520, burst_count=150), "long", args.out)
     write(reset_cases(), "resets", args.out)
     write(register_cases(), "registers", args.out)
+    write(pressure_cases(), "pressure", args.out)
     for seed in (1, 2):
         program = tm.RandomProgram(seed)
         write(program.build("random program, seed %d" % seed), "random_%d" % seed, args.out)
