@@ -119,3 +119,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops after the floorplan and stitches the chains after a first placement; the RTL leaves scan_in unread and ties scan_out low"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["mem_req_data[81]", "mem_req_data[82]", "mem_req_data[83]", "mem_req_data[84]", "mem_req_data[85]", "mem_req_data[86]", "mem_req_data[87]", "mem_req_data[88]", "mem_req_data[89]", "mem_req_data[90]", "mem_req_data[91]", "mem_req_data[92]", "mem_req_data[93]", "mem_req_data[94]", "mem_req_data[95]", "mem_req_data[96]", "mem_req_data[97]", "mem_req_data[98]", "mem_req_data[99]", "mem_req_data[100]", "mem_req_data[101]", "mem_req_data[102]", "mem_req_data[103]", "mem_req_data[104]", "mem_req_data[105]", "mem_req_data[106]", "mem_req_data[107]", "mem_req_data[108]", "mem_req_data[109]", "mem_req_data[110]", "mem_req_data[111]", "mem_req_data[112]", "mem_req_data[113]", "mem_req_data[114]", "mem_req_data[115]", "mem_req_data[116]", "mem_req_data[117]", "mem_req_data[118]", "mem_req_data[119]", "mem_req_data[120]", "mem_req_data[121]", "mem_req_data[122]", "mem_req_data[123]", "mem_req_data[124]", "mem_req_data[125]", "mem_req_data[126]", "mem_req_data[127]"]
+reason = "bits 127 to 81 of the request word are 0 by the request format of the interface"
+
+[[allow]]
+what = "unread_input"
+names = ["in_instr[28]", "in_instr[29]", "in_instr[30]", "in_instr[31]"]
+reason = "the intake ignores bits 31 to 28 of the instruction word, which the front end fills with the uniform-source and uniform-destination flags"
