@@ -754,3 +754,28 @@ The base revision is built so that the change stays small and local.
   Bank arbiters).
 * The channel mouths, where the arbiters sit, are kept below the partition's
   density to leave room for the new cells.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ee67d52, the last change to ``rtl/`` (a rewrite
+of simulation hot spots that was proved or run equal to the version before).
+From there on an RTL change needs a reason from a report, a review or a
+failing test, written in its commit. The ECO's RTL change is the patch in
+``eco/``, applied to a copy.
+
+The outlines that follow from the frozen netlist, by the rules of the
+Floorplan section (run r05):
+
+========================= ======================================= ===========
+Level                     Outline                                 Utilization
+========================= ======================================= ===========
+``tiu_lane_pair``         157.248 x 112.320 um, 1.4:1, 13 steps   57% at the floorplan, 59% placed
+``atacamite_tiu``         678.672 x 274.86 um, 30.24 um spine     48% of the spine's rows placed
+========================= ======================================= ===========
+
+The partition's 34,821 synthesized cells with their scan twins and the six
+SRAMs, about 10,100 um2, give 62% in about 16,300 um2. On the 8.64 um height
+steps at 1.4:1 the nearest outlines start at 67.8% (12 steps) and 57.1% (13
+steps), and the flow takes the nearer, 13 steps. The top's die is set by the partitions, the
+channels and the spine, not by its own cells.
