@@ -777,5 +777,5 @@ Level                     Outline                                 Utilization
 The partition's 34,821 synthesized cells with their scan twins and the six
 SRAMs, about 10,100 um2, give 62% in about 16,300 um2. On the 8.64 um height
 steps at 1.4:1 the nearest outlines start at 67.8% (12 steps) and 57.1% (13
-steps), and the flow takes the nearer, 13 steps. The top's die is set by the partitions, the
-channels and the spine, not by its own cells.
+steps), and the flow takes the nearer, 13 steps. The top's die is set by the
+partitions, the channels and the spine, not by its own cells.
