@@ -162,6 +162,7 @@ ci: ci-selftest ci-source ci-flow ci-early ci-targets ci-equiv
 
 ci-selftest:
 	$(PYTHON) scripts/check_targets.py --selftest
+	$(PYTHON) scripts/check_bands.py --selftest
 	$(MAKE) check-selftest
 
 ci-source:
@@ -177,6 +178,7 @@ ci-early: ci-flow
 ci-targets: ci-flow
 	$(PYTHON) scripts/check_targets.py tiu_lane_pair
 	$(PYTHON) scripts/check_targets.py atacamite_tiu
+	$(PYTHON) scripts/check_bands.py $(BUILD)/tiu_lane_pair/final.def
 
 # The last netlist of the flow against the RTL, at each level.
 ci-equiv: ci-flow

@@ -14,11 +14,11 @@ FLAT_RUNS := func_SS func_FF shift_SS shift_FF
 # the placed DEF. With neither, the final DEF is named and the check fails.
 level_def = $(firstword $(wildcard $(BUILD)/$(1)/final.def $(BUILD)/$(1)/place.def) $(BUILD)/$(1)/final.def)
 
-.PHONY: checks check-reset-x check-reset-x-netlist check-vt check-util check-scan check-flat check-selftest \
+.PHONY: check-bands checks check-reset-x check-reset-x-netlist check-vt check-util check-scan check-flat check-selftest \
         $(addprefix check-vt-,$(CHECK_LEVELS)) $(addprefix check-util-,$(CHECK_LEVELS)) \
         $(addprefix check-scan-,$(CHECK_LEVELS))
 
-checks: check-reset-x check-reset-x-netlist check-vt check-util check-scan check-flat
+checks: check-reset-x check-reset-x-netlist check-vt check-util check-scan check-flat check-bands
 
 # FOUR-STATE RESET
 check-reset-x:
@@ -94,3 +94,8 @@ check-selftest:
 	grep '^FLAT func SS setup -.*: FAIL' $(FLAT_SELFTEST_DIR)/short_period.log
 	! $(call flat_case,good.sdc,no_such.spef,missing_spef)
 	grep 'no partition parasitics' $(FLAT_SELFTEST_DIR)/missing_spef.log
+
+# RESERVED BANDS
+# No wire, via or pin of the routed partition on the top's M6 bands.
+check-bands:
+	$(PYTHON) scripts/check_bands.py $(BUILD)/tiu_lane_pair/final.def
