@@ -1,7 +1,7 @@
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
 OPENROAD ?= openroad
-THREADS ?= 4
+THREADS ?= 8
 
 SYNTH_EFFORT ?= medium
 
