@@ -112,7 +112,7 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.sha
 # the cells' and blocks' layouts, and a picture.
 $(BUILD)/$(1)/final.sha: $(BUILD)/$(1)/route.odb FORCE
 	@$$(STAMP) $$@ $$($(1)_LAYOUT_FILES) $$(BLOCK_VIEWS_$(1)) $(BUILD)/$(1)/route.odb \
-	  flow/scripts/final.tcl
+	  flow/scripts/final.tcl flow/scripts/final_checks.tcl
 
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef &: \
     $(BUILD)/$(1)/final.sha
@@ -154,15 +154,16 @@ FORCE:
 # netlist. Each sign-off run has its own output folder.
 SIGNOFF ?= signoff
 CI_DIR := $(BUILD)/ci
-CI_SIGNOFF_ONLY ?= lock,design,bench,mutants
+CI_SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage
 CI_JOBS ?= 8
 
-.PHONY: ci ci-source ci-flow ci-early ci-targets ci-selftest ci-equiv
-ci: ci-selftest ci-source ci-flow ci-early ci-targets ci-equiv
+.PHONY: ci ci-source ci-flow ci-early ci-targets ci-selftest ci-equiv ci-gate
+ci: ci-selftest ci-source ci-flow ci-gate ci-early ci-targets ci-equiv
 
 ci-selftest:
 	$(PYTHON) scripts/check_targets.py --selftest
 	$(PYTHON) scripts/check_bands.py --selftest
+	$(PYTHON) scripts/check_flow.py --selftest
 	$(MAKE) check-selftest
 
 ci-source:
@@ -170,6 +171,11 @@ ci-source:
 	$(SIGNOFF) run signoff/atacamite_tiu.toml --only $(CI_SIGNOFF_ONLY) -j $(CI_JOBS) --out $(CI_DIR)/source_atacamite_tiu
 
 ci-flow: layout
+
+# Router DRC, slack, wiring, supplies and macros of each level's last layout.
+ci-gate: ci-flow
+	$(PYTHON) scripts/check_flow.py tiu_lane_pair --build $(BUILD)
+	$(PYTHON) scripts/check_flow.py atacamite_tiu --build $(BUILD)
 
 ci-early: ci-flow
 	$(SIGNOFF) run signoff/tiu_lane_pair.toml --early $(BUILD)/tiu_lane_pair/place.def --out $(CI_DIR)/early_tiu_lane_pair

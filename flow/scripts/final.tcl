@@ -17,3 +17,4 @@ write_verilog -remove_cells $::env(FILL_CELLS) $::env(RESULTS_DIR)/final.v
 # PARASITICS
 extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
 write_spef $::env(RESULTS_DIR)/final.spef
+source $::env(FLOW_DIR)/scripts/final_checks.tcl
