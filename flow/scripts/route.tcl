@@ -48,8 +48,10 @@ report_corner_timing $::env(REPORTS_DIR)/first_route_timing.txt $load_corners 20
 
 # REPAIR ON EXTRACTED WIRES
 # The nets that the repair changes are routed again from what is left of them.
+# Setup keeps its margin here too, since without it the repair stops at zero
+# slack on the flow's own extraction.
 global_route -start_incremental
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
