@@ -592,14 +592,17 @@ Power
 **Partition.** M1 and M2 rails follow the rows. M5 straps run north-south and
 M6 straps east-west outside the reserved bands, and the M6 straps are the
 partition's power pins. The M6 strap pitch is a whole number of band periods,
-planned at 12.288 um (four periods) with the VDD and VSS straps in the 32 free
-tracks of a period, so that no strap ever crosses a band. Strap widths and the
-M5 pitch are set at the first drop analysis.
+so that no strap ever crosses a band. A VDD and VSS pair of 0.288 um straps
+sits in the 32 free tracks of every period (3.072 um), and the M5 pairs of
+0.12 um straps repeat every 2.7 um. The first grid had M6 pairs every two
+periods and M5 pairs every 5.4 um, and read 0.84% of static drop against the
+0.7% share (run r06). The finer grid takes about a third of the free M6 tracks
+and 12% of M5.
 
 **Top.** The top adds M7 straps over the partitions, a dense M8 and M9 mesh
 and the spine's own M5 and M6 grid. The M7 straps cross every partition's M6
-power pins, about every 10 um (planned), and those crossings are where the
-partition is fed.
+power pins every 10.752 um, and those crossings are where the partition is
+fed.
 
 **Drop budget.** The drops of the two levels add, so we share out the 3%
 static limit as 0.7% inside a partition and 2.3% at the top, 4.9 mV and

@@ -18,11 +18,11 @@ set reserved_m6_period 48
 # POWER
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
-set m5_strap_pitch 5.4
+set m5_strap_pitch 2.7
 set m5_strap_offset 0.3
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096
-set m6_strap_periods 2          ;# strap pitch in reserved band periods
+set m6_strap_periods 1          ;# strap pitch in reserved band periods
 
 # PLACEMENT
 set place_density 0.70
