@@ -185,8 +185,10 @@ simulator that tools/ names.
        registers written on the scalar path by one group between the other
        group's write and lane read of it, in both orders; a core reset during
        loads and uniform-operand instructions, then a lane instruction with
-       a uniform operand first and more loads; the exact window at 37.
-     - 21,500
+       a uniform operand first and more loads; six held lanes that must each
+       send exactly the 16 requests that fill a return buffer of eight pairs,
+       while the others keep eight loads in flight; the exact window at 37.
+     - 28,900
      -
    * - ``+test=murphi``
      - One case for each line of ``tests/cases/murphi_counterexamples.txt``.
@@ -435,6 +437,30 @@ a uniform copy's clock enable, and bit 4 of a load tracker's pair count. That
 count reaches 16 only if all 16 pairs of one load are owed at once. The
 return buffer holds eight pairs, and we found no port sequence that reaches
 it.
+
+The table above is the top's draw. The partition's own draw (sign-off's
+mutant check on ``tiu_lane_pair``) caught 25 of 30 at first. The six held
+lanes of ``pressure`` case 6 then caught a return-buffer entry that every
+allocation overwrote (each lane was left seven entries and sent 14 requests,
+not 16), which gave 26 of 30 and 17 of 20. The four survivors change nothing
+that the ports can show:
+
+* The seal of return-buffer entry 7 cleared only at allocation. The odd
+  thread of a pair always issues in the cycle after the even one, so the seal
+  reads the same whenever the entry is valid, and it is read only then.
+* The round-robin between the two lanes of a pair inverted. Each lane's
+  requests stay in program order, and the Interface gives no order between
+  the lanes of a pair, so only timing changes.
+* The multiply-add's zero-addend term of the subtract decision. A zero addend
+  subtracted as an all-ones frame still gives the product exactly.
+* Bit 66 of the rounding-increment sum. In a subtraction it is set only for a
+  negative sum, whose magnitude comes from the other sum, or for an exact
+  cancellation, whose result is forced to +0.
+
+A separate comparison of ``tiu_fma`` against copies with the last two
+mutants, 3,000,000 vectors aimed at zero addends, exact cancellation and
+large addends, found the mutated signals different in about 450,000 and
+980,000 vectors and the outputs never different.
 
 Known misses
 ------------

@@ -306,6 +306,71 @@ OPERAND_PAIRS = [
 ]
 
 
+FP_A_BASE = 0x2000
+FP_B_BASE = 0x2800
+FP_C_BASE = 0x3000
+
+
+def fp_word(sign, significand, exponent):
+    """sign * 1.fraction * 2**exponent, with exponent clamped to the normal range."""
+    exponent = max(-126, min(127, exponent))
+    return sign << 31 | (exponent + 127) << 23 | (significand & 0x7FFFFF)
+
+
+def fp_exponent(bits):
+    return (bits >> 23 & 0xFF) - 127
+
+
+def fp_triple(rng, kind):
+    """Operands a, b, c for one thread, aimed at one corner of the FMA datapath."""
+    def normal(low=-60, high=60):
+        return fp_word(rng.getrandbits(1), rng.getrandbits(23), rng.randint(low, high))
+
+    a, b = normal(), normal()
+    product = tm.fp_mul(a, b)
+    if kind == "zero addend":
+        c = rng.choice([0x00000000, 0x80000000, 0x00000001, 0x807FFFFF])
+    elif kind == "zero product":
+        zero = rng.choice([0x00000000, 0x80000000, 0x00400000, 0x80000001])
+        a, b = (zero, b) if rng.getrandbits(1) else (a, zero)
+        c = rng.choice([0x00000000, 0x80000000, normal()])
+    elif kind == "far addend":
+        shift = rng.randint(20, 64) * rng.choice([-1, 1])
+        c = fp_word(rng.getrandbits(1), rng.getrandbits(23), fp_exponent(product) + shift)
+    elif kind == "cancellation":
+        c = (product ^ 0x80000000) + rng.randint(-3, 3)
+        b = a ^ 0x80000000 if rng.getrandbits(1) else a + rng.randint(-2, 2)
+    elif kind == "binade carry":
+        # The exact sum or product lies within half an ulp below a power of two
+        significand = rng.getrandbits(22) | 0x400000
+        a = fp_word(rng.getrandbits(1), significand, rng.randint(-40, 40))
+        exact = ((1 << 48) - 1) // (significand | 0x800000)
+        b = fp_word(rng.getrandbits(1), exact, rng.randint(-40, 40))
+        product = tm.fp_mul(a, b)
+        target = fp_word(product >> 31, 0, fp_exponent(product) + 1)
+        c = tm.fp_add(target, product ^ 0x80000000)
+        if rng.getrandbits(1):
+            c = fp_word(c >> 31, rng.getrandbits(23), fp_exponent(product) - 25)
+    else:
+        a, b, c = (rng.getrandbits(32) for _ in range(3))
+    return a, b, c
+
+
+FP_KINDS = ["zero addend", "zero product", "far addend", "cancellation", "binade carry",
+            "random", "random"]
+
+
+def fp_operands(seed):
+    """Memory image of a, b and c for all 512 threads, the kinds dealt in turn."""
+    rng = random.Random(seed)
+    image = {}
+    for thread in range(tm.NUM_LANES * tm.NUM_THREADS):
+        kind = FP_KINDS[(thread + thread // 32) % len(FP_KINDS)]
+        for base, value in zip((FP_A_BASE, FP_B_BASE, FP_C_BASE), fp_triple(rng, kind)):
+            image[base // 4 + thread] = value & 0xFFFFFFFF
+    return image
+
+
 def operations():
     script = Script(seed=31)
     data = data_words(31)
@@ -376,6 +441,24 @@ def operations():
         for group in GROUPS:
             dump(script, group, FOLD_REG, slot, pe=1, ps=3)
         slot += 1
+    script.check()
+
+    # Full-range FP32 in every thread of every lane
+    script.case("full-range FP32 in every thread of every lane", memory=fp_operands(37))
+    for group in GROUPS:
+        open_group(script, group)
+    for group in GROUPS:
+        for reg, base in ((4, FP_A_BASE), (5, FP_B_BASE), (6, FP_C_BASE)):
+            script.instr(group, "LD", rd=reg, ra=ADDRESS_REG, imm=base)
+    for group in GROUPS:
+        script.instr(group, "FFMA", rd=10, ra=4, rb=5, rc=6)
+        script.instr(group, "FMUL", rd=11, ra=4, rb=5)
+        script.instr(group, "FADD", rd=12, ra=11, rb=6)
+        script.instr(group, "FADD", rd=13, ra=4, rb=5)
+        script.instr(group, "FFMA", rd=14, ra=6, rb=5, rc=4)
+    for slot, reg in enumerate((10, 11, 12, 13, 14)):
+        for group in GROUPS:
+            dump(script, group, reg, slot)
     script.check()
 
     # Codes that are not operations act as NOP; the intake ignores the uniform bits
@@ -970,6 +1053,47 @@ def pressure_cases():
         fold(script, group, [1, 6, 7, 8, 9, 10, 11, 12], seed_value=group + 3)
         dump(script, group, FOLD_REG, 1)
     script.check(counters=False)
+    script.memory_mode()
+
+    # A pair takes a return-buffer entry before its requests leave, so a lane
+    # whose returns are held sends the first eight pairs of a load and stops.
+    # Both lanes of pairs 0 and 7 are held, and the other lanes keep eight
+    # loads in flight against a slow memory that returns out of order.
+    script.case("return buffer filled in held lanes, eight loads in flight in the others",
+                memory=data)
+    script.memory_mode(min_latency=40, spread=250, capacity=255)
+    for group in GROUPS:
+        open_group(script, group)
+        for reg in (7, 8):
+            lane_values(script, group, reg, 6 * reg + 1)
+        set_predicate(script, group, 2, 0x55555555)
+    script.wait_idle()
+    script.record("REQCLEAR")
+    script.model.clear_requests()
+    full = (0, 1, 6, 9, 14, 15)
+    for lane in full:
+        script.hold_lane(lane)
+    for group in GROUPS:
+        script.instr(group, "LD", rd=1, ra=ADDRESS_REG, imm=DATA_BASE)
+        for reg in range(2, 7):
+            script.instr(group, "LD", rd=reg, ra=ADDRESS_REG, imm=DATA_BASE + 2048 - 4 * 73 * (reg - 2))
+        script.instr(group, "LD", rd=7, ra=PAIR_REG, imm=DATA_BASE + 1536, pe=1, ps=2)
+        script.instr(group, "LD", rd=8, ra=ADDRESS_REG, imm=DATA_BASE + 1028, pe=1, pn=1, ps=2)
+    script.wait(1200)
+    for lane in full:
+        script.request_count(lane, 16)
+    script.release()
+    for group in GROUPS:
+        script.instr(group, "IADD", rd=9, ra=1, rb=8)
+        script.instr(group, "XOR", rd=10, ra=7, rb=2)
+        script.instr(group, "FFMA", rd=11, ra=3, rb=4, rc=5)
+        script.instr(group, "ISUB", rd=12, ra=6, rb=1)
+        dump(script, group, 1, 0)
+        dump(script, group, 7, 1)
+        dump(script, group, 8, 2)
+        fold(script, group, list(range(2, 13)), seed_value=group + 11)
+        dump(script, group, FOLD_REG, 3)
+    script.check()
     script.memory_mode()
 
     # The window's thresholds at other values than the memory cases' own
