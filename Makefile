@@ -190,6 +190,17 @@ ci-targets: ci-flow
 ci-equiv: ci-flow
 	$(MAKE) equiv
 
+# FEED POINTS
+# The static drop analysis of each level is fed where the plan says: the
+# partition at the top's M7 crossings of its M6 pins, the top under the bump
+# pads on its M9 straps. The points are read from both final layouts and
+# committed, so rerun this after a change to either power grid.
+.PHONY: power-sources
+power-sources: $(BUILD)/tiu_lane_pair/final.def $(BUILD)/atacamite_tiu/final.def
+	$(PYTHON) flow/scripts/power_sources.py --partition-def $(BUILD)/tiu_lane_pair/final.def \
+	  --top-def $(BUILD)/atacamite_tiu/final.def \
+	  --partition-out signoff/tiu_lane_pair.power.toml --top-out signoff/atacamite_tiu.power.toml
+
 # SIGN-OFF
 # Both levels from the RTL to GDS, sign-off of the partition and then of the
 # top, one whole run at a time, and the project's own checks.

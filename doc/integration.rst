@@ -129,15 +129,18 @@ Power
 The block has one supply, VDD and VSS, at 0.7 V nominal and 0.63 V at the
 slow corner that timing is closed at.
 
-* The chip must place a bump of each rail every 40 um over the block. The
-  block's analysis feeds each rail at points along its M9 straps under each
-  bump's pad.
+* The chip must place a bump of each rail every 40 um over the block, in
+  both directions, centred on the block's M9 straps of that rail. The
+  block's analysis assumes VDD bumps on every other VDD strap in rows from
+  20 um above the die's lower edge, VSS bumps likewise on the VSS straps in
+  rows 20 um higher, and 16 um pads. Each rail is fed at points every 2 um
+  along its strap under each pad. ``make power-sources`` writes these points
+  from the final layout.
 * The block's static drop is budgeted at 3% of the supply from the bump pads
   to every cell, shared as 2.3% across the top's mesh and 0.7% inside each
   partition. The drop in the package and the bumps is the chip's.
 * The drop analysis takes the SRAM powers in the Plan, Power (168 mW in all)
-  and the logic's power from the workload run (planned). Neither level has
-  been analysed yet.
+  and the logic's power from the testbench's workload run.
 
 Hand-off views
 --------------

@@ -1,4 +1,4 @@
-include = "signoff/atacamite_tiu.limits.toml"
+include = ["signoff/atacamite_tiu.limits.toml", "signoff/atacamite_tiu.power.toml"]
 design = "designs/atacamite_tiu.json"
 
 [files]

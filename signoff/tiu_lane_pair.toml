@@ -1,4 +1,4 @@
-include = "signoff/tiu_lane_pair.limits.toml"
+include = ["signoff/tiu_lane_pair.limits.toml", "signoff/tiu_lane_pair.power.toml"]
 design = "designs/tiu_lane_pair.json"
 
 [files]
