@@ -42,7 +42,7 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 GDS_BLOCKS_tiu_lane_pair :=
 GDS_BLOCKS_atacamite_tiu := $(PARTITION_DIR)/final.gds
 
-STAGE_TARGETS := synth floorplan place cts route final
+STAGE_TARGETS := synth floorplan place cts route eco final
 .PHONY: all layout FORCE abstract-$(PARTITION) \
         $(foreach l,$(LEVELS),$(foreach stage,$(STAGE_TARGETS),$(stage)-$(l)))
 all: layout
@@ -67,6 +67,7 @@ floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
 place-$(1): $(BUILD)/$(1)/place.odb $(BUILD)/$(1)/place.png
 cts-$(1): $(BUILD)/$(1)/cts.odb
 route-$(1): $(BUILD)/$(1)/route.odb
+eco-$(1): $(BUILD)/$(1)/eco.odb
 final-$(1): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.png
 
 $(BUILD)/$(1)/synth.sha: FORCE
@@ -107,11 +108,20 @@ $(BUILD)/$(1)/route.sha: $(BUILD)/$(1)/cts.odb FORCE
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.sha
 	$$($(1)_ENV) $$(call layout,flow/scripts/route.tcl,$$(@D)/logs/route.log)
 
+# ECO
+# Repair rounds on the routed database, until timing is met.
+$(BUILD)/$(1)/eco.sha: $(BUILD)/$(1)/route.odb FORCE
+	@$$(STAMP) $$@ $$($(1)_LAYOUT_FILES) $$(BLOCK_VIEWS_$(1)) $(BUILD)/$(1)/route.odb \
+	  flow/scripts/eco.tcl $(REPORT_FILES)
+
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.sha
+	$$($(1)_ENV) $$(call layout,flow/scripts/eco.tcl,$$(@D)/logs/eco.log)
+
 # FINISH
 # Fill, the final database, DEF, netlist and parasitics, then the GDS with
 # the cells' and blocks' layouts, and a picture.
-$(BUILD)/$(1)/final.sha: $(BUILD)/$(1)/route.odb FORCE
-	@$$(STAMP) $$@ $$($(1)_LAYOUT_FILES) $$(BLOCK_VIEWS_$(1)) $(BUILD)/$(1)/route.odb \
+$(BUILD)/$(1)/final.sha: $(BUILD)/$(1)/eco.odb FORCE
+	@$$(STAMP) $$@ $$($(1)_LAYOUT_FILES) $$(BLOCK_VIEWS_$(1)) $(BUILD)/$(1)/eco.odb \
 	  flow/scripts/final.tcl flow/scripts/final_checks.tcl
 
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef &: \

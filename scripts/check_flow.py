@@ -109,8 +109,8 @@ def check(level, reports, pending_file):
     failures = []
     try:
         pending = read_pending(pending_file)
-        drc = read_drc(reports / "route_drc.rpt")
-        timing = read_timing(reports / "route_timing.txt")
+        drc = read_drc(reports / "eco_drc.rpt")
+        timing = read_timing(reports / "eco_timing.txt")
         figures, names = read_final_checks(reports / "final_checks.txt")
     except Unreadable as error:
         out.append(f"FAIL {error}")

@@ -1,4 +1,4 @@
-set load_stage route
+set load_stage eco
 source $::env(FLOW_DIR)/scripts/load.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
