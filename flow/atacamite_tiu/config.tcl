@@ -52,4 +52,7 @@ set hold_margin 5.0             ;# ps
 
 # ROUTING
 set route_top_layer M7
-set global_route_adjustment 0.3
+# The spine's buses need most of its horizontal tracks. At 0.3 the global
+# route detoured them to 2.7 times their distance, which the detailed router
+# then followed, although it fits them at 0.15 without a violation.
+set global_route_adjustment 0.15
