@@ -32,7 +32,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   detailed_placement
   check_placement
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -bottom_routing_layer M1 \
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -bottom_routing_layer M2 \
     -top_routing_layer $route_top_layer -or_seed 1
   extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
   write_spef $::env(RESULTS_DIR)/eco.spef

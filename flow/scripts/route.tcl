@@ -9,8 +9,10 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 
+# Signal wires start at M2, as in the global route. On M1 the router's wires
+# over cell pins broke the rule that a V0 is exactly as wide as its M1.
 proc route_in_detail {drc_report} {
-  detailed_route -output_drc $drc_report -bottom_routing_layer M1 -top_routing_layer $::route_top_layer -or_seed 1
+  detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer $::route_top_layer -or_seed 1
 }
 
 # The kit has one set of extraction rules, which serves both corners.
