@@ -1,5 +1,6 @@
 include = ["signoff/atacamite_tiu.limits.toml", "signoff/atacamite_tiu.power.toml"]
 design = "designs/atacamite_tiu.json"
+patience = 2
 
 [files]
 synth = "build/atacamite_tiu/synth.v"
