@@ -199,8 +199,13 @@ module tiu_bank_arbiter #(
   end
 
   // INVARIANTS
+  // Checked only from the first reset on, because the state before it is
+  // arbitrary (a gate-level run of the top starts from random values).
+  logic checking_q = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    checking_q <= checking_q || rst;
+    if (checking_q && !rst) begin
       assert (used_q == queue_count_q + reserved_q)
         else $error("write-back space out of step");
       assert (!(push_valid && queue_count_q == 3'(DEPTH) && !pop))

@@ -554,8 +554,13 @@ module tiu_collector #(
   end
 
   // INVARIANTS
+  // Checked only from the first reset on, because the state before it is
+  // arbitrary (a gate-level run of the top starts from random values).
+  logic checking_q = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    checking_q <= checking_q || rst;
+    if (checking_q && !rst) begin
       assert (!(alloc_valid && slot_valid_q[alloc_ptr_q]))
         else $error("pair allocated into a busy slot");
       assert (!(phase_q && !slot_valid_q[head]))

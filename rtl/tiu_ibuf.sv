@@ -64,8 +64,13 @@ module tiu_ibuf (
   );
 
   // INVARIANTS
+  // Checked only from the first reset on, because the state before it is
+  // arbitrary (a gate-level run of the top starts from random values).
+  logic checking_q = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    checking_q <= checking_q || rst;
+    if (checking_q && !rst) begin
       assert (!(write && write_ptr_q[6:0] == read_ptr_q[6:0] && write_ptr_q[7] != read_ptr_q[7]))
         else $error("instruction buffer overflow");
     end

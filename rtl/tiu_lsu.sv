@@ -358,8 +358,13 @@ module tiu_lsu #(
   assign wb_trk = rb_trk_q[rb_push_index];
 
   // INVARIANTS
+  // Checked only from the first reset on, because the state before it is
+  // arbitrary (a gate-level run of the top starts from random values).
+  logic checking_q = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    checking_q <= checking_q || rst;
+    if (checking_q && !rst) begin
       assert (!(rq_push && rq_count_q == 3'(RQ_DEPTH) && !rq_pop))
         else $error("request queue overflow");
       assert (!(rb_alloc && !rb_free))

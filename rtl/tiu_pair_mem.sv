@@ -103,8 +103,13 @@ module tiu_pair_mem #(
   assign ret_word = rsp_data[rsp_tag[1:0]*32 +: 32];
 
   // INVARIANTS
+  // Checked only from the first reset on, because the state before it is
+  // arbitrary (a gate-level run of the top starts from random values).
+  logic checking_q = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    checking_q <= checking_q || rst;
+    if (checking_q && !rst) begin
       assert (!(credit && credits_q == 8'hFF && !req_valid))
         else $error("request credit count overflow");
     end
