@@ -16,7 +16,7 @@ add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_sp
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing \
   -pitch $m7_strap_pitch -offset [expr {$m7_strap_pitch / 2}] -extend_to_boundary -allow_out_of_core
 add_pdn_stripe -grid core -layer M8 -width $mesh_strap_width -spacing $mesh_strap_spacing \
-  -pitch $mesh_strap_pitch -offset [expr {$mesh_strap_pitch / 2}] -extend_to_boundary -allow_out_of_core
+  -pitch $mesh_strap_pitch -offset [expr {$mesh_strap_pitch / 2}] -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width $mesh_strap_width -spacing $mesh_strap_spacing \
   -pitch $mesh_strap_pitch -offset [expr {$mesh_strap_pitch / 2}] -extend_to_boundary -allow_out_of_core
 add_pdn_connect -grid core -layers {M1 M2}
@@ -28,8 +28,15 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # PARTITIONS
-# Each partition's M6 supply pins meet the M7 straps that cross it.
+# Each partition's M6 supply pins meet the M7 straps that cross it. The M8
+# straps over the partitions belong to their own grid, because the core's
+# horizontal straps start at the spine and would leave the south row without
+# M8, so that its current would reach the bumps only along the M7 straps.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {tiu_lane_pair}
+add_pdn_stripe -grid partitions -layer M8 -width $mesh_strap_width -spacing $mesh_strap_spacing \
+  -pitch $mesh_strap_pitch -offset [expr {$mesh_strap_pitch / 2}]
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid partitions -layers {M7 M8}
+add_pdn_connect -grid partitions -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 pdngen
