@@ -131,6 +131,61 @@ standard cells plus macros. Placed figures come from the flow's own reports
      - 0
      - 53,675
      - 8,226
+   * - r07
+     - 2d8463d
+     - tiu_lane_pair
+     - GDS
+     - +46.9
+     - 0
+     - +8.6 (FF)
+     - 
+     - 0
+     - 
+     - 
+   * - r07
+     - 2d8463d
+     - atacamite_tiu
+     - GDS
+     - -101.4
+     - -1,876.1
+     - +3.1 (FF)
+     - 10,320 markers
+     - 0
+     - 
+     - 
+   * - r07
+     - c9666db
+     - atacamite_tiu
+     - GDS
+     - +10.2
+     - 0
+     - +9.4 (FF)
+     - 
+     - 0
+     - 
+     - 
+   * - r09
+     - ba65c46
+     - tiu_lane_pair
+     - GDS
+     - +48.9
+     - 0
+     - +9.7 (FF)
+     - 15 markers
+     - 0
+     - 42,265
+     - 7,368
+   * - r09
+     - ba65c46
+     - atacamite_tiu
+     - GDS
+     - +9.7
+     - 0
+     - +5.4 (FF)
+     - 707 markers
+     - 0
+     - 56,096
+     - 8,442
 
 The overflow and DRC columns are empty until the flow routes; overflow is
 the number of congestion markers of the global route before detailed
@@ -144,3 +199,12 @@ Records
 * ``r02_first_placement.rst``: the first placements and the scan-enable bound.
 * ``r03_ci_baseline.rst``: the first clean CI run, and r04, the flow at 90e27ec.
 * ``r05_layout_both_levels.rst``: both levels to GDS.
+* ``r06_signoff_partition.rst``: the first whole sign-off of the partition.
+* ``r07_partition_grid_and_spine_routing.rst``: the partition's finer power
+  grid, and the top's global-route adjustment (scratch runs).
+* ``r08_signoff_partition.rst``: the partition's second whole sign-off, and
+  the V0 marker that moved detailed routing to M2.
+* ``r09_r10_signoff.rst``: the layouts at ba65c46, the partition's whole
+  sign-off on them, and the top's, stopped once its failures were read.
+* ``r11_ci.rst``: the CI command's run time at ba65c46.
+* ``r12_r13_signoff.rst``: the whole sign-off of both levels at 1a5d492.

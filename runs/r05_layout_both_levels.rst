@@ -53,8 +53,9 @@ Causes found on the way (scratch runs of the same scripts)
   buses zigzagging over the partitions' reserved M6 bands. The spine became
   30.24 um, the next height that keeps the mirrored row on the row and M6
   grids.
-* laypnr's repair buffered nets over the partitions against crosstalk (16,779
-  buffers at the top's global route). Turned off in ``tools/``.
+* The layout tool's repair buffered nets over the partitions against
+  crosstalk (16,779 buffers at the top's global route). Turned off in
+  ``tools/``.
 * A first sign-off of the partition's slack, clocks and electrical groups
   found clock slew of 100 ps at TT on nine pins (limit 60) and five ports with
   no buffer. The SRAM clocks had been hung on a gated leaf; they now get their

@@ -52,9 +52,9 @@ Overflow after the first pass    48,245       10,548
 ================================ ============ =============
 
 The worst path runs from the uniformity unit's issue entry to the scalar
-operand register. ``report_failing_paths`` gave 106 um between its ends, but
-282 um of route (a detour of 2.65 times), and 254 ps of wire delay against
-35 ps on the best wires. The congestion report put the overflow in the spine
+operand register. The layout tool's report of failing paths gave 106 um
+between its ends, but 282 um of route (a detour of 2.65 times), and 254 ps of
+wire delay against 35 ps on the best wires. The congestion report put the overflow in the spine
 between x = 150 and 250 um, horizontal, up to 28 wires on 19 tracks. The
 detailed router had cleared every such marker in r05, so the tracks are
 there; the global route, told that only 70% of them were, detoured the

@@ -6,8 +6,9 @@ r09 and r10: layouts at ba65c46 and whole sign-off of both levels
 signoff/tiu_lane_pair.toml -j 6 --record`` (r09, 45 min 0 s) and ``signoff
 run signoff/atacamite_tiu.toml -j 6 --record`` (r10, at commit 216648f,
 which only doubles the top's time-outs) ran on those layouts in the
-project's own checkout, so the lock was compared. Both wrote their rows of
-``runs/signoff.csv``.
+project's own checkout, so the lock was compared. r09 wrote the partition's
+rows of ``runs/signoff.csv``. r10 was stopped after 55 minutes, once three of
+its failures had decided the next changes, so it wrote no rows.
 
 Layouts
 -------
@@ -70,3 +71,44 @@ Wire length                    287,070 um
 Not checked: the drc deck read 39 of the 192 windows that sign-off draws;
 the other windows were not run. The SRAMs are black boxes (their LEF pins)
 in drc and lvs, and their timing views are typical only.
+
+r10: the top, stopped
+---------------------
+
+Every check that had ended passed except three:
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 1844 s
+           fail drop/VDD: 18.533 % (at most 2.3), 130 mV at u_pair7 (590.112, 65.923)
+           fail drop/VSS: 17.544 % (at most 2.3), 123 mV at u_pair7 (590.112, 66.04)
+   FAIL  gatesim      0 of 22 items passed, 1848 s
+           fail synth/test=workload: fails from seed1, seed2, seed3: %Error:
+           tiu_collector.sv:562: Assertion failed in tiu_tb.dut.u_u_pair0...:
+           second thread issued from an empty slot
+   FAIL  rtl          5 of 6 items passed, 2061 s
+           fail registers: 306 of 9661 registers' next states differ from the RTL
+
+Passed before the stop: lock, size, structure, design, placement, grid,
+crossings, macros, equiv, bench (15 items), parasitics, electrical, slack
+(36 items), corners, coverage, power, routing, lvs, exceptions, constrained,
+clocks and sdc. Not run to the end: drc, mutants, levels and record.
+
+* Static drop. The voltages at the partitions' pins showed the cause: the
+  north row read 0.687 to 0.692 V and the south row 0.570 to 0.585 V. The
+  core grid's M8 straps started at the spine and ran only northwards, so the
+  south row had no M8 above it (commit 1a5d492 gives the partitions M8 of
+  their own). Fed over every M9 pin shape, as before commit 2d8463d, the
+  analysis had not shown it.
+* Gate-level runs. At the top the partition is simulated as its RTL, and
+  every register starts at random. The partition's invariant assertions
+  fired at time 0 on the state before the first reset. The top's bench
+  under Verilator with random initial values failed the same way, and
+  passes once the checks wait for the first reset (commit 3786ef7).
+* RTL comparison. The check matched 233 registers of the issue queue, the
+  broadcast register and the scalar operand registers with no partner, and
+  then found 306 registers whose next state it could not match. The
+  equivalence check of the same final netlist with the synthesized one
+  passed in this run, and the equivalence checker of CI proves the final
+  netlist equal to the RTL (run r11). The cause was not found in this
+  session.
