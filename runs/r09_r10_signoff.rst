@@ -105,10 +105,16 @@ clocks and sdc. Not run to the end: drc, mutants, levels and record.
   fired at time 0 on the state before the first reset. The top's bench
   under Verilator with random initial values failed the same way, and
   passes once the checks wait for the first reset (commit 3786ef7).
-* RTL comparison. The check matched 233 registers of the issue queue, the
-  broadcast register and the scalar operand registers with no partner, and
-  then found 306 registers whose next state it could not match. The
-  equivalence check of the same final netlist with the synthesized one
-  passed in this run, and the equivalence checker of CI proves the final
-  netlist equal to the RTL (run r11). The cause was not found in this
-  session.
+* RTL comparison. The check's list of points shows 618 registers on each
+  side with no partner: ``u_uniformity.record_seq_q`` (two groups of 32
+  records of 9 bits) and ``u_scalar.pend_reg_q`` (seven stages of 6 bits).
+  The RTL side names their bits with one flat index (``record_seq_q[1][286]``),
+  the netlist with one index a dimension (``record_seq_q[1][31][7]``). The
+  registers that read them are the ones that failed (306 in all: 233 left
+  unmatched and 73 whose next state differed, with 26 more undecided): the
+  issue queue, the broadcast register, the scalar operand registers and the
+  scalar path's pending bits. The equivalence check
+  of the same final netlist with the synthesized one passed in this run, and
+  the equivalence checker that CI runs proves the final netlist equal to the
+  RTL (run r11). Renaming these bits in synthesis would change the netlist
+  and so the layout, and was not done in this session.
