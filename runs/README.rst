@@ -186,6 +186,17 @@ standard cells plus macros. Placed figures come from the flow's own reports
      - 0
      - 56,096
      - 8,442
+   * - r13
+     - 1a5d492
+     - atacamite_tiu
+     - GDS
+     - +9.5
+     - 0
+     - +6.1 (FF)
+     - 744 markers
+     - 0
+     - 55,403
+     - 8,373
 
 The overflow and DRC columns are empty until the flow routes; overflow is
 the number of congestion markers of the global route before detailed
