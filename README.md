@@ -30,15 +30,15 @@ its pending row), on the layouts that `make layout` builds there.
 | Lane thread-operations a cycle | 16 | 16.000 | 1a5d492, r12 (sign-off bench, workload run) |
 | Uniform instructions a cycle | 1 | 1.000 | 1a5d492, r12 (sign-off bench, workload run) |
 | Partition cells (planned) | 36,000 | 34,815 synthesized, 42,316 placed | 1a5d492, r12 |
-| Top cells (planned) | 30,000 | 29,144 synthesized, 55,403 routed (no fill) | 1a5d492, r13 |
+| Top cells (planned) | 30,000 | 29,136 synthesized, 55,476 placed; 307,526 with the eight partitions | 1a5d492, r13 |
 | Partition outline, utilization | 1.4:1, starting at 62% | 157.248 x 112.320 um, 62.2% (sign-off's count) | 1a5d492, r12 |
 | Setup and hold, partition, every mode and corner, extracted | met at 909 ps | setup +57.7 ps, hold +9.0 ps | 1a5d492, r12 |
 | Setup and hold, top, every mode and corner, extracted | met at 909 ps | setup -7.4 ps at SS on two memory-return input bits (open), hold +7.8 ps | 1a5d492, r13 |
 | Static IR drop | 0.7% partition, 2.3% top | 0.427% partition, 2.00% VDD and 2.04% VSS top, fed under the bump pads | 1a5d492, r12, r13 |
-| DRC and LVS | clean | partition clean (drc on 39 of 192 windows); top lvs clean, drc not judged yet (see Status) | 1a5d492, r12, r13 |
-| Power at TT, workload run | none set | 50.2 mW a partition (39.6 mW in SRAMs), 413 mW for the block in the drop analysis, partitions included | 1a5d492, r12, r13 |
-| Coverage, lines and branches | at least 90% | 100% and 100% partition, pass top | 1a5d492, r12, r13 |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 26 and 17 partition, 26 caught and 2 hung of 30, 18 of 20 top | 1a5d492, r12, r13 |
+| DRC and LVS | clean | partition clean (drc on 39 of 192 windows); top clean (drc on 381 of 1,904 windows) | 1a5d492, r12, r13 |
+| Power at TT, workload run | none set | 50.2 mW a partition (39.6 mW in SRAMs), 412.9 mW for the block, partitions included | 1a5d492, r12, r13 |
+| Coverage, lines and branches | at least 90% | 100% and 100% partition, 100% and 100% top | 1a5d492, r12, r13 |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 26 and 17 partition, 28 and 18 top | 1a5d492, r12, r13 |
 | SLVT share of cells | at most 28% a level | 1.3% partition, 15.0% top (routed, own check) | 1a5d492, r12, r13 |
 | Scan chains | at most about 1,500 flops, one clock domain | 1,346 to 1,347 partition, 83 to 1,275 top, each on one clock; shifted through every chain (own check) | 1a5d492, r12, r13 |
 | No partition wire on the top's M6 bands | none | none on the partition's routed DEF | 1a5d492, r12 |
@@ -48,10 +48,11 @@ its pending row), on the layouts that `make layout` builds there.
 ## Status
 
 The partition is signed off: SIGNOFF PASS in run r12 at commit 1a5d492. The
-top is not. Its whole run r13 at 2d6b0f7 passed 26 checks and failed slack,
-and its drc, rtl, levels and record checks had not ended when this was
-written (see `runs/r12_r13_signoff.rst`). Its open items, each in
-`signoff/pending` with its figure and cause:
+top is not. Its whole run r13 at 2d6b0f7 said SIGNOFF FAIL: 27 checks
+passed, rtl was open under its pending row, and slack failed, since its
+pending row was written while the run was going (see
+`runs/r12_r13_signoff.rst`). Its open items, each in `signoff/pending` with
+its figure and cause:
 
 * Setup at SS misses by 7.4 ps on two memory-return input bits, whose input
   path carries twelve hold buffers, although the flow's own final timing
@@ -76,7 +77,8 @@ pass. Two fail, and neither was changed:
   carry outputs of adder cells; the list was not read in full.
 
 Other weaknesses: the drc deck reads sampled windows of each layout (39 of
-192 in the partition); the SRAMs are black boxes in drc and lvs, with
+192 in the partition, 381 of 1,904 in the top); the top's clock skew at its
+port registers is 44.6 ps against a limit of 45.5 ps; the SRAMs are black boxes in drc and lvs, with
 typical timing views only; the top has about 15,900 hold buffers, most on
 scan inputs in the spine; its flops next to each partition lie from -22 to
 +36 ps of the partition's clock. The change order is not started.
