@@ -21,3 +21,13 @@ GDS, the gate on the final reports, sign-off's early check on each placed
 layout, the target and reserved-band checks, and the equivalence of each
 level's last netlist with the RTL (proved at both levels, 23 s each). Its final DEFs of both levels are byte
 for byte those of run r09.
+
+At commit 8b1bfc9
+-----------------
+
+``.ci/run`` ran again at commit 8b1bfc9, after the RTL, grid and pending
+changes of runs r12 and r13, in a fresh worktree with an empty home folder,
+on an otherwise idle machine: 36 min 16 s, rc 0. Both gates passed
+(``check_flow PASS`` at both levels), the equivalence checker proved both
+final netlists, and the final DEFs of both levels are byte for byte those of
+runs r12 and r13.

@@ -42,7 +42,7 @@ its pending row), on the layouts that `make layout` builds there.
 | SLVT share of cells | at most 28% a level | 1.3% partition, 15.0% top (routed, own check) | 1a5d492, r12, r13 |
 | Scan chains | at most about 1,500 flops, one clock domain | 1,346 to 1,347 partition, 83 to 1,275 top, each on one clock; shifted through every chain (own check) | 1a5d492, r12, r13 |
 | No partition wire on the top's M6 bands | none | none on the partition's routed DEF | 1a5d492, r12 |
-| CI run time | well inside 180 min | 45 min 55 s, loaded machine | ba65c46, r11 |
+| CI run time | well inside 180 min | 36 min 16 s (45 min 55 s at ba65c46 on a loaded machine) | 8b1bfc9, r11 |
 | Change order | both revisions signed off, at most 250 cells a partition | not started | |
 
 ## Status
