@@ -495,9 +495,9 @@ Inside the partition, in its own frame with the pin edge to the south:
   half and lane 1 in the east. Each lane's two banks face each other, MY and
   R0, so that the kit's pin edge of each faces a channel of about 12 um.
 * The channel holds only the bank select, the write merge and the hold buffers
-  of the SRAM inputs. The inputs need 50 ps of hold, about five buffers each,
-  so the channel takes about 740 hold buffers and 200 select and merge cells,
-  near 100 um2 of its 504 um2 (estimate).
+  of the SRAM inputs, and the taps of the rows that cross it. Its density
+  limit follows from that content and from the tracks of the bank buses (see
+  Bank channel density below).
 * The write-back queues and bank arbiters sit at the channel's mouth, south of
   the banks. The density at each mouth is kept below the partition's so that
   the change order can be placed there.
@@ -505,6 +505,32 @@ Inside the partition, in its own frame with the pin edge to the south:
   with their pins facing inward (MY in the west, R0 in the east).
 * The sequencers, collectors and FMAs lie between the SRAMs and the pin edge,
   and the boundary registers line the pin edge.
+
+Bank channel density
+~~~~~~~~~~~~~~~~~~~~
+
+Each channel is 12 um by 42 um (504 um2) between the two banks of a lane.
+What it must hold (estimate, cell areas of the layout):
+
+=============================== ========= =========
+Content                         Cells     Area
+=============================== ========= =========
+Taps, two on each row            312       9 um2
+Hold buffers, 148 SRAM inputs    740      62 um2
+(five each at 0.084 um2)
+Bank select and write merge      200      36 um2
+Total                           1,252    107 um2, 21%
+=============================== ========= =========
+
+The two banks put 278 signal pins on M4 along the channel's long edges. Each
+of those nets turns north or south in the channel, on M3 (333 tracks across
+12 um) or M5 (about 225 tracks between the straps), so the buses take half of
+the vertical tracks over the channel. The other half is left to the wiring of
+the cells in the channel, which is short. We therefore hold the channel's
+cells to **25%** of its area: the 21% that it must hold, and little more, so
+that the placer does not fill it with logic that belongs elsewhere. The
+floorplan's placement guide over the channel and the utilization check take
+this one figure (``channel_max_density`` in the partition's settings).
 
 Top
 ~~~

@@ -5,7 +5,7 @@ set outline_step 8.64           ;# height step: 32 rows and 135 M6 tracks
 set bank_channel_width 12.0
 set bank_ibuf_gap 4.32
 set macro_halo {2.0 1.08}       ;# x and y keep-out, also the row cut
-set channel_max_density 10
+set channel_max_density 25       ;# percent: taps, SRAM hold buffers, select and merge
 set mouth_depth 10.8
 set mouth_margin 6.0            ;# beyond each bank edge
 set mouth_max_density 40
