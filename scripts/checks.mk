@@ -94,6 +94,9 @@ check-selftest:
 	grep '^FLAT func SS setup -.*: FAIL' $(FLAT_SELFTEST_DIR)/short_period.log
 	! $(call flat_case,good.sdc,no_such.spef,missing_spef)
 	grep 'no partition parasitics' $(FLAT_SELFTEST_DIR)/missing_spef.log
+	! $(call flat_case,good.sdc,pair_no_n2.spef,loaded_net)
+	grep 'FLAT unchecked: 2 loaded drivers without parasitics' $(FLAT_SELFTEST_DIR)/loaded_net.log
+	grep 'FLAT 1 drivers without parasitics have no load' $(FLAT_SELFTEST_DIR)/good.log
 
 # RESERVED BANDS
 # No wire, via or pin of the routed partition on the top's M6 bands.

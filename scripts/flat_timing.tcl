@@ -111,16 +111,62 @@ if {$sram_derates == 0} {
   lappend unchecked "no SRAM derate found in $partition_sdc"
 }
 
-# Every driven net must carry parasitics, else its delay is the pin load alone.
+# Every loaded net must carry parasitics, else its delay is the pin load alone.
+# A driver with nothing on its net needs none: the extraction writes no net for
+# an unread input port, an adder's unused carry or an unread SRAM output bit.
+proc net_loads {name} {
+  set driver [get_pins -quiet $name]
+  if {$driver eq ""} {
+    set driver [get_ports -quiet $name]
+  }
+  if {$driver eq ""} {
+    error "flat timing: the annotation report names $name, which is neither a pin nor a port"
+  }
+  set net [get_nets -quiet -of_objects $driver]
+  if {$net eq ""} {
+    return 0
+  }
+  set loads 0
+  foreach object [concat [get_pins -quiet -of_objects $net] [get_ports -quiet -of_objects $net]] {
+    if {[get_full_name $object] ne [get_full_name $driver]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
-    ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+set section ""
+set listed {}
+foreach line [split $annotation "\n"] {
+  set line [string trim $line]
+  if {[regexp {^Found (\d+) unannotated drivers\.?$} $line -> unannotated]} {
+    set section unannotated
+  } elseif {[regexp {^Found (\d+) partially unannotated drivers\.?$} $line -> partial]} {
+    set section partial
+  } elseif {$line eq ""} {
+    continue
+  } elseif {$section eq "unannotated"} {
+    lappend listed $line
+  } elseif {$section ne "partial"} {
+    error "flat timing: cannot read the annotation report line '$line'"
+  }
+}
+if {![info exists unannotated] || ![info exists partial] || [llength $listed] != $unannotated} {
   error "flat timing: cannot read the parasitic annotation report"
 }
-if {$unannotated + $partial > 0 && [lsearch -glob $unchecked "no parasitics*"] < 0} {
-  lappend unchecked "$unannotated drivers without parasitics, $partial partly without"
+set loaded {}
+foreach name $listed {
+  if {[net_loads $name] > 0} {
+    lappend loaded $name
+  }
+}
+set unloaded [expr {$unannotated - [llength $loaded]}]
+if {[llength $loaded] + $partial > 0 && [lsearch -glob $unchecked "no parasitics*"] < 0} {
+  lappend unchecked "[llength $loaded] loaded drivers without parasitics, $partial partly without\
+    (first: [lrange $loaded 0 4])"
 }
 
 # RESULTS
@@ -139,6 +185,7 @@ puts $out [format "hold wns %.1f ps, tns %.1f ps, %d endpoints" $hold_slack $hol
 foreach note $unchecked {
   puts $out "unchecked: $note"
 }
+puts $out "$unloaded drivers without parasitics have no load and were left out"
 puts $out [join [lrange [split $annotation "\n"] 0 20] "\n"]
 close $out
 
@@ -153,4 +200,5 @@ puts [format "FLAT %s %s setup %.1f ps hold %.1f ps: %s" $mode $corner $setup_sl
 foreach note $unchecked {
   puts "FLAT unchecked: $note"
 }
+puts "FLAT $unloaded drivers without parasitics have no load"
 exit $failed

@@ -1,6 +1,7 @@
-module atacamite_tiu (clk, in_d, out_q);
+module atacamite_tiu (clk, in_d, spare, out_q);
   input clk;
   input in_d;
+  input spare;
   output out_q;
   wire launch_q;
   wire spine;
