@@ -2,7 +2,7 @@ Integration notes
 =================
 
 Atacamite-TIU is one processing block of a shader core, delivered as a hard
-block of about 594 x 234 um in ASAP7. The chip places 480 copies, four in each
+block of 678.672 x 274.86 um in ASAP7. The chip places 480 copies, four in each
 shader core. Each copy takes decoded instructions from its fetch and decode
 neighbour on the west edge, reaches memory through one credited port on the
 same edge, and is configured through a slow register port on the east edge.
@@ -13,7 +13,8 @@ in the Plan.
 Outline and layers
 ------------------
 
-The outline is planned at 594.1 x 234.1 um and is fixed by the first layout.
+The outline is 678.672 x 274.86 um (0.187 mm2), frozen with the RTL: two rows
+of four partitions of 157.248 x 112.320 um face a 30.24 um spine.
 The block routes signals on M1 to M7 and carries its power mesh on M8 and M9,
 so the chip routes no signal across it. All signal pins are on M4 and M6,
 near the middle of the west and east edges, where the block's central spine
