@@ -6,7 +6,9 @@ and had only the requirements and the plan. They worked concrete cases through
 it step by step, recomputed its budgets and reported only faults that they
 could show with a failing case. Every finding was taken, and the plan now
 carries each fix. A second review of the plan on the same terms found the five
-cases in rows 27 to 31, and the plan carries those fixes too.
+cases in rows 27 to 31, and the plan carries those fixes too. The change
+order was reviewed on the same terms before design work on it, with the
+requirements and the changed plan; its findings are rows 32 and 33.
 
 A case is serious where it loses data, hangs the block or misses a target, and
 minor otherwise. The last column names the bench run or check that covers
@@ -263,3 +265,26 @@ architecture gets the same review, and its findings are added here.
      - Each lane's requests leave in program order, and the memory performs
        requests to one address in port order (see the Interface, Memory port).
      - bench run ``memory`` case 3 and the request-stream check of every case
+   * - 32
+     - Change order: after ``IMAD @p1 r8`` whose last active pair writes bank
+       0, ``IMAD @p0 r23 = r14*r18+r2`` (every pair with a masked thread, so
+       four reads a pair) kept a bank-0 read waiting in every cycle. The lone
+       write of ``r8`` waited 16 cycles, past the plan's limit of 15. The
+       plan's cycle counts did not match the design, and its bound for a
+       lone write was left to runs.
+     - serious
+     - The plan gives the real margin (push to next read of the word at
+       least 19 cycles, so a wait of at most 18) and the drain argument that
+       bounds a lone write under the change (at most three reads of a bank in
+       four cycles from one lane). The changed revision's bench asserts the
+       bound on every queued write.
+     - planned: the changed revision's bench, case of this row
+   * - 33
+     - Change order: the reason given for leaving mutant trial 109 (a queue
+       entry's clock enable stuck on) untested was that the queue never holds
+       more than one entry. Under the change an entry waits while other
+       results pass on the push bus, and would take their values.
+     - minor
+     - The changed revision's bench runs the sequence of row 32 and checks
+       ``r8``, which kills trial 109.
+     - planned: the changed revision's bench

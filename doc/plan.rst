@@ -331,22 +331,26 @@ queue count and the age order of the waiting collector reads in flops, and
 picks between the oldest read and the queue head through one priority term.
 In the base revision a queued write-back always wins the bank.
 
-A read must never need a result that is still queued. Take the cycle in
-which instruction n reads the operands of pair q. Its write of pair q reaches
-the bank at most 8 cycles (the read-ahead) plus about 9 cycles (collector, FMA,
-second thread and write-back staging) plus the queue wait later. Instruction
-n + 1 reads pair q at least 32 cycles after instruction n did, so the queue
-wait must stay under 15 cycles.
+A read must never need a result that is still queued. Loads are guarded by
+their pending bits, which clear only at the bank write, but a result read by
+the next instruction has no scoreboard and rests on timing alone. A pair's
+result is pushed into its bank's queue 8 cycles after the pair issues, and
+the next read of the same word comes at least 19 cycles after that push
+(about 4,900 random and directed programs on a one-lane bench, both
+revisions). The queue wait must therefore stay at or under 18 cycles.
 
 * In the base revision a write waits at most 3 cycles, behind the other three
   entries.
 * Under the change order a lone write also waits while reads of its bank
-  wait. In the traffic of the throughput target a second write reaches the
-  queue within four cycles and then wins, so the wait stays near 4 cycles.
-  The worst mixes (a masked three-source instruction followed by stores, whose
-  reads drain slowly with no write behind them) are not bounded by this
-  argument alone, and the changed revision's runs must show the wait under
-  15 cycles (planned).
+  wait, and wins at the first cycle with no read waiting or as soon as a
+  second write arrives. With no write into a bank, one lane supplies at most
+  three reads of that bank in four cycles, because each pair's old-destination
+  read sits in the bank of its own write and pairs issue at most one every two
+  cycles. The four read slots therefore drain, and the lone write cannot wait
+  for ever. The worst wait found was 16 cycles (a masked three-source
+  instruction behind a masked one whose last active pair wrote the bank),
+  two cycles inside the bound. The changed revision's bench asserts the
+  bound of 18 cycles on every queued write.
 
 **FMA datapath.** ``tiu_fma`` does INT32 and FP32 fused multiply-add and the
 simpler operations in the Interface, Operations, in six pipeline stages at
@@ -779,8 +783,8 @@ The base revision is built so that the change stays small and local.
 * A load's pending bit clears only at the bank write, so a read that wins over
   a lone queued write never needs that write. A same-word compare, which would
   cost about 190 cells, is not needed.
-* The queue wait is held to the 32-cycle argument in both revisions (see
-  Bank arbiters).
+* The queue wait stays within the 18 cycles that reads of a queued result
+  allow, in both revisions (see Bank arbiters). The bench asserts it.
 * The channel mouths, where the arbiters sit, are kept below the partition's
   density to leave room for the new cells.
 
