@@ -175,6 +175,7 @@ ci-selftest:
 	$(PYTHON) scripts/check_bands.py --selftest
 	$(PYTHON) scripts/check_flow.py --selftest
 	$(MAKE) check-selftest
+	$(MAKE) handoff-selftest
 
 ci-source:
 	$(SIGNOFF) run signoff/tiu_lane_pair.toml --only $(CI_SIGNOFF_ONLY) -j $(CI_JOBS) --out $(CI_DIR)/source_tiu_lane_pair
@@ -226,3 +227,4 @@ signoff-atacamite_tiu: final-atacamite_tiu signoff-tiu_lane_pair
 	$(SIGNOFF) run signoff/atacamite_tiu.toml -j $(SIGNOFF_JOBS)
 
 include tools/equiv.mk
+include flow/handoff.mk

@@ -2,62 +2,146 @@ Integration notes
 =================
 
 Atacamite-TIU is one processing block of a shader core, delivered as a hard
-block of 678.672 x 274.86 um in ASAP7. The chip places 480 copies, four in each
-shader core. Each copy takes decoded instructions from its fetch and decode
-neighbour on the west edge, reaches memory through one credited port on the
-same edge, and is configured through a slow register port on the east edge.
-These notes say what the chip must provide and what it receives. The
-behaviour at the ports is specified in the Interface, and the block's design
-in the Plan.
+block in ASAP7. The chip places 480 copies, four in each shader core. Each
+copy takes decoded instructions from its fetch and decode neighbour on the
+west edge, reaches memory through one credited port on the same edge, and is
+configured through a slow register port on the east edge. These notes say
+what the chip must provide and what it receives. The behaviour at the ports
+is specified in the Interface, and the block's design in the Plan.
+
+The views below come from the last routed layouts: the top of run r13
+(commit 1a5d492) and the partition of run r09, which run r12 signed off. The
+partition passes sign-off. The top does not yet. Run r13 missed setup by
+7.4 ps on two bits of ``mem_rsp_data`` at SS, and sign-off's comparison of
+its registers with the RTL is open (see ``signoff/pending``). Timing through
+the SRAMs rests on their typical-only views and is an estimate.
 
 Outline and layers
 ------------------
 
-The outline is 678.672 x 274.86 um (0.187 mm2), frozen with the RTL: two rows
-of four partitions of 157.248 x 112.320 um face a 30.24 um spine.
-The block routes signals on M1 to M7 and carries its power mesh on M8 and M9,
-so the chip routes no signal across it. All signal pins are on M4 and M6,
-near the middle of the west and east edges, where the block's central spine
-meets them.
+The outline is frozen with the RTL.
 
-Ports and budgets
------------------
+================= ======================== =========== ==========================
+Level             Outline                  Copies      Placed as
+================= ======================== =========== ==========================
+``atacamite_tiu`` 678.672 x 274.86 um      480         by the chip
+``tiu_lane_pair`` 157.248 x 112.320 um     8 per block R0 (north row), MX (south)
+================= ======================== =========== ==========================
 
-Every port's width, clock and budget is in the Interface, Top ports. The ports
-face the chip by edge as follows.
+The two rows of partitions face a 30.24 um spine through the middle of the
+block. The block routes signals on M1 to M7 and carries its power mesh on M8
+and M9, so the chip routes nothing across it. Its LEF closes every layer over
+the whole outline.
 
-==================== ================== ====== ============================
-Interface            Ports              Edge   Neighbour
-==================== ================== ====== ============================
-Instruction intake   ``in_``            west   fetch and decode
-Memory port          ``mem_``           west   memory
-Core clock and reset ``clk``, ``rst_n`` west   chip clock and reset
-Register port        ``reg_``           east   register host
-Scan                 ``scan_``          east   tester
-==================== ================== ====== ============================
+Pins
+----
 
-A budget is the part of the cycle that the block leaves to the chip, counted
-from the mean clock arrival at the block's port registers. For an input it is
-the latest arrival after that clock edge, and for an output it is the time
-that the chip's path needs before its capturing edge. The block's constraints
-assume a ``BUFx2_ASAP7_75t_L`` driving every input and 4 fF on every output,
-and the chip must stay within those. The budgets of ``rst_n`` and of the scan
-ports, which are the block's own, are in the Plan, Timing budgets.
+Every signal pin lies on the west or east edge, next to the spine. The table
+is the summary that ``scripts/pin_order.py`` writes from the final DEF of r13
+(``build/handoff/atacamite_tiu/pins_summary.txt``, DEF sha256 76c7dcc67137).
+Positions count from the die's lower edge.
+
+===== ===== ====== ======= ================= ============== ==================
+Edge  Pins  Inputs Outputs From, to (um)     Span (um)      Layers
+===== ===== ====== ======= ================= ============== ==================
+west  345   214    131     121.014, 153.846  32.832         M4 173, M6 172
+east  224   118    106     126.774, 148.086  21.312         M4 112, M6 112
+===== ===== ====== ======= ================= ============== ==================
+
+The north and south edges carry no signal pin. By interface, from the same
+run's ``pins.csv``:
+
+====== ======================================= ===== =================
+Edge   Ports                                   Pins  From, to (um)
+====== ======================================= ===== =================
+west   ``in_``                                 67    121.014, 129.804
+west   ``clk``                                 1     127.350
+west   ``rst_n``                               1     129.948
+west   ``mem_req_``                            130   127.542, 139.830
+west   ``mem_rsp_``                            146   139.452, 153.846
+east   ``scan_in``                             73    126.774, 145.014
+east   ``scan_out``                            73    129.846, 148.086
+east   ``reg_``, ``reg_clk`` included          77    132.918, 140.022
+east   ``scan_en``                             1     140.214
+====== ======================================= ===== =================
+
+Neighbouring interfaces overlap a little where their M4 and M6 pins
+interleave. ``pins.csv`` lists every pin with its edge, layer, centre and
+order along the edge, and ``pins_summary.txt`` gives the span of every bus.
+The generator fails on a pin that touches no edge, or more than one.
+
+The partition's 409 signal pins are all on M5 on its south edge in its own
+frame, from 0.828 to 156.588 um (partition DEF of r09, sha256 757c0af68b04).
+Only the top's wiring meets them.
+
+Budgets
+-------
+
+A budget is the part of the cycle that the block leaves to the chip. It is
+counted from the mean clock arrival at the block's registers, which the
+hand-off constraints carry as a reference pin at that mean. For an input it
+is the latest arrival after the clock edge, and for an output the time that
+the chip's path needs before its capturing edge. The figures are those of
+the written constraints (``atacamite_tiu_func.sdc`` and
+``atacamite_tiu_shift.sdc``).
+
+=================================== ======== ============ ============
+Ports                               Clock    func (ps)    shift (ps)
+=================================== ======== ============ ============
+``in_valid``, ``in_group``,         clk      365          365
+``in_instr``, ``in_ready``
+``mem_`` (all)                      clk      455          455
+``rst_n``                           clk      455          455
+``reg_`` (all), ``reg_rst_n``       reg_clk  2,250        2,250
+``scan_in``, ``scan_out`` [71:0]    clk      100          2,500
+``scan_in[72]``, ``scan_out[72]``   reg_clk  100          2,500
+=================================== ======== ============ ============
+
+Every hold budget (``-min``) is 0. Every input is driven by a
+``BUFx2_ASAP7_75t_L`` and every output sees 4 fF, and the chip must stay
+within those. ``scan_en`` has no budget, because case analysis holds it at
+0 in func and at 1 in shift. The reference pins are
+``u_intake.accept_valid_q[0]$_SDFF_PP0_/CLK`` for ``clk`` and
+``u_reg_port.wdata_q[12]$_DFFE_PP_/CLK`` for ``reg_clk``.
 
 Every input goes straight to a register at the edge and every output comes
-straight from one. The scan ports are the exception. ``scan_en`` drives a
-buffer tree with no flop, and the ends of each chain lie where the stitching
-by location puts them. The chip's timing reads the block's paths from its Liberty view.
+straight from one. The scan ports are the exception, because ``scan_en``
+drives a buffer tree with no flop and each chain ends where stitching by
+location put it.
 
 Clocks
 ------
 
-* ``clk`` runs at 0.909 ns in functional mode and ``reg_clk`` at 5.0 ns. The
-  two are asynchronous, and the chip needs no phase relation between them.
-* In scan shift both run at 10 ns.
-* The block's Liberty view carries the insertion delay from each clock pin to
-  its port registers. The chip balances its own registers that face the block
-  against that view.
+* ``clk`` runs at 909 ps in func and ``reg_clk`` at 5 ns. The two are
+  asynchronous, and the chip needs no phase relation between them.
+* In shift both run at 10 ns.
+* Setup uncertainty is 25 ps on ``clk`` and 100 ps on ``reg_clk`` in func,
+  and hold uncertainty 8 ps on both.
+
+The chip's tree must bring its registers that face the block to the block's
+insertion delay. These are the latencies from each clock pin, midway between
+early and late arrival, in ``build/atacamite_tiu/reports/clock_route.txt`` of
+r13, measured with the ``BUFx2_ASAP7_75t_L`` that the constraints put on
+each clock pin. The first column counts the top's own flops, the second
+those of them that meet a data port.
+
+=========== ====== ============================== ===============================
+Clock       Corner Top registers, mean (range)    Port registers, mean (range)
+=========== ====== ============================== ===============================
+``clk``     SS     549.0 ps (505.2 to 631.0)      560.3 ps (507.8 to 599.3)
+``clk``     FF     356.8 ps (319.1 to 431.0)      365.9 ps (326.3 to 400.3)
+``reg_clk`` SS     76.3 ps (75.1 to 76.7)         76.3 ps (75.1 to 76.7)
+``reg_clk`` FF     43.7 ps (42.4 to 44.2)         43.7 ps (42.4 to 44.2)
+=========== ====== ============================== ===============================
+
+The counts are 10,196 ``clk`` flops (373 on port paths) and 83 ``reg_clk``
+flops (78 on port paths). The partitions' flops sit behind each partition's
+own insertion delay, which the top's tree balances: in the same report the
+top's flops next to each partition lie from -22.1 to +36.4 ps at SS from that
+partition's clock pin plus the insertion in its view. The budgets count from
+the first column. The Liberty views carry the minimum and maximum clock tree paths
+against the clock pin's slew, without the driving cell, so a chip tool that
+reads them needs no figure from this table.
 
 Resets
 ------
@@ -67,12 +151,11 @@ Both resets are active low, ``rst_n`` synchronous to ``clk`` and
 Interface, Clocks and resets.
 
 * **Memory.** The memory side must be reset with ``rst_n`` and must drop its
-  work in flight, meaning requests not yet performed, returns not yet sent and
-  credits on either side. Credits and returns cannot survive a reset of one
-  side. The block restarts its credit counts from zero when the core leaves
-  reset, so a memory that kept its own counts would grant too few or too many
-  credits, and a return in flight would reach a lane that no longer expects
-  it.
+  work in flight: requests not yet performed, returns not yet sent and
+  credits on either side. The block restarts its credit counts from zero when
+  the core leaves reset, so a memory that kept its own counts would grant too
+  few or too many credits, and a return in flight would reach a lane that no
+  longer expects it.
 * **Instruction stream.** Instructions taken before a core reset are dropped.
   The fetch and decode neighbour restarts its stream after the reset, with a
   block start for each group.
@@ -82,95 +165,145 @@ Interface, Clocks and resets.
 * **After scan.** Both resets must be applied after scan shift, before
   functional use.
 
-Memory's ordering duty
-----------------------
+Memory and register port
+------------------------
 
 The memory must perform requests to one address in the order in which they
-leave the port. Each lane's requests leave in program order, so a load after
-a store to the same address returns the stored word. Returns may come back in
-any order. The request and return formats, the tag and the credit rules are in
-the Interface, Memory port. In short, for the chip:
+leave the port. Returns may come back in any order. A request leaves only
+against a request credit, a return goes back only against a return credit,
+and stores get no return. A return whose lane has no load in flight is
+dropped and sets ``STATUS.return_error``. The formats, the tag and the credit
+limits are in the Interface, Memory port.
 
-* A request leaves only against a request credit, and the memory must not
-  grant more credits than the Interface allows to be held.
-* A return goes back only against a return credit, with the tag of its load
-  and the aligned 16-byte block that holds the address.
-* Stores get no return.
-* A return whose lane has no load in flight is dropped by the block and sets
-  ``STATUS.return_error``.
+The register port is a four-phase request and acknowledge on ``reg_clk``. The
+host keeps ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable while
+``reg_req`` is high, drops ``reg_req`` after it sees ``reg_ack``, and starts
+the next access only once ``reg_ack`` is low. An unmapped address is
+acknowledged and reads 0.
 
-Register port
--------------
+Supply
+------
 
-The register port is a four-phase request and acknowledge on ``reg_clk`` (see
-the Interface, Register port). The host keeps ``reg_write``, ``reg_addr`` and
-``reg_wdata`` stable while ``reg_req`` is high, drops ``reg_req`` after it
-sees ``reg_ack``, and starts the next access only once ``reg_ack`` is low.
-Every access crosses into the core clock and back, which takes a few
-``reg_clk`` cycles (see the Plan, Paths and cycle counts). An unmapped address
-is acknowledged and reads 0.
-
-Scan
-----
-
-The block has 73 scan chains, each within one clock domain.
-
-* Each partition has eight chains and the top nine, eight on ``clk`` and one
-  on ``reg_clk``. The Interface, Top ports, says which scan bit carries which.
-* Every chain inverts, because the kit's scan flop has only an inverted
-  output. The tester must allow for an odd or even number of inversions on
-  each chain, which the hand-off lists with the chain lengths (planned).
-* Chains hold at most about 1,500 flops and shift at 100 MHz with
-  ``scan_en`` at 1 and both clocks at 10 ns.
-* ``scan_en`` must be 0 in functional mode.
-
-Power
------
-
-The block has one supply, VDD and VSS, at 0.7 V nominal and 0.63 V at the
-slow corner that timing is closed at.
+The block has one supply, VDD and VSS, at 0.7 V nominal. Its static drop is
+held to the specification's 3% per rail, which we share as 0.7% inside each
+partition and 2.3% across the top.
 
 * The chip must place a bump of each rail every 40 um over the block, in
-  both directions, centred on the block's M9 straps of that rail. The
-  block's analysis assumes VDD bumps on every other VDD strap in rows from
-  20 um above the die's lower edge, VSS bumps likewise on the VSS straps in
-  rows 20 um higher, and 16 um pads. Each rail is fed at points every 2 um
-  along its strap under each pad. ``make power-sources`` writes these points
-  from the final layout.
-* The block's static drop is budgeted at 3% of the supply from the bump pads
-  to every cell, shared as 2.3% across the top's mesh and 0.7% inside each
-  partition. The drop in the package and the bumps is the chip's.
-* The drop analysis takes the SRAM powers in the Plan, Power (168 mW in all)
-  and the logic's power from the testbench's workload run.
+  both directions, centred on the block's M9 straps of that rail. VDD bumps
+  sit on every other VDD strap, in rows from 20 um above the die's lower
+  edge, and VSS bumps likewise on the VSS straps, in rows 20 um higher. Pads
+  are 16 um.
+* The top's analysis feeds each rail at points every 2 um along its M9 strap
+  under each pad. Each partition is fed where the top's M7 straps, every
+  10.752 um, cross its M6 power pins. ``make power-sources`` writes both sets
+  of points from the final layouts.
+
+The drops are those of sign-off's static analysis, from
+``build/signoff/<level>/ir/VDD.log`` and ``VSS.log`` of r12 and r13:
+
+====================================== ============== ==============
+Part                                   VDD            VSS
+====================================== ============== ==============
+Top, from the bump pads (r13)          2.00%, 14.0 mV 2.04%, 14.3 mV
+Partition, from its feed points (r12)  0.43%, 3.0 mV  0.37%, 2.6 mV
+Block, the two added                   2.43%, 17.0 mV 2.41%, 16.9 mV
+Left of the 3% (21 mV)                 0.57%, 4.0 mV  0.59%, 4.1 mV
+====================================== ============== ==============
+
+The chip's own drop up to the bump pads (package, bumps and any chip grid
+above them) must fit in the last row. The worst points of the two levels
+need not coincide, so the sum is an upper bound. The top analysis took
+413 mW at TT from the testbench's workload, the partitions included.
+
+Scan and test modes
+-------------------
+
+The block has two modes. In func ``scan_en`` is 0, ``clk`` runs at 909 ps
+and ``reg_clk`` at 5 ns. In shift ``scan_en`` is 1 and both clocks run at
+10 ns (100 MHz). Both resets must be applied after shift, before functional
+use.
+
+There are 73 chains, each within one clock domain. Scan bits ``8p`` to
+``8p+7`` are the chains of partition ``u_pair<p>``, bits 64 to 71 the top's
+own ``clk`` chains, and bit 72 its ``reg_clk`` chain. The kit's scan flop has
+only an inverted output, so a chain of odd length comes out inverted. The
+lengths are those of ``reports/scan_chains.txt`` of each level:
+
+=================== ======== ============================== ==========================
+Chains              Clock    Lengths                        Inverted
+=================== ======== ============================== ==========================
+``8p`` to ``8p+7``  clk      1346, 1347, 1346, 1347,        ``8p+1``, ``8p+3``,
+                             1347, 1346, 1347, 1347         ``8p+4``, ``8p+6``, ``8p+7``
+64 to 71            clk      1274 (even), 1275 (odd)        65, 67, 69, 71
+72                  reg_clk  83                             72
+=================== ======== ============================== ==========================
+
+The project's scan shift check shifted 256 bits through every one of the 73
+chains of these layouts and read them out as expected
+(``build/checks/scan_atacamite_tiu/scan_shift.log``).
 
 Hand-off views
 --------------
 
-``make`` builds every view from the repository and the installed tools. The
-targets and folders below are planned, and none of these views has been built
-yet.
+``make handoff`` builds the views of both levels from the finished layouts
+in ``build/`` and fails if any view is missing or empty. They are not
+committed.
 
-=========== ================================================ ==============================
-View        Content                                          Planned place under ``build/``
-=========== ================================================ ==============================
-GDS         the routed block, partitions merged in           ``views/atacamite_tiu/``
-LEF         outline, pins and routing obstructions           ``views/atacamite_tiu/``
-Liberty     port timing and power, SS and FF, one corner     ``views/atacamite_tiu/``
-            a file
-Netlist     Verilog, partitions as instances                 ``views/atacamite_tiu/``
-SPEF        parasitics of the top and of each partition      ``views/atacamite_tiu/``
-SDC         constraints of each mode, ``func`` and ``shift`` ``views/atacamite_tiu/``
-=========== ================================================ ==============================
+==================================== ==============================================
+File under ``build/handoff/L/``      Content
+==================================== ==============================================
+``L.gds``                            the final GDS, partitions merged in at the top
+``L.lef``                            outline, pins and obstructions
+``L_SS.lib``, ``_TT``, ``_FF``       Liberty timing model, one corner a session
+``L.v``                              the final netlist, partitions as instances
+``L_SS.spef``, ``_TT``, ``_FF``      parasitics of the level's own wires
+``L_func.sdc``, ``L_shift.sdc``      constraints of each mode, standing alone
+``pins.csv``, ``pins_summary.txt``   pin order and the summary per edge
+==================================== ==============================================
 
-The kit's SRAMs have no layout of their own, so the GDS holds them as empty
-cells of their LEF outline. The Liberty view is written without a driving cell
-on the clock port, so its arcs do not count the chip's clock driver twice.
+``L`` is ``atacamite_tiu`` or ``tiu_lane_pair``. A few points about them:
+
+* The kit's SRAMs have no layout of their own, so the GDS holds them as empty
+  cells of their LEF outline.
+* The partition's LEF is the abstract that the top was laid out against. It
+  leaves the top's reserved M6 bands open. The top's LEF is written the same
+  way, with no band.
+* Each Liberty view is written in a session of its own corner, from the
+  flow's constraints (``flow.sdc``) without any driving cell, so that its
+  arcs do not count the chip's clock driver. Those constraints leave
+  ``scan_en`` free, so the view carries its setup arcs too. The top's views
+  give no arc to ``in_instr[31:28]``, which intake ignores, nor to
+  ``mem_req_data[127:81]``, which are tied to 0.
+* Each corner's SPEF is extracted as the flow's final stage extracts. The
+  kit has one set of extraction rules, so the three corners carry the same
+  wires.
+* Each SDC is the mode's constraints read on the extracted layout with the
+  clock tree built, and written back. It sources no file and names no
+  folder of this machine, and every budget in it is a number. It keeps every exception but not its comment, so
+  the reasons are in the committed constraints.
+
+Revisions
+---------
+
+Two revisions are delivered, the base and the change order. They differ only
+in the bank arbiters' priority term inside the partitions: under the change,
+write-back wins a bank only when two or more write-backs wait, and otherwise
+the oldest collector read wins (``eco/bank_priority.patch``). Ports, outline,
+pins, power grid and clock tree are frozen, so the LEF, the pin table and the
+budgets hold for both, and the top's netlist and SPEF do not change. The
+partition's GDS, netlist and SPEF change, and the top's merged GDS with them.
+The change sits behind the partitions' pin registers, so we expect the
+Liberty views of both levels to keep their port arcs, and the drop to stay
+as above. The change order's own views must confirm both. The views above
+are of the base revision, because the change order's layout has not been
+built yet.
 
 Size parameter
 --------------
 
-``LANES_PER_PAIR`` is planned at 2, and a build with 1 is accepted. The top's ports do not change with it, but only the
-even lanes exist, ``CONFIG`` reads 8 in place of 16, the odd bits of
-``GROUP_MAP`` read 0 and the lane throughput halves to eight thread-operations
-a cycle. The outline is then smaller, and the chip must take it from that
-build's LEF. Software should read ``CONFIG`` rather than assume sixteen lanes.
+``LANES_PER_PAIR`` is 2 in the delivered build, and a build with 1 is
+accepted. The top's ports do not change with it, but only the even lanes
+exist, ``CONFIG`` reads 8 in place of 16, the odd bits of ``GROUP_MAP`` read 0
+and the lane throughput halves to eight thread-operations a cycle. The
+outline is then smaller, and the chip must take it from that build's LEF.
+Software should read ``CONFIG`` rather than assume sixteen lanes.

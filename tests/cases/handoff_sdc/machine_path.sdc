@@ -1,0 +1,6 @@
+# generated-by: layout tool source=0123abcd
+current_design block
+create_clock -name clk -period 909.0000 [get_ports {clk}]
+create_clock -name reg_clk -period 5000.0000 [get_ports {reg_clk}]
+set_input_delay 365.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_in.valid_q/CLK}] [get_ports {in_valid}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -library /opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz [get_ports {in_valid}]
