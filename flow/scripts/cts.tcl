@@ -93,7 +93,9 @@ foreach pin $sram_clock_pins {
 repair_clock_nets
 
 # CONSTRAINTS AFTER THE TREE
-# The port budgets now count from the registers' mean clock arrival.
+# The port budgets now count from the registers' mean clock arrival, taken
+# with the tree's wires estimated, so the wires come first.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

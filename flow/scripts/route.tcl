@@ -19,7 +19,20 @@ proc route_in_detail {drc_report} {
 proc read_extracted_parasitics {} {
   extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
   write_spef $::env(RESULTS_DIR)/route.spef
-  read_spef $::env(RESULTS_DIR)/route.spef
+  foreach corner $::load_corners {
+    read_spef -corner $corner $::env(RESULTS_DIR)/route.spef
+  }
+}
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which is picked from the wires at hand when the constraints are read. Picked
+# on the tree without wires, it sat 26 ps before the routed mean, and hold
+# repair padded every input path for it, so the constraints are read again on
+# each new set of wires. The layout tool replaces the port delays in place.
+# OpenSTA refuses to, and with it this stage would need a session per reading.
+proc read_constraints {} {
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
 }
 
 # GLOBAL ROUTE
@@ -28,13 +41,16 @@ set_global_routing_layer_adjustment $signal_layers $global_route_adjustment
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
 
 estimate_parasitics -global_routing
+read_constraints
 report_corner_timing $::env(REPORTS_DIR)/global_route_timing.txt $load_corners 20
 
 # REPAIR ON GLOBAL ROUTES
+# Hold is left to the repair on extracted wires. On global-route estimates the
+# top read FF hold at -58 ps over 1,211 endpoints that the extraction then
+# found met, and the 9,089 hold buffers added for them stayed in the layout.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
@@ -46,6 +62,7 @@ check_antennas -report_file $::env(REPORTS_DIR)/antenna_global_route.txt
 # DETAILED ROUTE
 route_in_detail $::env(REPORTS_DIR)/first_route_drc.rpt
 read_extracted_parasitics
+read_constraints
 report_corner_timing $::env(REPORTS_DIR)/first_route_timing.txt $load_corners 20
 
 # REPAIR ON EXTRACTED WIRES
@@ -66,6 +83,7 @@ write_def $::env(RESULTS_DIR)/route.def
 
 # REPORTS
 read_extracted_parasitics
+read_constraints
 report_corner_timing $::env(REPORTS_DIR)/route_timing.txt $load_corners 20
 report_clock_figures $::env(REPORTS_DIR)/clock_route.txt $load_corners
 report_cell_figures $::env(REPORTS_DIR)/route_cells.txt
