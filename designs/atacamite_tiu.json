@@ -77,7 +77,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=murphi",
-      "+test=pressure"
+      "+test=pressure",
+      "+test=banks"
     ]
   },
   "spec": "doc/interface.rst",

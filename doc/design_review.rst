@@ -278,7 +278,8 @@ architecture gets the same review, and its findings are added here.
        bounds a lone write under the change (at most three reads of a bank in
        four cycles from one lane). The changed revision's bench asserts the
        bound on every queued write.
-     - planned: the changed revision's bench, case of this row
+     - bench run ``banks`` case 1 on both revisions, with the wait probe
+       of local builds (longest wait 15 cycles, shortest gap 19)
    * - 33
      - Change order: the reason given for leaving mutant trial 109 (a queue
        entry's clock enable stuck on) untested was that the queue never holds
@@ -287,4 +288,5 @@ architecture gets the same review, and its findings are added here.
      - minor
      - The changed revision's bench runs the sequence of row 32 and checks
        ``r8``, which kills trial 109.
-     - planned: the changed revision's bench
+     - bench run ``banks`` on the changed revision with trial 109 applied by
+       hand (cases 1, 2, 3 and 6 fail)

@@ -434,10 +434,11 @@ write against read-ahead      the read takes the next free cycle. One group
                               read waits at most one cycle and nothing is lost.
 Register bank: write-back     Base revision: a queued write-back always wins
 against collector reads       the bank. Changed revision: a write-back wins
-                              only when two or more wait; otherwise the oldest
-                              read wins. In both, a read never needs a queued
-                              write, so the values seen are the same and only
-                              timing differs.
+                              when two or more wait, or when no read of the
+                              bank waits, and otherwise the oldest read wins.
+                              In both, a read never needs a queued write, so
+                              the values seen are the same and only timing
+                              differs (see Write-back wait).
 Uniform write against lane    Program order holds (see Uniform steering). The
 reads of the same register    write waits until every lane of the group has
                               started the last earlier lane instruction that
@@ -454,3 +455,65 @@ either reset
 Map write against traffic     Taken only while both groups are idle; else
                               refused and reported.
 ============================= =================================================
+
+Write-back wait
+---------------
+
+Each lane has two register banks with one port each. A bank's arbiter takes
+one access a cycle, either the head of its four-entry write-back queue (results
+and merged load returns) or the oldest waiting read of the operand collector.
+The collector holds at most four thread pairs, asks for at most four words of
+a pair (a, b, c and, for a pair with one masked thread, the old destination
+word) and takes a new pair at most every second cycle. A write's wait is the
+number of cycles in which it sits in the queue without taking the bank.
+
+In the base revision a write never waits. Every queued write wins the bank in
+the next cycle, and at most one write enters a queue in a cycle, so the queue
+holds at most one entry.
+
+Under the change a write alone in its queue waits while a read of its bank
+waits. The wait ends in the first cycle with no read of that bank waiting, or
+when a second write joins the queue, because two queued writes win. It cannot
+last, for these reasons:
+
+* Two consecutive pairs place each register in opposite banks, so over the
+  four cycles of two pairs the a, b and c operands bring at most three reads
+  to one bank.
+* The old destination word of a pair lies in the bank of that pair's own
+  write, so a read of it is followed by a second write into the bank.
+* Without a write into a bank, a lane therefore brings that bank at most 3
+  reads in 4 cycles while the bank serves one a cycle. The reads that wait
+  fall by at least one in every four cycles, and the lone write is written
+  when they are gone.
+
+A write must reach the bank before the next read of its word, or that read
+gets the old value. A load needs no margin, because the load's pending bit
+holds every reader until its last word is written. For a result the margin is
+the gap from its push to the next read of the same word. The argument above
+shows that the wait ends but gives no figure below that gap, so the limit is
+set from the measured gap and checked in simulation:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 36
+
+   * - Figure (cycles)
+     - Base
+     - Change
+     - Measured by
+   * - Shortest gap from a result's push to the next read of its word
+     - 20
+     - 19
+     - ``banks`` case 2
+   * - Longest wait of a queued write
+     - 0
+     - 15
+     - ``banks`` case 1, lane 0 at memory latency 20
+   * - Limit on the wait of a queued write
+     - 18
+     - 18
+     - the wait probe's assertion, in every run
+
+A queued write may wait at most 18 cycles, one less than the shortest gap. The
+longest wait is a measurement over the bench's programs and not a proof for
+every program.

@@ -380,3 +380,23 @@ failed check, and we stopped its liveness pass unfinished. K = 3 and a path
 of seven cycles fail (P5 and P7). So an instruction of 32 cycles against a
 hold set path of 4, and a ``ur_`` path of 3 against the specification's
 limit of 4, both have room to spare.
+
+Reference model
+---------------
+
+The testbench takes every expected value from ``model/tiu_model.py``, which
+executes the Interface in program order, one instruction at a time: registers,
+predicates, uniform tags and values, memory, the lane map and the registers
+of the register port. It is untimed. It has no banks, write-back queues,
+arbiters or latencies, so the order in which reads and writes meet a bank
+does not enter it.
+
+Both revisions of the bank priority therefore get the same expected values.
+On each revision the model checks what the Interface promises for both: every
+stored word, each lane's request stream (count and hash) and the counters,
+in every case of every run. The revisions differ only in when a queued write
+reaches its bank, which the model cannot see. Simulation checks that instead:
+
+* the arbiter asserts that no read is granted for a word with a queued write;
+* the testbench's wait probe, in local builds, asserts that no queued write
+  waits more than the 18 cycles of the Interface (Write-back wait).

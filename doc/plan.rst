@@ -349,8 +349,9 @@ revisions). The queue wait must therefore stay at or under 18 cycles.
   cycles. The four read slots therefore drain, and the lone write cannot wait
   for ever. The worst wait found was 16 cycles (a masked three-source
   instruction behind a masked one whose last active pair wrote the bank),
-  two cycles inside the bound. The changed revision's bench asserts the
-  bound of 18 cycles on every queued write.
+  two cycles inside the bound. A probe that local bench builds bind into
+  every bank arbiter asserts the bound of 18 cycles on every queued write
+  (see the Interface, Write-back wait).
 
 **FMA datapath.** ``tiu_fma`` does INT32 and FP32 fused multiply-add and the
 simpler operations in the Interface, Operations, in six pipeline stages at
@@ -784,7 +785,7 @@ The base revision is built so that the change stays small and local.
   a lone queued write never needs that write. A same-word compare, which would
   cost about 190 cells, is not needed.
 * The queue wait stays within the 18 cycles that reads of a queued result
-  allow, in both revisions (see Bank arbiters). The bench asserts it.
+  allow, in both revisions (see Bank arbiters). The bench probe asserts it.
 * The channel mouths, where the arbiters sit, are kept below the partition's
   density to leave room for the new cells.
 

@@ -80,12 +80,13 @@ cycles and every wait ends after 40,000, both as misses.
 Runs
 ----
 
-The bench has eleven runs, chosen by plusargs. The cycle counts were
-measured on the RTL with Verilator, which also runs the bench in sign-off.
-On the present RTL the eleven runs took 29.9 seconds together on a shared
-machine (load average about 11), 3,800 to 5,500 cycles a second, against the
-40 seconds that sign-off allows. ``long`` is the longest at 5.7 seconds.
-Most of the time is spent in the lanes.
+The bench has twelve runs, chosen by plusargs, which is the most that
+sign-off takes. The cycle counts were measured on the RTL with Verilator,
+which also runs the bench in sign-off. On the present RTL the twelve runs
+took 36.1 seconds together on the base revision and 36.8 seconds on the
+changed one, one run at a time on a shared machine (load average about 16),
+against the 40 seconds that sign-off allows. ``pressure`` and ``long`` are
+the longest at 5 to 6 seconds each. Most of the time is spent in the lanes.
 
 To build and run the bench locally (add ``rtl/sim/*.sv`` for the SRAM and
 clock-gate models)::
@@ -97,8 +98,15 @@ clock-gate models)::
 ``+trace`` prints every intake transfer, request and return, and
 ``+script=FILE`` runs another script. ``python3 tests/gen_cases.py`` writes
 the scripts again, and ``python3 model/tiu_model.py --seed N`` writes one
-random program. The runs also pass, with the same misses, in the four-state
-simulator that tools/ names.
+random program. The first eleven runs also pass, with the same misses, in the
+four-state simulator that tools/ names. ``banks`` has not been run there.
+
+The changed revision of the change order is built the same way from a copy
+of ``rtl/`` with ``eco/bank_priority.patch`` applied, with the copy's files
+in place of those of ``rtl/files.f``::
+
+    mkdir -p /tmp/rtl_eco && cp -r rtl /tmp/rtl_eco/
+    patch -d /tmp/rtl_eco -p1 < eco/bank_priority.patch
 
 .. list-table::
    :header-rows: 1
@@ -194,6 +202,14 @@ simulator that tools/ names.
      - One case for each line of ``tests/cases/murphi_counterexamples.txt``.
      - 16,600
      -
+   * - ``+test=banks``
+     - The bank priority of both revisions (see Bank priority): a lone result
+       write against a stream of reads, two write-backs waiting, a full
+       write-back queue, a load's write-back that a pending bit waits for,
+       and a core reset while writes wait, with the same sequence first
+       after it.
+     - 21,600
+     -
 
 The workload run measures with ``MEASURE``: it writes a window of n cycles
 once the traffic is steady, waits for ``MEASURE`` to read 0 and prints
@@ -224,6 +240,99 @@ register x is register 5 + x. A lane read stores what thread 0 of every lane
 read, a lane write gives the register a value that differs by thread, and a
 load reads a data word. A line that cannot be read stops the generator.
 
+Bank priority
+-------------
+
+The bench runs unchanged on both revisions of the bank arbiter, and the model
+gives both the same expected values, because it is untimed (see Protocol
+models, Reference model). The revisions differ in when a queued write
+reaches its bank, and the ports cannot show that. A local build therefore
+adds ``tb/tiu_tb_bank_probe.sv``, which binds a probe into every
+``tiu_bank_arbiter``::
+
+    verilator ... tb/tiu_tb.sv tb/tiu_tb_bank_probe.sv
+
+The probe follows every queue entry from its push to its write. It asserts
+that no write waits more than 18 cycles, the limit in the Interface
+(Write-back wait), and ``+bank_wait_limit=N`` sets another limit. At the end
+of a run it prints a ``BANKS case`` line for each case with the figures
+below, and ``+bank_trace`` prints every wait of 8 cycles or more. Sign-off's
+bench list leaves the probe out, because it reaches inside the block and a
+netlist has no arbiter to bind it to. The arbiter's own assertion that no
+read is granted for a word with a queued write runs in every build,
+sign-off's included.
+
+Most cases of ``banks`` use the sequence in which the change's first long
+wait was found: predicates p0 = (t & 1) == 0, p1 = (t & 2) == 0 and
+p2 = (t & 5) == 4 of the thread t, ``r26 = (t & 0xfc) + 0x400``, then
+``LD @p1 r19``, ``LD @p2 r17`` and ``LD @!p1 r14`` at ``[r26 + 0x200]``,
+``IMAD @p1 r8 = r3 * r4 + r3`` and ``IMAD @p0 r23 = r14 * r18 + r2``. Up to
+the reset of case 5, lane 0 is alone in group 0, so that it meets the memory
+port as a one-lane bench does, and group 1 runs the same on fifteen lanes.
+Results are folded and stored as in every run. The figures from the probe
+were:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 42 26 26
+
+   * - Case
+     - What it does
+     - Base revision
+     - Changed revision
+   * - 1
+     - The sequence at memory latencies 20 and 27, group 0 first and alone
+       on the port. A lone result write waits while reads of its bank wait.
+     - no wait, at most 1 entry held
+     - longest wait 15 cycles (lane 0, bank 0, latency 20, a lone result
+       write), 2,190 writes waited
+   * - 2
+     - Six three-source instructions with every odd thread masked, so that
+       each pair also reads its old destination word, then two dependent
+       ones. Writes of both banks queue behind reads and win as two.
+     - no wait, at most 1 held
+     - 2 held in 1,424 cycles, longest wait 8, shortest gap from a result's
+       push to the next read of its word 19 cycles
+   * - 3
+     - Every lane's returns held, then released into back-to-back results,
+       so that merged load writes meet results in flight.
+     - 4 entries used (held plus reserved)
+     - 4 used, 2 held, longest wait 4
+   * - 4
+     - A load with its last return held, two instructions of reads, then an
+       instruction that waits on the load's pending bit and a store of its
+       result, twice.
+     - no wait
+     - longest load wait 6, longest result wait 9
+   * - 5, 6
+     - A 1-cycle core reset 782 cycles into the sequence, while writes of
+       group 1 wait, then the sequence first after the reset.
+     - 7 entries dropped by the reset, none waiting
+     - 35 entries dropped, 30 of them waiting, and no stale value after it
+
+Over all twelve runs, the probe found no wait at all on the base revision and
+never more than one entry held, and a shortest gap of 20 cycles from a
+result's push to the next read of its word. On the changed revision the
+longest wait outside ``banks`` was 9 cycles (``long``), the longest load
+wait 6 (``memory``), at most 2 entries were held, and the shortest gap was
+19 cycles, in ``banks`` case 2. No run on either revision went over the limit,
+and every run passed.
+
+The workload run gives the same figures on both revisions, with the counters
+behind them exact:
+
+========================================= ============= ================
+Figure                                    Base revision Changed revision
+========================================= ============= ================
+``thread_ops_per_cycle`` (target 16)      16.000        16.000
+``uniform_ops_per_cycle`` (target 1)      1.000         1.000
+``combined_uniform_ops_per_cycle``        0.938         0.938
+``combined_thread_ops_per_cycle``         16.000        16.000
+========================================= ============= ================
+
+Under the change the workload's writes waited up to 4 cycles, and two
+entries were held in 448 cycles, without a lost start.
+
 Design review coverage
 ----------------------
 
@@ -251,8 +360,9 @@ other checks of the project, as the review says.
      - ``memory`` case 1 (load, then a predicated write of the same register,
        returns out of order; two loads of one pair)
    * - 6
-     - ``memory`` case 1 (last return held, then two dependent instructions).
-       The changed revision is not run by this bench.
+     - ``memory`` case 1 (last return held, then two dependent instructions)
+       and ``banks`` case 4 (the load's write queued behind reads), on both
+       revisions
    * - 7
      - ``long`` case 1 (group 1 runs 220 instructions while group 0 idles)
        and case 2 (group 0 runs 156 while group 1 idles)
@@ -320,6 +430,8 @@ Each check was seen to miss once on a bad input:
 * one expected memory word and one lane's request hash flipped in a copy of
   a random script;
 * the watchdog cut to 2,000 cycles, and a run with no script;
+* the probe's wait limit set to 14 cycles (``+bank_wait_limit=14``) on the
+  changed revision, where ``banks`` case 1 then stopped on a wait of 15;
 * in a copy of the bench, the reset monitor moved one edge early, the host's
   held read data inverted in bit 0, and one request credit in 97 left
   uncounted by the memory (all three checks then missed in ``resets``);
@@ -398,7 +510,8 @@ the ports can show it. The design and the draw were not changed.
      - ``pressure`` case 2
    * - 109
      - clock enable of a write-back queue entry always on
-     - None: see below. Not drawn again.
+     - Base revision: none, see below. Not drawn again. Changed revision:
+       ``banks`` cases 1, 2, 3 and 6, and eight other runs.
 
 Four kinds of mutant change nothing that the ports can show, so no test was
 forced on them:
@@ -414,9 +527,20 @@ forced on them:
   while the port waits for the core or retries after a core reset, and the
   host holds them stable then, since ``reg_req`` is high from the capture
   until ``reg_ack``.
-* A write-back queue entry clocked in every cycle (trial 109). A queued write
-  always wins the bank, so the queue never holds more than one entry, and the
-  entry keeps its value for the one cycle in which it is written.
+* A write-back queue entry clocked in every cycle (trial 109), on the base
+  revision. A queued write always wins the bank, so the queue never holds
+  more than one entry, and the entry keeps its value for the one cycle in
+  which it is written.
+
+The reason for trial 109 does not hold under the change order. There a lone
+write waits while reads of its bank wait, and an entry clocked in every cycle
+takes whatever the write-back bus carries in the meantime. We ran the bench
+against a copy of the changed RTL with the clock enable of entry 0 of bank 0
+of lane 0 (the drawn instance) held on. ``banks`` missed in cases 1, 2, 3 and
+6 (27 misses, words stored by lane 0 and its request hash), and so did
+``workload``, ``uniform``, ``operations``, ``memory``, ``long``, ``pressure``
+and both random runs. ``resets``, ``registers`` and ``murphi`` passed.
+Sign-off's own mutant check has not been run on the changed revision.
 
 With the new cases and checks, the mutant check on the present RTL and its
 default draw gave:
@@ -465,7 +589,7 @@ large addends, found the mutated signals different in about 450,000 and
 Known misses
 ------------
 
-None of the eleven runs misses on the present RTL.
+None of the twelve runs misses on either revision of the present RTL.
 
 Readings of the Interface
 -------------------------
@@ -489,8 +613,11 @@ Where the Interface leaves a choice, the model and bench read it as follows:
 What is not covered
 -------------------
 
-* The size-1 build, the scan chains, the change-order revision and any
-  netlist: other checks of the project cover them.
+* The size-1 build, the scan chains and any netlist: other checks of the
+  project cover them. The changed revision is run only as RTL.
+* The wait of a queued write is seen only by the probe of local builds, which
+  sign-off's bench list does not hold. The 18-cycle limit is held by the
+  runs listed above, not proved for every program.
 * Transfers in the four cycles between ``rst_n`` being sampled low and the
   core entering reset are made but not judged, and nothing is checked of
   instructions that were in flight at a reset.

@@ -364,7 +364,10 @@ def request_word(address, store, thread, rd):
 # BLOCK
 
 class Tiu:
-    """Program-order model of the block: registers, tags, predicates, memory, counters."""
+    """Program-order model of the block: registers, tags, predicates, memory, counters.
+
+    It has no clock, banks or write-back queues, so both revisions of the bank
+    priority give the same expected values."""
 
     def __init__(self, lanes_per_pair=2):
         self.built = [lane for lane in range(NUM_LANES) if lanes_per_pair == 2 or lane % 2 == 0]

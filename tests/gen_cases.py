@@ -1101,6 +1101,165 @@ def pressure_cases():
     return script
 
 
+# BANK PRIORITY
+# Lane 0 alone in group 0 meets the memory port as a one-lane bench does,
+# while the fifteen lanes of group 1 share it.
+
+LONE_LANE_MAP = 0xFFFE
+PRIORITY_LATENCIES = (20, 27)
+
+
+def priority_setup(script, group, seed):
+    """p0 = (t & 1) == 0, p1 = (t & 2) == 0, p2 = (t & 5) == 4, r26 = (t & 0xfc) + 0x400."""
+    for pd, mask, value in ((0, 1, 0), (1, 2, 0), (2, 5, 4)):
+        script.instr(group, "AND", rd=26, ra=THREAD_REG, bi=1, imm=mask)
+        script.instr(group, "ISETEQ", pd=pd, ra=26, bi=1, imm=value)
+    script.instr(group, "AND", rd=26, ra=THREAD_REG, bi=1, imm=0xFC)
+    script.instr(group, "IADD", rd=26, ra=26, bi=1, imm=0x400)
+    for index, reg in enumerate((2, 3, 4, 8, 14, 17, 18, 19, 23)):
+        lane_values(script, group, reg, 2 * (seed + index) + 3)
+
+
+def priority_sequence(script, group):
+    """Three loads that leave pairs partial, then two multiply-adds."""
+    for rd, ps, pn in ((19, 1, 0), (17, 2, 0), (14, 1, 1)):
+        script.instr(group, "LD", rd=rd, ra=26, imm=0x200, pe=1, ps=ps, pn=pn)
+    script.instr(group, "IMAD", rd=8, ra=3, rb=4, rc=3, pe=1, ps=1)
+    script.instr(group, "IMAD", rd=23, ra=14, rb=18, rc=2, pe=1, ps=0)
+
+
+def priority_results(script, group, slot):
+    fold(script, group, [8, 23, 14, 17, 19], seed_value=slot + 16 * group)
+    dump(script, group, FOLD_REG, slot)
+
+
+def read_stream(script, group, count):
+    """Three-source instructions with every odd thread masked, which keep both banks reading."""
+    for index in range(count):
+        script.instr(group, "IMAD", rd=9 + index % 2, ra=3, rb=4, rc=2, pe=1, ps=0)
+
+
+def bank_cases():
+    script = Script(seed=111)
+    data = data_words(111)
+
+    # A result write alone in its queue waits while reads of its bank wait.
+    # Group 0 runs first and alone on the port. Latency 20 gives the longest
+    # wait on this memory model, and 27 is the sequence as first found.
+    script.case("lone result write against a stream of reads", group_map=LONE_LANE_MAP, memory=data)
+    for group in GROUPS:
+        open_group(script, group)
+    for slot, latency in enumerate(PRIORITY_LATENCIES):
+        for group in GROUPS:
+            priority_setup(script, group, slot)
+        script.wait_idle()
+        script.memory_mode(min_latency=latency, spread=0, random_order=False)
+        priority_sequence(script, 0)
+        script.wait_idle()
+        priority_sequence(script, 1)
+        script.wait_idle()
+        for group in GROUPS:
+            priority_results(script, group, slot)
+    script.memory_mode()
+    script.check()
+
+    # Partial three-source pairs bring an old-destination read with every
+    # write, so results of both banks queue behind reads and then win as two
+    script.case("two write-backs waiting behind reads", memory=data)
+    for group in GROUPS:
+        open_group(script, group)
+        priority_setup(script, group, 20)
+    script.wait_idle()
+    for group in GROUPS:
+        read_stream(script, group, 6)
+        script.instr(group, "IMAD", rd=11, ra=9, rb=10, rc=3, pe=1, ps=2)
+        script.instr(group, "IADD", rd=12, ra=11, rb=9, pe=1, ps=1, pn=1)
+    for group in GROUPS:
+        fold(script, group, [9, 10, 11, 12], seed_value=group + 40)
+        dump(script, group, FOLD_REG, 0)
+    script.check()
+
+    # Eight merged load returns are released at once into back-to-back results,
+    # so the queue and the results in flight take all four entries
+    script.case("write-back queue full of returns and results", memory=data)
+    script.memory_mode(min_latency=4, spread=8, capacity=128)
+    for group in GROUPS:
+        open_group(script, group)
+        priority_setup(script, group, 30)
+    script.wait_idle()
+    for lane in range(16):
+        script.hold_lane(lane)
+    for group in GROUPS:
+        script.instr(group, "LD", rd=5, ra=ADDRESS_REG, imm=DATA_BASE + 256)
+        script.instr(group, "LD", rd=6, ra=PAIR_REG, imm=DATA_BASE + 1024, pe=1, ps=0)
+        for index in range(8):
+            script.instr(group, "IADD", rd=9 + index % 3, ra=2 + index % 3, rb=18)
+    script.wait(120)
+    script.release()
+    for group in GROUPS:
+        for index in range(8):
+            script.instr(group, "IMAD", rd=12 + index % 2, ra=3, rb=4, rc=2)
+    for group in GROUPS:
+        fold(script, group, [5, 6, 9, 10, 11, 12, 13], seed_value=group + 50)
+        dump(script, group, FOLD_REG, 0)
+    script.check()
+    script.memory_mode()
+
+    # The last return of a load lands while reads stream, and the instruction
+    # after the stream waits on its pending bit
+    script.case("load write-back that a pending bit waits for, returns held", memory=data)
+    script.memory_mode(min_latency=2, spread=0, random_order=False, capacity=64)
+    for group in GROUPS:
+        open_group(script, group)
+        priority_setup(script, group, 40)
+    script.wait_idle()
+    for step, hold in enumerate((0, 80)):
+        script.hold_word(DATA_BASE + 4 * 31 + 128 * step)
+        for group in GROUPS:
+            script.instr(group, "LD", rd=5 + step % 2, ra=ADDRESS_REG, imm=DATA_BASE + 128 * step)
+            read_stream(script, group, 2)
+            script.instr(group, "IADD", rd=7, ra=5 + step % 2, rb=7)
+            script.instr(group, "ST", ra=ADDRESS_REG, rb=7, imm=SCRATCH_BASE + 2048 * step)
+        script.wait(150 + hold)
+        script.release()
+        script.wait_idle()
+    for group in GROUPS:
+        fold(script, group, [5, 6, 7, 9, 10], seed_value=group + 60)
+        dump(script, group, FOLD_REG, 0)
+    script.check()
+    script.memory_mode()
+
+    # A core reset while writes of group 1 wait behind reads. The first program
+    # after it must see only its own writes.
+    for cycles, offset in ((1, 782),):
+        script.case("%d-cycle core reset %d cycles into the priority sequence, writes waiting" % (cycles, offset),
+                    group_map=LONE_LANE_MAP, memory=data)
+        for group in GROUPS:
+            open_group(script, group)
+            priority_setup(script, group, offset)
+        script.wait_idle()
+        script.memory_mode(min_latency=20, spread=0, random_order=False)
+        for group in GROUPS:
+            priority_sequence(script, group)
+            read_stream(script, group, 4)
+        script.wait(offset)
+        script.core_reset(cycles)
+        script.memory_mode()
+        script.case("priority sequence first after the %d-cycle reset" % cycles, memory=data,
+                    after_reset=True)
+        for group in GROUPS:
+            open_group(script, group)
+            priority_setup(script, group, offset + 1)
+            priority_sequence(script, group)
+            read_stream(script, group, 2)
+            priority_results(script, group, 0)
+            fold(script, group, [9, 10], seed_value=group + 70)
+            dump(script, group, FOLD_REG, 1)
+        script.check(counters=False)
+
+    return script
+
+
 # MURPHI COUNTEREXAMPLES
 # Each line of the list is one counterexample: the intake steps of the lockstep
 # model in order, as "o:OP g:G x:X" groups (the model's rule parameters), where
@@ -1193,6 +1352,7 @@ def main():
     write(reset_cases(), "resets", args.out)
     write(register_cases(), "registers", args.out)
     write(pressure_cases(), "pressure", args.out)
+    write(bank_cases(), "banks", args.out)
     for seed in (1, 2):
         program = tm.RandomProgram(seed)
         write(program.build("random program, seed %d" % seed), "random_%d" % seed, args.out)
