@@ -174,6 +174,7 @@ ci-selftest:
 	$(PYTHON) scripts/check_targets.py --selftest
 	$(PYTHON) scripts/check_bands.py --selftest
 	$(PYTHON) scripts/check_flow.py --selftest
+	$(PYTHON) scripts/check_frozen.py --selftest
 	$(MAKE) check-selftest
 	$(MAKE) handoff-selftest
 
@@ -227,4 +228,5 @@ signoff-atacamite_tiu: final-atacamite_tiu signoff-tiu_lane_pair
 	$(SIGNOFF) run signoff/atacamite_tiu.toml -j $(SIGNOFF_JOBS)
 
 include tools/equiv.mk
+include flow/change_order.mk
 include flow/handoff.mk

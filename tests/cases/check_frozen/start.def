@@ -1,0 +1,32 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN frozen_case ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 20000 10000 ) ;
+COMPONENTS 2 ;
+    - u_a INVx1_ASAP7_75t_L + PLACED ( 1080 0 ) N ;
+    - u_b INVx1_ASAP7_75t_L + PLACED ( 2160 0 ) N ;
+END COMPONENTS
+PINS 1 ;
+    - in + NET in + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -12 -12 ) ( 12 12 )
+        + FIXED ( 0 5000 ) N ;
+END PINS
+SPECIALNETS 2 ;
+    - VDD ( PIN VDD ) ( * VDD ) + USE POWER
+      + ROUTED M1 18 + SHAPE FOLLOWPIN ( 0 270 ) ( 20000 * )
+      NEW M5 120 + SHAPE STRIPE ( 3000 0 ) ( * 10000 )
+      NEW M4 0 + SHAPE STRIPE ( 3000 270 ) VIA45_1_2_58_58
+      NEW M6 288 + SHAPE STRIPE ( 0 6000 ) ( 20000 6000 ) ;
+    - VSS ( PIN VSS ) ( * VSS ) + USE GROUND
+      + ROUTED M1 18 + SHAPE FOLLOWPIN ( 0 1350 ) ( 20000 * )
+      NEW M5 120 + SHAPE STRIPE ( 6000 0 ) ( * 10000 )
+      NEW M4 0 + SHAPE STRIPE ( 6000 1350 ) VIA45_1_2_58_58 ;
+END SPECIALNETS
+NETS 1 ;
+    - in ( PIN in ) ( u_a A ) + USE SIGNAL
+      + ROUTED M2 ( 0 5000 ) ( 1100 * ) ;
+END NETS
+END DESIGN
