@@ -96,7 +96,7 @@ $(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.odb flow/scripts/image.tcl
 
 $(BUILD)/$(1)/cts.sha: $(BUILD)/$(1)/place.odb FORCE
 	@$$(STAMP) $$@ $$($(1)_LAYOUT_FILES) $$(BLOCK_VIEWS_$(1)) $(BUILD)/$(1)/place.odb \
-	  flow/scripts/cts.tcl $(REPORT_FILES)
+	  flow/scripts/cts.tcl flow/scripts/scan.tcl $$(wildcard flow/$(1)/clock_tree.tcl) $(REPORT_FILES)
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.sha
 	$$($(1)_ENV) $$(call layout,flow/scripts/cts.tcl,$$(@D)/logs/cts.log)

@@ -41,10 +41,27 @@ set clock_layers M4-M7
 set scan_chains {clk {64 65 66 67 68 69 70 71} reg_clk {72}}
 set scan_chain_limit 1500
 set scan_sync_first_stage *sync_stage1*   ;# no chain may end on one
+# Stitched by location after placement and ordered again by clock leaf after
+# the tree, which leaves far fewer shift paths between leaves to pad for hold.
+set scan_order_by_leaf 1
 
 # CLOCK TREE
+# The partitions hang on a trunk of the top's own, and the stock builder makes
+# the front end's tree.
+set clock_tree_script $::env(FLOW_DIR)/atacamite_tiu/clock_tree.tcl
 set clock_root_cell BUFx16f_ASAP7_75t_L
+set clock_root_offset 5.0       ;# um east of the port
+set clock_trunk_cell BUFx16f_ASAP7_75t_L
+set clock_trunk_span 120.0      ;# um between trunk buffers at most
 set clock_tree_cells {BUFx12f_ASAP7_75t_L}
+set clock_delay_cell BUFx12f_ASAP7_75t_L
+set clock_trim_samples 64       ;# front-end registers sampled for their latency
+set clock_trim_tolerance 7.0    ;# ps, about half a delay stage
+set clock_trim_limit 20         ;# delay stages at most
+set clock_trunk_layers M6-M7
+set clock_branch_layers M6-M7
+set clock_route_stretch 1.1     ;# routed length over the span at most
+set clock_route_slack 5.0       ;# um on top of that
 set clock_wire_layer M5
 set sram_masters {}
 set setup_margin 10.0           ;# ps

@@ -203,6 +203,21 @@ proc report_clock_figures {file corners} {
     }
   }
 
+  # Hold buffers go by the name that hold repair gives them.
+  set hold_buffers 0
+  foreach inst [$block getInsts] {
+    if {[string match hold* [$inst getName]]} {
+      incr hold_buffers
+    }
+  }
+  set register_count 0
+  foreach clock [all_clocks] {
+    incr register_count [llength [clock_registers [get_name $clock]]]
+  }
+  puts $out [format "hold buffers %d, registers %d, %.2f hold buffers a register" $hold_buffers $register_count \
+               [expr {$register_count ? double($hold_buffers) / $register_count : 0.0}]]
+  puts $out ""
+
   foreach corner $corners {
     puts $out "skew, corner $corner"
     with_output_to_variable setup_skew {report_clock_skew -setup -scenes $corner -digits 1}

@@ -25,7 +25,12 @@ foreach inst [$block getInsts] {
 }
 
 # TREES
-clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_tree_cells
+# A level with a structure of its own names its script in the settings.
+if {[info exists clock_tree_script]} {
+  source $clock_tree_script
+} else {
+  clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_tree_cells
+}
 
 # Each SRAM is hung on the register tree beside the nearest leaf buffer whose
 # clock no gate stops. Its clock pin loads as much as forty flops, so it gets
@@ -91,6 +96,12 @@ foreach pin $sram_clock_pins {
   puts "SRAM clock: [[$pin getInst] getName] from [$net getName]"
 }
 repair_clock_nets
+
+# SCAN ORDER BY CLOCK LEAF
+if {[info exists scan_order_by_leaf] && $scan_order_by_leaf} {
+  source $::env(FLOW_DIR)/scripts/scan.tcl
+  reorder_scan_chains $scan_chains $scan_sync_first_stage $::env(REPORTS_DIR)/scan_chains.txt
+}
 
 # CONSTRAINTS AFTER THE TREE
 # The port budgets now count from the registers' mean clock arrival, taken

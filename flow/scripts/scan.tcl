@@ -202,3 +202,252 @@ proc stitch_scan_chains {chains limit sync_pattern report} {
   }
   close $out
 }
+
+# ORDER BY CLOCK LEAF
+# After the tree, the flops of each clock are ordered by the leaf net that
+# clocks them, so that a scan link seldom joins two leaves whose clocks
+# differ. Leaves follow each other west to east, and the chains are cut from
+# that order at the lengths they had. A chain's ports and the buffers at them
+# stay, and a buffer or inverter pair left with no load on a former link
+# goes. Repair puts such pairs on links, so a link never inverts.
+proc scan_link_loads {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found [list port $bterm $net]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master]} {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          lappend found [list flop $inst $net]
+        }
+      } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc trace_scan_chain {block port} {
+  set net [[scan_port $block "scan_in\[$port\]"] getNet]
+  set flops {}
+  while {1} {
+    set loads [scan_link_loads $net]
+    if {[llength $loads] != 1} {
+      error "scan chain $port: [llength $loads] scan loads after [$net getName]"
+    }
+    lassign [lindex $loads 0] kind object
+    if {$kind eq "port"} {
+      return $flops
+    }
+    lappend flops $object
+    set net [[$object findITerm QN] getNet]
+  }
+}
+
+proc flop_xy {flop} {
+  lassign [$flop getLocation] x y
+  return [list $x $y]
+}
+
+# Nearest-neighbour walk through one leaf's flops, from a point.
+proc leaf_walk {flops x y} {
+  set order {}
+  while {[llength $flops] > 0} {
+    set best 0
+    set best_distance ""
+    for {set index 0} {$index < [llength $flops]} {incr index} {
+      lassign [flop_xy [lindex $flops $index]] fx fy
+      set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    set flop [lindex $flops $best]
+    set flops [lreplace $flops $best $best]
+    lappend order $flop
+    lassign [flop_xy $flop] x y
+  }
+  return $order
+}
+
+proc leaf_changes {order} {
+  set changes 0
+  for {set index 1} {$index < [llength $order]} {incr index} {
+    if {[[[lindex $order $index] findITerm CLK] getNet] ne [[[lindex $order [expr {$index - 1}]] findITerm CLK] getNet]} {
+      incr changes
+    }
+  }
+  return $changes
+}
+
+proc reorder_scan_chains {chains sync_pattern report} {
+  set block [ord::get_db_block]
+  set out [open $report w]
+  dict for {clock ports} $chains {
+    set old_chains {}
+    set all {}
+    set before 0
+    foreach port $ports {
+      set flops [trace_scan_chain $block $port]
+      lappend old_chains $flops
+      lappend all {*}$flops
+      incr before [leaf_changes $flops]
+    }
+
+    # Leaves by the mean x of their flops, west to east.
+    set leaves [dict create]
+    foreach flop $all {
+      dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
+    }
+    set ranked {}
+    dict for {leaf flops} $leaves {
+      set sum 0
+      foreach flop $flops {
+        incr sum [lindex [flop_xy $flop] 0]
+      }
+      lappend ranked [list [expr {double($sum) / [llength $flops]}] $leaf]
+    }
+    set order {}
+    set x 0
+    set y 0
+    foreach entry [lsort -real -index 0 $ranked] {
+      set walk [leaf_walk [dict get $leaves [lindex $entry 1]] $x $y]
+      lappend order {*}$walk
+      lassign [flop_xy [lindex $walk end]] x y
+    }
+
+    # Ends of every chain, taken before any link moves.
+    set heads {}
+    set tails {}
+    foreach old $old_chains {
+      lappend heads [[[lindex $old 0] findITerm SI] getNet]
+      lappend tails [lindex [scan_link_loads [[[lindex $old end] findITerm QN] getNet]] 0]
+    }
+    set link_buffers {}
+    foreach flop $all {
+      set input [$flop findITerm SI]
+      set net [$input getNet]
+      $input disconnect
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+          lappend link_buffers [[$iterm getInst] getName]
+        }
+      }
+    }
+
+    # Cut at the old lengths and restitch each chain between its own ends.
+    set first 0
+    set after 0
+    foreach port $ports old $old_chains head $heads tail $tails {
+      set chain [lrange $order $first [expr {$first + [llength $old] - 1}]]
+      incr first [llength $old]
+
+      # A chain must not end on a synchronizer's first stage.
+      set end [expr {[llength $chain] - 1}]
+      for {set index $end} {$index >= 0} {incr index -1} {
+        if {![string match $sync_pattern [[lindex $chain $index] getName]]} {
+          break
+        }
+      }
+      if {$index < 0} {
+        error "chain $port of $clock holds only synchronizer stages"
+      }
+      set moved [lindex $chain $index]
+      lset chain $index [lindex $chain $end]
+      lset chain $end $moved
+      incr after [leaf_changes $chain]
+
+      set net $head
+      foreach flop $chain {
+        [$flop findITerm SI] connect $net
+        set net [flop_net $block $flop]
+      }
+
+      # The scan output, or the buffer in front of it, moves to the new last flop.
+      lassign $tail kind object tail_net
+      if {$kind ne "port"} {
+        error "chain $port does not end on a scan output"
+      }
+      set tail_driver NULL
+      foreach iterm [$tail_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set tail_driver [$iterm getInst]
+        }
+      }
+      if {$tail_driver eq "NULL" || [string match SDFH* [[$tail_driver getMaster] getName]]} {
+        $object disconnect
+        $object connect $net
+      } else {
+        foreach iterm [$tail_driver getITerms] {
+          if {[$iterm isInputSignal]} {
+            set buffer_input $iterm
+          }
+        }
+        set old_input [$buffer_input getNet]
+        $buffer_input disconnect
+        $buffer_input connect $net
+        foreach iterm [$old_input getITerms] {
+          if {[$iterm isOutputSignal] && [regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+            lappend link_buffers [[$iterm getInst] getName]
+          }
+        }
+      }
+
+      puts $out "chain $port clock $clock length [llength $chain]"
+      foreach flop $chain {
+        puts $out "  [string map {\\ {}} [$flop getName]]"
+      }
+    }
+
+    # Link buffers that drive nothing now. They go by name, since one can be
+    # listed twice and is gone the second time.
+    set removed 0
+    while {[llength $link_buffers] > 0} {
+      set link_buffers [lassign $link_buffers name]
+      set buffer [$block findInst $name]
+      if {$buffer eq "NULL"} {
+        continue
+      }
+      set output NULL
+      set input NULL
+      foreach iterm [$buffer getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set output [$iterm getNet]
+        } elseif {[$iterm isInputSignal]} {
+          set input [$iterm getNet]
+        }
+      }
+      if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0)} {
+        continue
+      }
+      odb::dbInst_destroy $buffer
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+      foreach iterm [$input getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+          lappend link_buffers [[$iterm getInst] getName]
+        }
+      }
+    }
+    puts "Scan: $clock chains ordered by clock leaf, [dict size $leaves] leaves, links between leaves $before before and $after after, $removed link buffers removed"
+  }
+  close $out
+}
