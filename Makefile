@@ -165,10 +165,37 @@ FORCE:
 SIGNOFF ?= signoff
 CI_DIR := $(BUILD)/ci
 CI_SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage
-CI_JOBS ?= 8
+CI_JOBS ?= 6
 
-.PHONY: ci ci-source ci-flow ci-early ci-targets ci-selftest ci-equiv ci-gate
-ci: ci-selftest ci-source ci-flow ci-gate ci-early ci-targets ci-equiv
+# The source checks need no layout, so they run beside the flow: six jobs
+# beside the flow's eight threads keep the fifteen cores busy. Each step
+# prints its time, and a step that fails stops CI after the other ends.
+ci_step = start=$$(date +%s); $(MAKE) --no-print-directory $(1) > $(CI_DIR)/$(1).log 2>&1; status=$$?; \
+          echo "ci step $(1): $$(( $$(date +%s) - start )) s, exit $$status"; \
+          [ $$status -eq 0 ] || tail -n 40 $(CI_DIR)/$(1).log; exit $$status
+
+.PHONY: ci ci-source ci-flow ci-early ci-targets ci-selftest ci-equiv ci-gate ci-checks-after-flow ci-change-order
+ci:
+	@mkdir -p $(CI_DIR)
+	@( $(call ci_step,ci-selftest) )
+	@( $(call ci_step,ci-source) ) & source=$$!; \
+	  ( $(call ci_step,ci-flow) ) && ( $(call ci_step,ci-checks-after-flow) ); flow=$$?; \
+	  wait $$source; source=$$?; \
+	  grep -h '^ci step' $(CI_DIR)/ci-checks-after-flow.log 2>/dev/null | sed 's/^/  /'; \
+	  [ $$flow -eq 0 ] && [ $$source -eq 0 ]
+
+# Gate, targets and equivalence read only the finished layouts; the two
+# early checks, and the change order's ECO on the finished partition, run
+# beside them.
+ci-checks-after-flow:
+	@( $(call ci_step,ci-early) ) & early=$$!; \
+	  ( $(call ci_step,ci-change-order) ) & change=$$!; \
+	  ( $(call ci_step,ci-gate) ) && ( $(call ci_step,ci-targets) ) && ( $(call ci_step,ci-equiv) ); rest=$$?; \
+	  wait $$early; early=$$?; wait $$change; change=$$?; \
+	  [ $$rest -eq 0 ] && [ $$early -eq 0 ] && [ $$change -eq 0 ]
+
+ci-change-order: ci-flow
+	$(MAKE) change-order THREADS=4 EQUIV_THREADS=2
 
 ci-selftest:
 	$(PYTHON) scripts/check_targets.py --selftest
@@ -219,7 +246,7 @@ power-sources: $(BUILD)/tiu_lane_pair/final.def $(BUILD)/atacamite_tiu/final.def
 SIGNOFF_JOBS ?= 8
 
 .PHONY: signoff signoff-tiu_lane_pair signoff-atacamite_tiu
-signoff: signoff-tiu_lane_pair signoff-atacamite_tiu checks
+signoff: signoff-tiu_lane_pair signoff-atacamite_tiu signoff-change-order checks
 
 signoff-tiu_lane_pair: final-tiu_lane_pair
 	$(SIGNOFF) run signoff/tiu_lane_pair.toml -j $(SIGNOFF_JOBS)

@@ -12,10 +12,11 @@ CHANGE_ORDER_ENV = $($(PARTITION)_ENV) RESULTS_DIR=$(CHANGE_ORDER_PARTITION_DIR)
                    REPORTS_DIR=$(CHANGE_ORDER_PARTITION_DIR)/reports RTL_LIST=$(CHANGE_ORDER_RTL_LIST)
 
 .PHONY: change-order change-order-rtl change-order-designs change-order-synth change-order-layout \
-        change-order-abstract change-order-paths change-order-equiv change-order-frozen signoff-change-order
+        change-order-abstract change-order-paths change-order-equiv change-order-frozen signoff-change-order \
+        change-order-top
 
 change-order: change-order-layout change-order-abstract change-order-designs \
-              change-order-paths change-order-frozen change-order-equiv
+              change-order-paths change-order-frozen change-order-equiv change-order-top
 
 # CHANGED RTL
 # The copy keeps the tree of rtl/, and its files list names the copies.
@@ -140,8 +141,32 @@ change-order-frozen: $(CHANGE_ORDER_PARTITION_DIR)/final.def
 	  > $(CHANGE_ORDER_PARTITION_DIR)/reports/frozen_supply.txt; status=$$?; \
 	  cat $(CHANGE_ORDER_PARTITION_DIR)/reports/frozen_supply.txt; exit $$status
 
+# TOP
+# The ECO leaves the partition's LEF as it was, so the top's own layout and
+# netlist stay the base revision's, and only its GDS is merged again with the
+# changed partition. The partition's changed timing views are read by the
+# top's sign-off configuration of this revision.
+CHANGE_ORDER_TOP_DIR := $(CHANGE_ORDER_DIR)/atacamite_tiu
+change-order-top: $(CHANGE_ORDER_TOP_DIR)/final.gds $(CHANGE_ORDER_TOP_DIR)/synth.v
+
+$(CHANGE_ORDER_TOP_DIR)/final.def: $(BUILD)/atacamite_tiu/final.def $(CHANGE_ORDER_ABSTRACT)
+	cmp $(PARTITION_DIR)/abstract/$(PARTITION).lef $(CHANGE_ORDER_PARTITION_DIR)/abstract/$(PARTITION).lef
+	@mkdir -p $(@D)/logs
+	cp $< $@
+
+$(CHANGE_ORDER_TOP_DIR)/synth.v: $(BUILD)/atacamite_tiu/synth.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(CHANGE_ORDER_TOP_DIR)/final.gds: $(CHANGE_ORDER_TOP_DIR)/final.def flow/scripts/stream.py \
+    $(CHANGE_ORDER_PARTITION_DIR)/final.gds
+	$(KLAYOUT_PYTHON) flow/scripts/stream.py --def $< --top atacamite_tiu --tech $(LAYER_MAP_TECH) \
+	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(CHANGE_ORDER_PARTITION_DIR)/abstract/$(PARTITION).lef \
+	  --gds $(SC_GDS) $(CHANGE_ORDER_PARTITION_DIR)/final.gds --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	  --out $@ > $(@D)/logs/stream.log 2>&1
+
 # SIGN-OFF
-# The partition's ECO revision. The top is signed off again once its own ECO
-# build stands in build/change_order/atacamite_tiu.
-signoff-change-order: change-order
+# The partition's ECO revision, then the top with it.
+signoff-change-order: change-order change-order-top
 	$(SIGNOFF) run signoff/tiu_lane_pair_eco.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/atacamite_tiu_eco.toml -j $(SIGNOFF_JOBS)
