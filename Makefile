@@ -257,3 +257,4 @@ signoff-atacamite_tiu: final-atacamite_tiu signoff-tiu_lane_pair
 include tools/equiv.mk
 include flow/change_order.mk
 include flow/handoff.mk
+include flow/pictures.mk
