@@ -41,9 +41,9 @@ module tiu_scalar (
   // One entry for every cycle between the operand register and the result
   // register, so a write in flight is found whatever the unit's latency.
   logic             pend_valid_q [STAGES];
-  logic [0:STAGES-1][5:0] pend_reg_q;       // {group, register}
+  logic [STAGES-1:0][5:0] pend_reg_q;       // {group, register}
 
-  function automatic logic busy(input logic valid [STAGES], input logic [0:STAGES-1][5:0] dest,
+  function automatic logic busy(input logic valid [STAGES], input logic [STAGES-1:0][5:0] dest,
                                 input logic group, input logic [4:0] x);
     logic hit;
     hit = 1'b0;

@@ -207,7 +207,7 @@ module tiu_uniformity (
 
   // HAZARD RECORDS
   logic        record_valid_q [2][32];
-  logic [0:31][8:0] record_seq_q [2];
+  logic [31:0][8:0] record_seq_q [2];
   logic [8:0]  seq_q [2];
   logic [3:0]  l_touch;
   logic [4:0]  l_reg [4];
