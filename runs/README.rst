@@ -5,7 +5,10 @@ One row per run that reached a stage worth recording. Slack is setup at SS
 at 909 ps with 5% OCV, the 10% SRAM derate and the setup uncertainty; hold is
 at the same corner with ideal clocks until the clock tree exists. Area is
 standard cells plus macros. Placed figures come from the flow's own reports
-(``reports/place_timing.txt``, ``reports/place_figures.txt``).
+(``reports/place_timing.txt``, ``reports/place_figures.txt``). Rows whose
+stage is sign-off give sign-off's slack on the layout and the flow's cell
+counts. Hold buffers a register are the level's hold buffers over its
+registers after routing (the last line of ``reports/clock_route.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -21,6 +24,7 @@ standard cells plus macros. Placed figures come from the flow's own reports
      - DRC
      - Cells
      - Area (um2)
+     - Hold buffers a register
    * - r01
      - before 08d80eb
      - tiu_lane_pair
@@ -31,6 +35,7 @@ standard cells plus macros. Placed figures come from the flow's own reports
      - 
      - 
      - 35,598
+     - 
      - 
    * - r01
      - before 08d80eb
@@ -43,12 +48,14 @@ standard cells plus macros. Placed figures come from the flow's own reports
      - 
      - 32,596
      - 
+     - 
    * - r02
      - before 8cad7f7
      - atacamite_tiu
      - placement
      - -150
      - -5,600
+     - 
      - 
      - 
      - 
@@ -65,6 +72,7 @@ standard cells plus macros. Placed figures come from the flow's own reports
      - 
      - 39,972
      - 7,673
+     - 
    * - r03
      - 080ab48
      - tiu_lane_pair
@@ -76,6 +84,7 @@ standard cells plus macros. Placed figures come from the flow's own reports
      - 
      - 37,054
      - 10,345
+     - 
    * - r03
      - 080ab48
      - atacamite_tiu
@@ -87,6 +96,7 @@ standard cells plus macros. Placed figures come from the flow's own reports
      - 
      - 37,157
      - 7,247
+     - 
    * - r04
      - 90e27ec
      - tiu_lane_pair
@@ -98,6 +108,7 @@ standard cells plus macros. Placed figures come from the flow's own reports
      - 
      - 37,054
      - 10,345
+     - 
    * - r04
      - 90e27ec
      - atacamite_tiu
@@ -109,6 +120,7 @@ standard cells plus macros. Placed figures come from the flow's own reports
      - 
      - 37,006
      - 6,865
+     - 
    * - r05
      - ee67d52
      - tiu_lane_pair
@@ -120,6 +132,7 @@ standard cells plus macros. Placed figures come from the flow's own reports
      - 0
      - 42,815
      - 10,919
+     - 
    * - r05
      - ee67d52
      - atacamite_tiu
@@ -131,6 +144,7 @@ standard cells plus macros. Placed figures come from the flow's own reports
      - 0
      - 53,675
      - 8,226
+     - 
    * - r07
      - 2d8463d
      - tiu_lane_pair
@@ -140,6 +154,7 @@ standard cells plus macros. Placed figures come from the flow's own reports
      - +8.6 (FF)
      - 
      - 0
+     - 
      - 
      - 
    * - r07
@@ -153,6 +168,7 @@ standard cells plus macros. Placed figures come from the flow's own reports
      - 0
      - 
      - 
+     - 
    * - r07
      - c9666db
      - atacamite_tiu
@@ -162,6 +178,7 @@ standard cells plus macros. Placed figures come from the flow's own reports
      - +9.4 (FF)
      - 
      - 0
+     - 
      - 
      - 
    * - r09
@@ -175,6 +192,7 @@ standard cells plus macros. Placed figures come from the flow's own reports
      - 0
      - 42,265
      - 7,368
+     - 0.47
    * - r09
      - ba65c46
      - atacamite_tiu
@@ -186,6 +204,7 @@ standard cells plus macros. Placed figures come from the flow's own reports
      - 0
      - 56,096
      - 8,442
+     - 1.59
    * - r13
      - 1a5d492
      - atacamite_tiu
@@ -197,6 +216,43 @@ standard cells plus macros. Placed figures come from the flow's own reports
      - 0
      - 55,403
      - 8,373
+     - 1.54
+   * - r15
+     - cecf39f
+     - tiu_lane_pair
+     - sign-off
+     - +36.2
+     - 0
+     - +7.8 (FF)
+     - 
+     - 0
+     - 42,394
+     - 10,906
+     - 0.46
+   * - r16
+     - 2a607c5
+     - atacamite_tiu
+     - GDS
+     - +23.3
+     - 0
+     - +7.6 (FF)
+     - 460 markers
+     - 0
+     - 41,031
+     - 7,083
+     - 0.25
+   * - r18
+     - 7c531e6
+     - tiu_lane_pair_eco
+     - sign-off
+     - +36.2
+     - 0
+     - +7.8 (FF)
+     - 
+     - 0
+     - 42,405
+     - 10,910
+     - 0.46
 
 The overflow and DRC columns are empty until the flow routes; overflow is
 the number of congestion markers of the global route before detailed
@@ -219,3 +275,7 @@ Records
   sign-off on them, and the top's, stopped once its failures were read.
 * ``r11_ci.rst``: the CI command's run time at ba65c46.
 * ``r12_r13_signoff.rst``: the whole sign-off of both levels at 1a5d492.
+* ``r14_r21_closure_and_change_order.rst``: the closure of both levels (RTL
+  comparison, channel density, flat timing, timing correlation, the top's
+  clock tree), the change order's ECO, the sign-off runs of both revisions
+  and CI.

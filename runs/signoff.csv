@@ -32,3 +32,20 @@ tiu_lane_pair,setup_slack_ns,0.03625
 tiu_lane_pair,synth_cells,34815
 tiu_lane_pair,timed_endpoints,44496
 tiu_lane_pair,wire_length_um,283972
+tiu_lane_pair_eco,bench_combined_thread_ops_per_cycle,16
+tiu_lane_pair_eco,bench_combined_uniform_ops_per_cycle,0.938
+tiu_lane_pair_eco,bench_thread_ops_per_cycle,16
+tiu_lane_pair_eco,bench_uniform_ops_per_cycle,1
+tiu_lane_pair_eco,cell_area_um2,7378.25
+tiu_lane_pair_eco,core_area_um2,17662.1
+tiu_lane_pair_eco,die_area_um2,17662.1
+tiu_lane_pair_eco,eco_cells,23
+tiu_lane_pair_eco,excepted_endpoints,0
+tiu_lane_pair_eco,exceptions,2
+tiu_lane_pair_eco,hold_slack_ns,0.007832
+tiu_lane_pair_eco,period_ns,0.909
+tiu_lane_pair_eco,power_mw,50.0117
+tiu_lane_pair_eco,setup_slack_ns,0.036187
+tiu_lane_pair_eco,synth_cells,35116
+tiu_lane_pair_eco,timed_endpoints,44496
+tiu_lane_pair_eco,wire_length_um,284528
