@@ -9,12 +9,12 @@ configured through a slow register port on the east edge. These notes say
 what the chip must provide and what it receives. The behaviour at the ports
 is specified in the Interface, and the block's design in the Plan.
 
-The views below come from the last routed layouts: the top of run r13
-(commit 1a5d492) and the partition of run r09, which run r12 signed off. The
-partition passes sign-off. The top does not yet. Run r13 missed setup by
-7.4 ps on two bits of ``mem_rsp_data`` at SS, and sign-off's comparison of
-its registers with the RTL is open (see ``signoff/pending``). Timing through
-the SRAMs rests on their typical-only views and is an estimate.
+The views below come from the layouts that ``make layout`` builds at commit
+2a607c5 (run r16). The partition passes sign-off in both revisions (runs
+r15 and r18). The top passes every sign-off check but its comparison of
+registers with the RTL, which is open (see ``signoff/pending`` and the
+README). Timing through the SRAMs rests on their typical-only views and is
+an estimate.
 
 Outline and layers
 ------------------
@@ -37,8 +37,8 @@ Pins
 ----
 
 Every signal pin lies on the west or east edge, next to the spine. The table
-is the summary that ``scripts/pin_order.py`` writes from the final DEF of r13
-(``build/handoff/atacamite_tiu/pins_summary.txt``, DEF sha256 76c7dcc67137).
+is the summary that ``scripts/pin_order.py`` writes from the final DEF of r16
+(``build/handoff/atacamite_tiu/pins_summary.txt``, DEF sha256 c804f6d25d97).
 Positions count from the die's lower edge.
 
 ===== ===== ====== ======= ================= ============== ==================
@@ -71,7 +71,7 @@ order along the edge, and ``pins_summary.txt`` gives the span of every bus.
 The generator fails on a pin that touches no edge, or more than one.
 
 The partition's 409 signal pins are all on M5 on its south edge in its own
-frame, from 0.828 to 156.588 um (partition DEF of r09, sha256 757c0af68b04).
+frame, from 0.828 to 156.588 um (partition DEF of r16, sha256 0f3dc48ae691).
 Only the top's wiring meets them.
 
 Budgets
@@ -121,23 +121,23 @@ Clocks
 The chip's tree must bring its registers that face the block to the block's
 insertion delay. These are the latencies from each clock pin, midway between
 early and late arrival, in ``build/atacamite_tiu/reports/clock_route.txt`` of
-r13, measured with the ``BUFx2_ASAP7_75t_L`` that the constraints put on
+r16, measured with the ``BUFx2_ASAP7_75t_L`` that the constraints put on
 each clock pin. The first column counts the top's own flops, the second
 those of them that meet a data port.
 
 =========== ====== ============================== ===============================
 Clock       Corner Top registers, mean (range)    Port registers, mean (range)
 =========== ====== ============================== ===============================
-``clk``     SS     549.0 ps (505.2 to 631.0)      560.3 ps (507.8 to 599.3)
-``clk``     FF     356.8 ps (319.1 to 431.0)      365.9 ps (326.3 to 400.3)
-``reg_clk`` SS     76.3 ps (75.1 to 76.7)         76.3 ps (75.1 to 76.7)
-``reg_clk`` FF     43.7 ps (42.4 to 44.2)         43.7 ps (42.4 to 44.2)
+``clk``     SS     540.8 ps (526.6 to 565.5)      536.8 ps (526.9 to 550.0)
+``clk``     FF     337.7 ps (323.5 to 354.9)      337.9 ps (332.2 to 343.5)
+``reg_clk`` SS     75.1 ps (74.4 to 75.8)         75.1 ps (74.4 to 75.8)
+``reg_clk`` FF     43.1 ps (42.4 to 43.8)         43.1 ps (42.4 to 43.8)
 =========== ====== ============================== ===============================
 
 The counts are 10,196 ``clk`` flops (373 on port paths) and 83 ``reg_clk``
 flops (78 on port paths). The partitions' flops sit behind each partition's
 own insertion delay, which the top's tree balances: in the same report the
-top's flops next to each partition lie from -22.1 to +36.4 ps at SS from that
+top's flops next to each partition lie from -47.6 to -2.3 ps at SS from that
 partition's clock pin plus the insertion in its view. The budgets count from
 the first column. The Liberty views carry the minimum and maximum clock tree paths
 against the clock pin's slew, without the driving cell, so a chip tool that
