@@ -75,7 +75,12 @@ def main():
     if missing:
         sys.exit("stream: no layout for " + " ".join(missing))
 
-    layout.write(args.out)
+    # Without timestamps the GDS of one layout is the same file in every
+    # build, so that a partition's sign-off run matches the GDS that the top
+    # merges.
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    layout.write(args.out, save_options)
     print(f"stream: wrote {args.out} with {sum(1 for _ in top.each_child_cell())} cell masters under {args.top}")
 
 
