@@ -308,6 +308,92 @@ each found 0 changes, the 12 removed gates being listed under
 (func SS, ``want_bank1_q`` to a bank's ``addr_in``), hold +7.8 ps, 50.0 mW,
 drop 0.427% / 0.367%, mutants 26 of 30 and 18 of 20.
 
+r19: the top on r16's layout
+----------------------------
+
+``signoff run signoff/atacamite_tiu.toml -j 10 --record`` at dd83a26, on the
+top laid out at 2a607c5, took 69 min 49 s, the first 13 minutes beside CI.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  gatesim      24 of 24 items passed
+           note: the runs took 42 s in all; over 40 s makes gatesim and mutants slow
+   FAIL  rtl          5 of 6 items passed, 1898 s
+           fail registers: 870 of 10279 registers' next states differ from the RTL
+   PASS  mutants      2 of 2 items passed, 2070 s
+   PASS  drc          3 of 3 items passed, 4170 s
+           note: the deck ran on 381 of the die's 1904 windows; --seed draws others
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail tiu_lane_pair: no run of its own has judged this GDS; see 'signoff help levels'
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF FAIL atacamite_tiu (not signed off): 27 passed; failed: rtl, levels
+
+Every other check passed: lock, size, structure, placement, design, bench
+(16 items), crossings, equiv, grid, macros, coverage (100% of 1,339 lines
+and 500 branches), parasitics, electrical, corners, power, routing, ir, lvs,
+exceptions, constrained, clocks (16 of 16; clk port skew 11.4 ps against
+45.5), sdc and goals (die area 186,540 um2 against 186,541). Setup +30.1 ps
+(func SS), hold +7.0 ps (func FF); mutants 28 of 30 and 18 of 20.
+
+* rtl: the same 870 registers as in r17, with the rows now declared
+  descending, so the bit numbering was not the cause. The pending list was
+  empty when the run started; the row is back in ``signoff/pending`` with
+  the three attempts.
+* levels, power and ir: the build folder of this run held the partition's
+  layout but not sign-off's run of it, which r15 made in another build
+  folder of the same commit's flow. Its DEF is byte for byte the same, but
+  its GDS differs in the timestamps that the stream writes, so no run of the
+  partition's own had judged this GDS. For the same reason the top's power
+  (10.5 mW) and its drop (0.52%) count no partition power: both figures are
+  wrong low. A partial run afterwards
+  (``--only levels,power,ir`` with the partition's run of r15 and the GDS it
+  judged in place) read 410.6 mW (each partition counted with the 50.02 mW of
+  its own run) and a drop of 1.99% on VDD and 2.03% on VSS against 2.3%, but
+  levels failed again: r15 predates the last change of two top-level RTL
+  files that the partition's inputs list (``tiu_uniformity.sv``,
+  ``tiu_scalar.sv``), so the partition must be signed off again at the
+  present commit before the top's next whole run. The stream now writes no
+  timestamps (7ac3e87).
+
+Partition drc windows read so far, all clean: 39 in r15 (seed 1) and 104 of
+192 together with ``--only drc --seed 2``, ``3`` and ``4`` on the same
+layout (each about 25 to 30 minutes at two jobs).
+
+Own checks on r16's layouts
+---------------------------
+
+``make checks`` on r16's layouts, with the sign-off parasitics of r15 and
+r19 for flat timing:
+
+========================= ============================================ ======
+Check                     Result                                       Verdict
+========================= ============================================ ======
+Reset X, RTL and netlists no register left X after reset               PASS
+SLVT share                2.1% partition, 18.5% top (limit 28%)        PASS
+Utilization and channels  62.6% partition; channels 21.9%, 19.3% (25%) PASS
+Scan shift                8 and 73 chains, longest 1,347               PASS
+Reserved M6 bands         no partition wire, both revisions            PASS
+Flat timing               see below                                    FAIL
+========================= ============================================ ======
+
+Flat timing against the top's own sign-off (r19), worst slack (ps):
+
+========== ================ ================ =========================
+Corner     Flat setup       Flat hold        Sign-off r19 setup / hold
+========== ================ ================ =========================
+func SS    +30.1            +0.3             +30.1 / +24.2
+func FF    +172.6           -30.2            +206.7 / +7.0
+========== ================ ================ =========================
+
+All 85 endpoints that miss at FF are output ports (``mem_req_data`` and
+three others). Their budgets count from the register nearest the mean clock
+arrival, and read flat that mean takes in the partitions' registers, so the
+reference lands inside a partition, about 75 ps after the top's own mean at
+FF. Every register endpoint of the flat design meets hold at FF (+7.8 ps,
+inside the partitions). The check was not changed; 736 drivers without
+parasitics were left out, all with nothing on their net.
+
 r21: CI
 -------
 

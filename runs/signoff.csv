@@ -3,19 +3,19 @@ atacamite_tiu,bench_combined_thread_ops_per_cycle,16
 atacamite_tiu,bench_combined_uniform_ops_per_cycle,0.938
 atacamite_tiu,bench_thread_ops_per_cycle,16
 atacamite_tiu,bench_uniform_ops_per_cycle,1
-atacamite_tiu,cell_area_um2,8376.01
+atacamite_tiu,cell_area_um2,7085.73
 atacamite_tiu,core_area_um2,20156.6
 atacamite_tiu,die_area_um2,186540
 atacamite_tiu,excepted_endpoints,304
 atacamite_tiu,exceptions,6
-atacamite_tiu,hold_slack_ns,0.007848
+atacamite_tiu,hold_slack_ns,0.007033
 atacamite_tiu,max_delays_ns,0.909
 atacamite_tiu,period_ns,0.909
-atacamite_tiu,power_mw,412.901
-atacamite_tiu,setup_slack_ns,-0.007401
-atacamite_tiu,synth_cells,29136
+atacamite_tiu,power_mw,10.4725
+atacamite_tiu,setup_slack_ns,0.030097
+atacamite_tiu,synth_cells,28939
 atacamite_tiu,timed_endpoints,45952
-atacamite_tiu,wire_length_um,826305
+atacamite_tiu,wire_length_um,734023
 tiu_lane_pair,bench_combined_thread_ops_per_cycle,16
 tiu_lane_pair,bench_combined_uniform_ops_per_cycle,0.938
 tiu_lane_pair,bench_thread_ops_per_cycle,16
