@@ -80,7 +80,12 @@ Neither level is signed off as a whole at one commit yet.
   * levels: the run's build folder held a GDS of the partition streamed
     again, with other timestamps than the one that r15 judged, so the top's
     power and drop of that run also counted no partition power. The stream
-    now writes no timestamps (7ac3e87). A partial run after r19 (`--only levels,power,ir`, with the partition's own run in place) read the power at 410.6 mW and the drop at 1.99% and 2.03%, but levels failed again: the partition's run r15 predates the last change of two top-level RTL files, which its inputs list, so the partition must be signed off again at the present commit before the top's next whole run.
+    now writes no timestamps (7ac3e87). A partial run after r19 (`--only
+    levels,power,ir`, with the partition's own run in place) read the power
+    at 410.6 mW and the drop at 1.99% and 2.03%, but levels failed again:
+    the partition's run r15 predates the last change of two top-level RTL
+    files, which its inputs list, so the partition must be signed off again
+    at the present commit before the top's next whole run.
 * The top of the change order is not signed off: its run was not made.
 
 The project's own checks (`make checks`, on r16's layouts and the sign-off
@@ -121,7 +126,8 @@ Other open items and weaknesses:
   stops the floorplan's trace); its path has 22.5 ps at SS.
 * One `make signoff` of both revisions from a clean checkout at one commit,
   and `signoff run --release`, were not run: the sign-off runs above are
-  separate runs, at the commits named, on layouts that rebuild byte for byte.
+  separate runs, at the commits named, on layouts whose DEFs rebuild byte for
+  byte.
 
 The RTL is frozen at commit ee67d52 (see the plan, RTL freeze). The RTL
 changes since, each with its reason from a report: 3786ef7 (invariant
