@@ -199,15 +199,17 @@ partition and 2.3% across the top.
   of points from the final layouts.
 
 The drops are those of sign-off's static analysis, from
-``build/signoff/<level>/ir/VDD.log`` and ``VSS.log`` of r12 and r13:
+``build/signoff/<level>/ir/VDD.log`` and ``VSS.log``: the partition's of r15, the
+top's of a run of the power and drop checks on r16's layout after r19, with
+the partitions' power counted:
 
 ====================================== ============== ==============
 Part                                   VDD            VSS
 ====================================== ============== ==============
-Top, from the bump pads (r13)          2.00%, 14.0 mV 2.04%, 14.3 mV
-Partition, from its feed points (r12)  0.43%, 3.0 mV  0.37%, 2.6 mV
-Block, the two added                   2.43%, 17.0 mV 2.41%, 16.9 mV
-Left of the 3% (21 mV)                 0.57%, 4.0 mV  0.59%, 4.1 mV
+Top, from the bump pads (r16)          1.99%, 13.9 mV 2.03%, 14.2 mV
+Partition, from its feed points (r15)  0.43%, 3.0 mV  0.37%, 2.6 mV
+Block, the two added                   2.42%, 16.9 mV 2.40%, 16.8 mV
+Left of the 3% (21 mV)                 0.58%, 4.1 mV  0.60%, 4.2 mV
 ====================================== ============== ==============
 
 The chip's own drop up to the bump pads (package, bumps and any chip grid
