@@ -423,4 +423,11 @@ idle machine, about 15 minutes of it the top's mutants. The source checks
 now run beside the flow, and the steps after the flow beside each other, so
 the time is the flow's plus the longest step after it. The flow itself
 grew: the top's detailed routing takes about 13 minutes with the new clock
-tree. CI was not timed on an idle machine this time.
+tree.
+
+At 7b2f607 (after the stream's timestamps were dropped), ``.ci/run`` ran
+again the same way on an otherwise idle machine: 25 min 50 s, exit 0. Steps:
+self-tests 7 s, flow 1,186 s beside the source checks (1,438 s), then 357 s
+after the flow (early checks 351 s, change order 357 s, gate 10 s, targets
+103 s, equivalence 45 s). Its final DEFs of both levels are byte for byte
+those of r16.

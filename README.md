@@ -55,7 +55,7 @@ the commits named.
 | Scan chains | at most about 1,500 flops, one clock domain | 1,346 to 1,347 partition, 83 to 1,275 top, each on one clock; shifted through every chain (own check) | 2a607c5 r16 |
 | Hold buffers a register | | 0.46 partition, 0.25 top (15,854 at the top, 1.54 a register, in r13) | 2a607c5 r16 |
 | No partition wire on the top's M6 bands | none | none, both revisions (own check) | 2a607c5 r16 |
-| CI run time | well inside 180 min, aim 30 | 31 min 57 s beside two sign-off runs (36 min 16 s serial at 8b1bfc9) | 2a607c5 r21 |
+| CI run time | well inside 180 min, aim 30 | 25 min 50 s on an idle machine (31 min 57 s at 2a607c5 beside two sign-off runs; 36 min 16 s serial at 8b1bfc9) | 7b2f607 r21 |
 | Change order: cells added or moved | at most 250 a partition | 23 added, 0 moved (12 removed, 4 resized) | 7c531e6 r18 |
 | Change order: partition signed off | SIGNOFF PASS | SIGNOFF PASS: setup +36.2 ps, hold +7.8 ps, frozen 7 of 7 | 7c531e6 r18 |
 | Change order: top signed off | SIGNOFF PASS | not run: the top's layout is the base revision's, and its own sign-off of this revision (signoff/atacamite_tiu_eco.toml) did not fit in the session |  |
