@@ -76,7 +76,7 @@ check-flat:
 # Each check is shown to fail on a small bad input under tests/cases/checks.
 FLAT_CASES := tests/cases/checks/flat
 FLAT_SELFTEST_DIR = $(CHECKS_DIR)/selftest/flat
-flat_case = FLAT_TOP_NETLIST=$(FLAT_CASES)/top.v FLAT_PARTITION_NETLIST=$(FLAT_CASES)/pair.v \
+flat_case = FLAT_TOP_NETLIST=$(FLAT_CASES)/top.v FLAT_PARTITION_NETLIST=$(FLAT_CASES)/$(or $(4),pair.v) \
             FLAT_TOP_SPEF=$(FLAT_CASES)/top.spef FLAT_PARTITION_SPEF=$(FLAT_CASES)/$(2) \
             FLAT_SDC=$(FLAT_CASES)/$(1) FLAT_REPORT=$(FLAT_SELFTEST_DIR)/$(3).txt \
             $(call layout,scripts/flat_timing.tcl,$(FLAT_SELFTEST_DIR)/$(3).log)
@@ -97,6 +97,10 @@ check-selftest:
 	! $(call flat_case,good.sdc,pair_no_n2.spef,loaded_net)
 	grep 'FLAT unchecked: 2 loaded drivers without parasitics' $(FLAT_SELFTEST_DIR)/loaded_net.log
 	grep 'FLAT 1 drivers without parasitics have no load' $(FLAT_SELFTEST_DIR)/good.log
+	# Partitions clocked three buffers late: the port reference stays on a
+	# register of the top.
+	$(call flat_case,good.sdc,pair_late.spef,late_partition,pair_late.v)
+	grep -E '^FLAT reference clk: (launch|capture)/CLK$$' $(FLAT_SELFTEST_DIR)/late_partition.log
 
 # RESERVED BANDS
 # No wire, via or pin of the routed partition on the top's M6 bands.

@@ -90,7 +90,48 @@ read_parasitics $top_spef $partition_spef $copies
 # find with the tree built and the wires read. The loads that they set are
 # timed right only once the SPEF is read again.
 set clock_tree_built 1
+
+# The budgets count from the level's own registers, as at the top's sign-off
+# and in its layout flow, where each partition is a macro whose registers are
+# no sinks of the top's tree. Read flat, all_registers also returns the
+# partitions' registers, which are clocked one partition insertion later, so
+# that the reference would land inside a partition. While the constraints are
+# read, it returns the top's own registers alone.
+proc top_level_only {objects} {
+  global copies
+  set kept {}
+  foreach object $objects {
+    set name [get_full_name $object]
+    set inside 0
+    foreach copy $copies {
+      if {[string first "$copy/" $name] == 0} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      lappend kept $object
+    }
+  }
+  return $kept
+}
+rename all_registers flat_all_registers
+proc all_registers {args} {
+  return [top_level_only [flat_all_registers {*}$args]]
+}
 read_sdc $sdc
+set references {}
+foreach clock [all_clocks] {
+  set reference [at_mean_arrival [get_name $clock]]
+  set at [lsearch -exact $reference -reference_pin]
+  if {$at >= 0} {
+    lappend references "[get_name $clock]: [get_full_name [lindex $reference $at+1]]"
+  } else {
+    lappend references "[get_name $clock]: none"
+  }
+}
+rename all_registers {}
+rename flat_all_registers all_registers
 set_propagated_clock [all_clocks]
 read_parasitics $top_spef $partition_spef $copies
 
@@ -186,6 +227,9 @@ foreach note $unchecked {
   puts $out "unchecked: $note"
 }
 puts $out "$unloaded drivers without parasitics have no load and were left out"
+foreach reference $references {
+  puts $out "port reference $reference"
+}
 puts $out [join [lrange [split $annotation "\n"] 0 20] "\n"]
 close $out
 
@@ -201,4 +245,7 @@ foreach note $unchecked {
   puts "FLAT unchecked: $note"
 }
 puts "FLAT $unloaded drivers without parasitics have no load"
+foreach reference $references {
+  puts "FLAT reference $reference"
+}
 exit $failed
