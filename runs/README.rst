@@ -253,6 +253,42 @@ registers after routing (the last line of ``reports/clock_route.txt``).
      - 42,405
      - 10,910
      - 0.46
+   * - r22
+     - c43f650
+     - tiu_lane_pair
+     - sign-off
+     - +36.2
+     - 0
+     - +7.8 (FF)
+     - 
+     - 0
+     - 42,394
+     - 10,906
+     - 0.46
+   * - r24
+     - 1e10154
+     - tiu_lane_pair_eco
+     - sign-off
+     - +36.2
+     - 0
+     - +7.8 (FF)
+     - 
+     - 0
+     - 42,405
+     - 10,910
+     - 0.46
+   * - r25
+     - 1e10154
+     - atacamite_tiu
+     - sign-off
+     - +30.1
+     - 0
+     - +7.0 (FF)
+     - 
+     - 0
+     - 41,031
+     - 7,083
+     - 0.25
 
 The overflow and DRC columns are empty until the flow routes; overflow is
 the number of congestion markers of the global route before detailed
@@ -279,3 +315,7 @@ Records
   comparison, channel density, flat timing, timing correlation, the top's
   clock tree), the change order's ECO, the sign-off runs of both revisions
   and CI.
+* ``r22_r27_signoff_both_revisions.rst``: the whole sign-off of the partition,
+  the change order's partition, the top and the change order's top on the
+  layouts of record, the top's rtl check with two units under
+  ``[[retimed]]``, and the own checks.

@@ -16,6 +16,23 @@ atacamite_tiu,setup_slack_ns,0.030097
 atacamite_tiu,synth_cells,28939
 atacamite_tiu,timed_endpoints,45952
 atacamite_tiu,wire_length_um,734023
+atacamite_tiu_eco,bench_combined_thread_ops_per_cycle,16
+atacamite_tiu_eco,bench_combined_uniform_ops_per_cycle,0.938
+atacamite_tiu_eco,bench_thread_ops_per_cycle,16
+atacamite_tiu_eco,bench_uniform_ops_per_cycle,1
+atacamite_tiu_eco,cell_area_um2,7085.73
+atacamite_tiu_eco,core_area_um2,20156.6
+atacamite_tiu_eco,die_area_um2,186540
+atacamite_tiu_eco,excepted_endpoints,304
+atacamite_tiu_eco,exceptions,6
+atacamite_tiu_eco,hold_slack_ns,0.007033
+atacamite_tiu_eco,max_delays_ns,0.909
+atacamite_tiu_eco,period_ns,0.909
+atacamite_tiu_eco,power_mw,410.566
+atacamite_tiu_eco,setup_slack_ns,0.030097
+atacamite_tiu_eco,synth_cells,28939
+atacamite_tiu_eco,timed_endpoints,45952
+atacamite_tiu_eco,wire_length_um,734023
 tiu_lane_pair,bench_combined_thread_ops_per_cycle,16
 tiu_lane_pair,bench_combined_uniform_ops_per_cycle,0.938
 tiu_lane_pair,bench_thread_ops_per_cycle,16

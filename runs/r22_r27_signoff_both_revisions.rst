@@ -1,0 +1,235 @@
+r22 to r27: both revisions signed off at both levels
+====================================================
+
+These runs sign off the partition and the top of both revisions on the
+layouts of record, after the top's rtl check is settled, and run the own
+checks on them. The layouts are those that ``make layout`` and ``make
+change-order`` build from the committed files: rebuilt here in the build
+folder of r16 at c43f650, every stage whose inputs' content had changed ran
+again, and the final DEFs of the partition, the top and the change order's
+partition came out byte for byte those of r16 (md5 6c862636, 84046d52 and
+7f33d242). The GDS files were streamed again without timestamps (7ac3e87).
+
+=== ================================================================== ==========
+Run What                                                               Commit
+=== ================================================================== ==========
+r22 whole sign-off of the partition: SIGNOFF PASS                       c43f650
+r23 the top's rtl check alone, with the two units under [[retimed]]     c43f650
+    (scratch checkout, ``--only rtl``)                                  + edit
+r24 whole sign-off of the change order's partition: SIGNOFF PASS        1e10154
+r25 whole sign-off of the top                                           1e10154
+r26 whole sign-off of the change order's top                            1e10154
+r27 the own checks on these layouts and runs                            1e10154
+=== ================================================================== ==========
+
+r22: the partition
+------------------
+
+``signoff run signoff/tiu_lane_pair.toml -j 12`` in a checkout at c43f650,
+25 min 12 s. Every figure equals r15's, and the record check compared 18
+figures with ``runs/signoff.csv`` and passed.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 272 s
+   PASS  rtl          6 of 6 items passed, 274 s
+   PASS  drc          3 of 3 items passed, 1017 s
+           note: the deck ran on 39 of the die's 192 windows; --seed draws others
+   PASS  gatesim      24 of 24 items passed, 1078 s
+   PASS  power        3 of 3 items passed, 1292 s
+   PASS  ir           2 of 2 items passed, 1499 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS tiu_lane_pair: 29 passed; not applicable: frozen, antenna,
+           rebuilt, levels, faults
+
+Setup +36.25 ps (func SS), hold +7.83 ps (func FF), 50.02 mW at TT on the
+workload run, drop 0.427% VDD and 0.367% VSS.
+
+r23: the top's rtl check
+------------------------
+
+The top's rtl check had failed in r17 and r19 on 870 of 10,279 registers,
+all in the cones of ``u_uniformity`` and ``u_scalar`` (576 of the 576 bits
+of ``record_seq_q``, all of ``record_valid_q`` and ``seq_q``, the scalar
+unit's operand registers and scoreboard, and what they reach in
+``u_broadcast``, ``u_skew_tracker`` and ``u_mem_arbiter``). What was read:
+
+* Sign-off's reading of the RTL (its read_slang script, run again by hand)
+  and the synthesized netlist give ``u_scalar.pend_reg_q[36]`` the same next
+  state, ``pend_reg_q[30]``, and yet the check lists bit 36 among those
+  that differ, with bits 0 to 35 not. Its own folder lists 870 points as
+  differing and 25 as undecided, and keeps no counterexample for the
+  differing ones.
+* Synthesis keeps every register and its polarity (``set_register_policy
+  keep``, ``set_keep_registers``, ``-same_polarity``), and its log names two
+  places where its netlist may take a value where the RTL has an X: a read
+  of ``g_queue[0].entry_word`` past its six entries (``tiu_mem_arbiter``,
+  line 99), and choices in ``tiu_broadcast`` whose arms agree while the
+  select has no reset.
+* The equivalence checker proves the final netlist a replacement for the
+  RTL (``make equiv``; in CI at 7b2f607, on this DEF: EQUIVALENT, mode
+  replace, registers free, not paired one to one).
+
+The cause of the 870 is not found. Sign-off's settings provide
+``[[retimed]]`` for registers that its comparison can't pair where another
+proof stands, so both top configurations list ``u_uniformity.*`` and
+``u_scalar.*`` there, with that reason; what they feed rests on the check's
+random runs. On r16's top (``--only rtl`` in a scratch checkout, 614 s):
+
+.. code-block:: text
+
+   FAIL  rtl          7 of 8 items passed, 614 s
+           fail pending/registers: nothing fails under the pending row
+           atacamite_tiu:rtl:registers: remove the row
+           note: not a full proof: 278 of 24483 compare points rest on 20000
+           random cycles (u_pair7/ur_data[0], u_pair7/ur_data[1],
+           u_pair7/ur_data[2] and 275 more)
+
+Both pending rows were then removed (1e10154), and ``signoff/pending`` is
+empty. This is a weaker check than a full proof for these two units, and it
+is listed as such in the README.
+
+r24: the change order's partition
+---------------------------------
+
+``signoff run signoff/tiu_lane_pair_eco.toml -j 12`` at 1e10154, 25 min
+47 s, on the ECO layout that ``make change-order`` rebuilt (the same cells,
+moves and DEF as r16's ECO: 23 added, 12 removed, 4 resized, 0 moved).
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 315 s
+   PASS  slack        36 of 36 items passed, 281 s
+   PASS  drc          3 of 3 items passed, 1076 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS tiu_lane_pair_eco: 30 passed; not applicable: antenna,
+           rebuilt, levels, faults
+
+frozen: ports, pins, pin order, outline, clock tree and placement 0
+changes (the 12 removed gates under except). Goals: die 17,662 um2 (at most
+17,663), eco_cells 23 (at most 250). Setup +36.19 ps at func SS, from
+``want_bank1_q[0]`` to the bank SRAM's ``addr_in[2]``; hold +7.83 ps at
+func FF; 50.01 mW.
+
+r25: the top
+------------
+
+``signoff run signoff/atacamite_tiu.toml -j 12 --record`` at 1e10154, 52 min
+22 s, on r16's top and the partition of r22.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 404 s
+   PASS  power        4 of 4 items passed, 712 s
+           note: each tiu_lane_pair counts with the 50.02 mW of its own run
+   PASS  ir           2 of 2 items passed, 1032 s
+   PASS  clocks       16 of 16 items passed, 1222 s
+   PASS  lvs          7 of 7 items passed, 1272 s
+   PASS  rtl          7 of 7 items passed, 1620 s
+           note: not a full proof: 278 of 24483 compare points rest on 20000
+           random cycles (u_pair7/ur_data[0], u_pair7/ur_data[1],
+           u_pair7/ur_data[2] and 275 more)
+   PASS  drc          3 of 3 items passed, 3122 s
+           note: the deck ran on 381 of the die's 1904 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS atacamite_tiu: 29 passed; not applicable: frozen, antenna,
+           rebuilt, faults, record
+
+The rtl check's items: ports; 164 of 164 outputs proved; 7,367 of 7,389
+registers' next states proved; clocks and resets of 7,385 of 7,385; 1,904
+of 2,160 partition inputs proved; 0 differences in 64 random runs of 20,000
+cycles. 2,890 of the 10,279 registers are thus not among those compared by
+proof (the two listed units hold 4,054 registers), and they, the 22 that
+stayed undecided and 256 partition inputs rest on the random runs alone in
+this check.
+
+================================ ================ ================
+Figure                           r19 (dd83a26)    r25 (1e10154)
+================================ ================ ================
+Verdict                          FAIL (rtl,       PASS, 29 checks
+                                 levels)
+Setup, worst (func SS)           +30.1 ps         +30.1 ps
+Hold, worst (func FF)            +7.0 ps          +7.0 ps
+Power (TT, workload)             10.5 mW (no      410.6 mW
+                                 partition power)
+Static drop, VDD / VSS           0.52%            1.99% / 2.03% (limit 2.3%)
+clk port-register skew (SS)      11.4 ps          11.4 ps (limit 45.5)
+drc windows read                 381 of 1,904     381 of 1,904
+================================ ================ ================
+
+The power figure moved from r19's, so the run was made with ``--record``,
+and ``runs/signoff.csv`` takes its 17 figures (only ``power_mw`` changed).
+
+
+r26: the change order's top
+---------------------------
+
+``signoff run signoff/atacamite_tiu_eco.toml -j 12 --record`` at 1e10154,
+56 min 14 s. The change order's top is the base top's layout and netlist
+with the GDS merged again with the ECO partition (``make change-order-top``;
+the partition's LEF is unchanged), timed with the ECO partition's views and
+checked against the changed RTL.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 453 s
+   PASS  gatesim      24 of 24 items passed, 740 s
+   PASS  ir           2 of 2 items passed, 1356 s
+   PASS  lvs          7 of 7 items passed, 1390 s
+   PASS  rtl          7 of 7 items passed, 1821 s
+   PASS  drc          3 of 3 items passed, 3362 s
+           note: the deck ran on 381 of the die's 1904 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS atacamite_tiu_eco: 29 passed; not applicable: frozen, antenna,
+           rebuilt, faults, record
+
+levels: ``build/signoff/tiu_lane_pair_eco/report.json says PASS`` (r24, on
+the same GDS and changed RTL). Setup +30.1 ps (func SS), hold +7.0 ps (func
+FF), 410.6 mW with each partition at the 50.01 mW of its own run, drop 1.99%
+VDD and 2.03% VSS. The rtl check's items are those of r25. This was the
+configuration's first run, so ``--record`` wrote its 17 figures.
+
+Further drc seeds on the partition: ``--only drc --seed 5`` (18 min 39 s at
+-j 3) read 39 windows, all clean, 11 of them new, so that 115 of the 192
+windows have been read over five seeds.
+
+
+r27: own checks
+---------------
+
+``make checks`` at 1e10154 (4 min 57 s), on the layouts above and the
+sign-off outputs of r22 and r25, and the band check on the change order's
+partition DEF by hand (``python3 scripts/check_bands.py
+build/change_order/tiu_lane_pair/final.def``). Every check passed:
+
+=============================== ==================================================
+Check                           Result
+=============================== ==================================================
+Reset X, RTL and netlists       PASS
+SLVT share                      2.1% partition, 21.6% top (limit 28%)
+Utilization, bank channels      62.2% partition; channels 21.6% and 19.3% (25%)
+Scan shift                      8 chains (partition), 73 (top), longest 1,347
+Flat timing, func / shift       SS setup +30.1 ps, hold +24.1 ps; FF setup
+                                +204.0 ps, hold +7.0 ps; PASS at all four
+Reserved M6 bands               PASS on both revisions' partition DEFs
+=============================== ==================================================
+
+Flat timing now counts the port budgets from the top's own registers
+(a1ddd0a). Read flat, the reference register for ``clk`` had landed inside
+``u_pair6`` (405.1 ps of latency at FF against 322.5 ps for the launching
+top register), so 85 output ports missed hold by up to -30.2 ps while the
+top's sign-off, which times them against its own registers, passed. The
+check prints its references: ``clk`` on
+``u_mem_arbiter.g_queue[7].g_entry[5].entry_q[4]`` (SS) and
+``u_scalar.g_urf[56].value_q[31]`` (FF). The flat worst hold at FF, +7.0 ps,
+equals the top's hierarchical figure in r25; the partitions' own worst,
++7.8 ps, is not the limit there. Its self-test gains a case whose
+partitions are clocked three buffers late; that case's reference assertion
+was run once against the check without the filter and failed
+(``u_pair0/in_q/CLK``), and passes with it (``capture/CLK``).
+

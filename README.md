@@ -29,105 +29,94 @@ both from the final layouts.
 ## Targets and results
 
 The table is kept true to the latest measured run; `runs/README.rst` has
-every run and its record (`runs/r14_r21_closure_and_change_order.rst` for
-the runs below). The layouts are those that `make layout` builds at commit
-2a607c5 (run r16): the partition's final DEF there is byte for byte the one
-that r15 signed off. Sign-off ran on them in the project's own checkout at
-the commits named.
+every run and its record (`runs/r22_r27_signoff_both_revisions.rst` for the
+sign-off runs below, `runs/r14_r21_closure_and_change_order.rst` for the
+layouts and the closure before them). The layouts are r16's: `make layout`
+and `make change-order` rebuilt them at c43f650 from the committed files,
+and their final DEFs came out byte for byte the same. Sign-off ran on them
+in the project's own checkout at the commits named.
 
 | Target | Specification | Measured, base revision | Commit, run |
 |---|---|---|---|
-| Lane thread-operations a cycle | 16 | 16.000 (both revisions) | cecf39f r15, 7c531e6 r18 (sign-off bench, workload run) |
-| Uniform instructions a cycle | 1 | 1.000 (both revisions) | cecf39f r15, 7c531e6 r18 |
+| Lane thread-operations a cycle | 16 | 16.000 (both revisions) | c43f650 r22, 1e10154 r24 (sign-off bench, workload run) |
+| Uniform instructions a cycle | 1 | 1.000 (both revisions) | c43f650 r22, 1e10154 r24 |
 | Partition cells (planned) | 36,000 | 34,815 synthesized, 42,394 placed (no taps or fill) | 2a607c5 r16 |
 | Top cells (planned) | 30,000 | 28,947 synthesized, 41,031 placed | 2a607c5 r16 |
 | Block cells (estimate about 318,000) | | 307,467 synthesized, 380,183 placed: 8 x 42,394 + 41,031 | 2a607c5 r16 |
-| Partition outline, utilization | 1.4:1, starting at 62%; at most 17,663 um2 | 157.248 x 112.320 um, 17,662 um2, 62.2% | cecf39f r15 |
-| Top outline | at most 186,541 um2 | 678.672 x 274.86 um | dd83a26 r19 |
-| Setup and hold, partition, every mode and corner, extracted | met at 909 ps | setup +36.2 ps, hold +7.8 ps | cecf39f r15 |
-| Setup and hold, top, every mode and corner, extracted | met at 909 ps | setup +30.1 ps, hold +7.0 ps (r13: -7.4 ps and +7.8 ps) | dd83a26 r19 |
-| Static IR drop | 0.7% partition, 2.3% top | 0.427% VDD, 0.367% VSS partition; 1.99% VDD and 2.03% VSS top, fed under the bump pads (with the partitions' power, in a partial run after r19) | r15, dd83a26 r19 |
-| DRC and LVS | clean | partition clean (drc: 39 of 192 windows in r15, 104 of 192 over four seeds); top clean (drc on 381 of 1,904 windows), lvs clean | r15, dd83a26 r19 |
-| Power at TT, workload run | none set | 50.0 mW a partition (39.6 mW in SRAMs); 410.6 mW for the block, eight partitions of 50.02 mW included (partial run after r19) | r15, dd83a26 r19 |
-| Coverage, lines and branches | at least 90% | 100% and 100% partition; 100% (1,339 lines) and 100% (500 branches) top | r15, dd83a26 r19 |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 26 and 17 partition; 28 and 18 top | r15, dd83a26 r19 |
-| SLVT share of cells | at most 28% a level | 2.1% partition, 18.5% top (routed, own check) | 2a607c5 r16 |
-| Scan chains | at most about 1,500 flops, one clock domain | 1,346 to 1,347 partition, 83 to 1,275 top, each on one clock; shifted through every chain (own check) | 2a607c5 r16 |
+| Partition outline, utilization | 1.4:1, starting at 62%; at most 17,663 um2 | 157.248 x 112.320 um, 17,662 um2, 62.2% | c43f650 r22 |
+| Top outline | at most 186,541 um2 | 678.672 x 274.86 um, 186,540 um2 | 1e10154 r25 |
+| Setup and hold, partition, every mode and corner, extracted | met at 909 ps | setup +36.2 ps, hold +7.8 ps (both revisions) | c43f650 r22, 1e10154 r24 |
+| Setup and hold, top, every mode and corner, extracted | met at 909 ps | setup +30.1 ps, hold +7.0 ps (r13: -7.4 ps and +7.8 ps) | 1e10154 r25 |
+| Flat timing across the levels (own check) | met | SS setup +30.1 ps, hold +24.1 ps; FF setup +204.0 ps, hold +7.0 ps | 1e10154 r27 |
+| Static IR drop | 0.7% partition, 2.3% top | 0.427% VDD, 0.367% VSS partition; 1.99% VDD and 2.03% VSS top, fed under the bump pads, with the partitions' power | c43f650 r22, 1e10154 r25 |
+| DRC and LVS | clean | clean at both levels; drc reads sampled windows: 39 of 192 partition windows a run (115 over five seeds), 381 of 1,904 at the top | r22, r25 |
+| Power at TT, workload run | none set | 50.0 mW a partition (39.6 mW in SRAMs); 410.6 mW for the block, eight partitions of 50.02 mW included | c43f650 r22, 1e10154 r25 |
+| Coverage, lines and branches | at least 90% | 100% and 100% at both levels | r22, r25 |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 26 and 18 partition (both revisions); 28 and 18 top | r22, r24, r25 |
+| SLVT share of cells | at most 28% a level | 2.1% partition, 21.6% top (routed, own check) | 1e10154 r27 |
+| Scan chains | at most about 1,500 flops, one clock domain | 1,346 to 1,347 partition, 83 to 1,275 top, each on one clock; shifted through every chain (own check) | 1e10154 r27 |
 | Hold buffers a register | | 0.46 partition, 0.25 top (15,854 at the top, 1.54 a register, in r13) | 2a607c5 r16 |
-| No partition wire on the top's M6 bands | none | none, both revisions (own check) | 2a607c5 r16 |
+| No partition wire on the top's M6 bands | none | none, both revisions (own check) | 1e10154 r27 |
 | CI run time | well inside 180 min, aim 30 | 25 min 50 s on an idle machine (31 min 57 s at 2a607c5 beside two sign-off runs; 36 min 16 s serial at 8b1bfc9) | 7b2f607 r21 |
-| Change order: cells added or moved | at most 250 a partition | 23 added, 0 moved (12 removed, 4 resized) | 7c531e6 r18 |
-| Change order: partition signed off | SIGNOFF PASS | SIGNOFF PASS: setup +36.2 ps, hold +7.8 ps, frozen 7 of 7 | 7c531e6 r18 |
-| Change order: top signed off | SIGNOFF PASS | not run: the top's layout is the base revision's, and its own sign-off of this revision (signoff/atacamite_tiu_eco.toml) did not fit in the session |  |
+| Change order: cells added or moved | at most 250 a partition | 23 added, 0 moved (12 removed, 4 resized) | 1e10154 r24 |
+| Change order: partition signed off | SIGNOFF PASS | SIGNOFF PASS, 30 checks: setup +36.2 ps, hold +7.8 ps, frozen 7 of 7 | 1e10154 r24 |
+| Change order: top signed off | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +30.1 ps, hold +7.0 ps, 410.6 mW, drop 1.99% / 2.03% | 1e10154 r26 |
 
 ## Status
 
-Neither level is signed off as a whole at one commit yet.
+Both revisions are signed off at both levels, each in a whole run of the
+`signoff` command on the layouts of record:
 
-* The partition is signed off in both revisions: SIGNOFF PASS in r15 (base,
-  cecf39f, 28 checks) and r18 (change order, 7c531e6, 29 checks, with the
-  frozen check against the base layout and 23 cells added, none moved).
-* The top (r19, dd83a26) passed 27 checks, among them slack at every mode
-  and corner, drc, lvs, gatesim, coverage, mutants, clocks and goals, and
-  said SIGNOFF FAIL on two:
-  * rtl: 870 of 10,279 registers' next states differ from the RTL, all in
-    the cones of two register rows (`u_uniformity.record_seq_q`,
-    `u_scalar.pend_reg_q`). Three attempts are recorded (unpacked arrays,
-    packed rows declared ascending, then descending); the cause is not found.
-    `make equiv` proves the final netlist equal to the RTL as synthesis
-    reads it, and the gate-level bench passes. The item is in
-    `signoff/pending` for both revisions of the top.
-  * levels: the run's build folder held a GDS of the partition streamed
-    again, with other timestamps than the one that r15 judged, so the top's
-    power and drop of that run also counted no partition power. The stream
-    now writes no timestamps (7ac3e87). A partial run after r19 (`--only
-    levels,power,ir`, with the partition's own run in place) read the power
-    at 410.6 mW and the drop at 1.99% and 2.03%, but levels failed again:
-    the partition's run r15 predates the last change of two top-level RTL
-    files, which its inputs list, so the partition must be signed off again
-    at the present commit before the top's next whole run.
-* The top of the change order is not signed off: its run was not made.
+* Partition, base: SIGNOFF PASS, 29 checks (r22, c43f650).
+* Partition, change order: SIGNOFF PASS, 30 checks, with the frozen check
+  against the base layout (7 of 7) and 23 cells added, none moved (r24,
+  1e10154).
+* Top, base: SIGNOFF PASS, 29 checks, levels included: the partition's own
+  run r22 judged the same GDS and RTL (r25, 1e10154).
+* Top, change order: SIGNOFF PASS, 29 checks, levels against the change
+  order's partition run r24 (r26, 1e10154).
 
-The project's own checks (`make checks`, on r16's layouts and the sign-off
-parasitics of r15 and r19): reset X on RTL and netlists, SLVT share, scan
-shift through all 8 and 73 chains, the reserved M6 bands (both revisions)
-and each level's utilization, with the bank channels at 21.9% and 19.3%
-against the plan's 25%, pass. Flat timing across the hierarchy fails, and
-was not changed: it meets setup at both corners (+30.1 ps SS) and hold at
-SS, and every register endpoint meets hold at FF (+7.8 ps, inside the
-partitions), but 85 output ports miss hold at FF by up to 30.2 ps. The port
-budgets count from the register nearest the mean clock arrival; read flat,
-that mean takes in the partitions' registers, 89% of all, so the reference
-lands inside a partition about 75 ps after the top's own. The top's own
-sign-off times the same ports against its own registers and passes. Its 736
-drivers without parasitics all have nothing on their net.
+`signoff/pending` is empty. The project's own checks (`make checks`, r27)
+all pass on these layouts: reset X on RTL and netlists, SLVT share, scan
+shift through all 8 and 73 chains, utilization and the bank channels (21.6%
+and 19.3% against the plan's 25%), flat timing across the hierarchy at both
+modes and corners, and the reserved M6 bands on both revisions.
 
-Other open items and weaknesses:
+What the sign-off leaves weaker, and what is open:
 
-* The top's clock tree meets its spread (38.8 ps at SS after routing) and
-  cuts hold buffers from 15,854 to 2,611, but the partitions' clock pins
-  spread 41 ps after routing (aim about 10), so the front end's flops sit up
-  to 48 ps (SS) and 55 ps (FF) early against the western partitions. The
-  trunk's trim is set on estimates; setting it again on extracted latencies
-  after the first detailed route is not yet done.
-* drc reads sampled windows: 104 of the partition's 192 over four seeds
-  (r15 and `--only drc --seed 2` to `4`, all clean), and 381 of the top's
-  1,904 in r19 (one seed).
-* A stream before 7ac3e87 wrote timestamps into the GDS, so the GDS that
-  sign-off judged in r15, r18 and r19 can be rebuilt as geometry but not
-  byte for byte.
+* The top's rtl check does not prove two units. It found the next states of
+  870 registers in the cones of `u_uniformity` and `u_scalar` unequal to the
+  RTL (r17, r19), under three forms of their register rows, while the
+  equivalence checker proves the whole netlist a replacement for the RTL
+  (with registers not paired one to one) and the gate-level bench passes.
+  The cause is not found. Both top configurations list the two units under
+  `[[retimed]]`, so that in r25 the check proved 7,367 of 7,389 compared
+  registers and 1,904 of 2,160 partition inputs, and left 2,890 registers,
+  the 22 undecided ones and 256 partition inputs to its 64 random runs of
+  20,000 cycles, which found no difference.
+* Flat timing now counts the port budgets from the top's own registers, as
+  the top's sign-off does (a1ddd0a); before that, read flat, the reference
+  landed inside a partition and 85 output ports missed hold at FF by up to
+  30.2 ps.
+* The partitions' clock pins spread 41 ps after routing (aim about 10), so
+  the front end's flops sit up to 48 ps (SS) and 55 ps (FF) early against
+  the western partitions. The trunk's trim is set on estimates; setting it
+  again on extracted latencies after the first detailed route is not done.
+* drc reads sampled windows: 39 of the partition's 192 a run (115 over
+  five seeds, all clean) and 381 of the top's 1,904 (one seed).
+* Not run: `signoff run --release` at any level, and one `make signoff`
+  from an empty build folder at one commit. The runs above are separate
+  whole runs at the commits named, on layouts rebuilt by `make` from the
+  committed files (CI at 7b2f607 built the same DEFs from a clean checkout).
 * The sign-off bench's runs take 42 s together, over its guide of 40 s.
 * The SRAMs are black boxes in drc and lvs, with typical timing views only.
 * For `tiu_uniformity`, the change to descending packed rows was not proved
   equal to the RTL before it by the equivalence checker (out of budget); the
-  argument is in the run record, and `make equiv` proves each level's final
-  netlist equal to the RTL as it stands.
+  argument is in the run record.
 * `u_mem_arbiter.credit_in_q` is not held at the west edge (its reset gate
   stops the floorplan's trace); its path has 22.5 ps at SS.
-* One `make signoff` of both revisions from a clean checkout at one commit,
-  and `signoff run --release`, were not run: the sign-off runs above are
-  separate runs, at the commits named, on layouts whose DEFs rebuild byte for
-  byte.
+* The GDS that sign-off judged in r15, r18 and r19 had timestamps; those
+  from 7ac3e87 on (r22 to r26) rebuild byte for byte.
 
 The RTL is frozen at commit ee67d52 (see the plan, RTL freeze). The RTL
 changes since, each with its reason from a report: 3786ef7 (invariant
