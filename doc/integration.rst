@@ -10,11 +10,12 @@ what the chip must provide and what it receives. The behaviour at the ports
 is specified in the Interface, and the block's design in the Plan.
 
 The views below come from the layouts that ``make layout`` builds at commit
-2a607c5 (run r16). The partition passes sign-off in both revisions (runs
-r15 and r18). The top passes every sign-off check but its comparison of
-registers with the RTL, which is open (see ``signoff/pending`` and the
-README). Timing through the SRAMs rests on their typical-only views and is
-an estimate.
+2a607c5 (run r16), rebuilt byte for byte at c43f650. Both levels pass
+sign-off in both revisions (runs r22 and r25 for the base revision, r24 and
+r26 for the change order). In the top's comparison with the RTL, two front
+end units rest on random runs rather than a full proof (see the README).
+Timing through the SRAMs rests on their typical-only views and is an
+estimate.
 
 Outline and layers
 ------------------
@@ -199,15 +200,14 @@ partition and 2.3% across the top.
   of points from the final layouts.
 
 The drops are those of sign-off's static analysis, from
-``build/signoff/<level>/ir/VDD.log`` and ``VSS.log``: the partition's of r15, the
-top's of a run of the power and drop checks on r16's layout after r19, with
-the partitions' power counted:
+``build/signoff/<level>/ir/VDD.log`` and ``VSS.log``: the partition's of r22
+(as in r15), the top's of r25, with the partitions' power counted:
 
 ====================================== ============== ==============
 Part                                   VDD            VSS
 ====================================== ============== ==============
-Top, from the bump pads (r16)          1.99%, 13.9 mV 2.03%, 14.2 mV
-Partition, from its feed points (r15)  0.43%, 3.0 mV  0.37%, 2.6 mV
+Top, from the bump pads (r25)          1.99%, 13.9 mV 2.03%, 14.2 mV
+Partition, from its feed points (r22)  0.43%, 3.0 mV  0.37%, 2.6 mV
 Block, the two added                   2.42%, 16.9 mV 2.40%, 16.8 mV
 Left of the 3% (21 mV)                 0.58%, 4.1 mV  0.60%, 4.2 mV
 ====================================== ============== ==============
