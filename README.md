@@ -113,6 +113,12 @@ What the sign-off leaves weaker, and what is open:
 * For `tiu_uniformity`, the change to descending packed rows was not proved
   equal to the RTL before it by the equivalence checker (out of budget); the
   argument is in the run record.
+* Synthesis warns of a read of `g_queue[0].entry_word` past its six entries
+  (`tiu_mem_arbiter.sv`, line 99), where the netlist may take any value and
+  simulation gives X. The read pointer resets to 0 and wraps after 5, so the
+  read is not reached from reset, but the RTL leaves it open. It also warns
+  that choices in `tiu_broadcast.sv` whose arms agree give X in the cells
+  from power-up where the RTL has a value, since their select has no reset.
 * `u_mem_arbiter.credit_in_q` is not held at the west edge (its reset gate
   stops the floorplan's trace); its path has 22.5 ps at SS.
 * The GDS that sign-off judged in r15, r18 and r19 had timestamps; those
