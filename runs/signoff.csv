@@ -11,7 +11,7 @@ atacamite_tiu,exceptions,6
 atacamite_tiu,hold_slack_ns,0.007033
 atacamite_tiu,max_delays_ns,0.909
 atacamite_tiu,period_ns,0.909
-atacamite_tiu,power_mw,10.4725
+atacamite_tiu,power_mw,410.608
 atacamite_tiu,setup_slack_ns,0.030097
 atacamite_tiu,synth_cells,28939
 atacamite_tiu,timed_endpoints,45952
