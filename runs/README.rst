@@ -315,7 +315,7 @@ Records
   comparison, channel density, flat timing, timing correlation, the top's
   clock tree), the change order's ECO, the sign-off runs of both revisions
   and CI.
-* ``r22_r27_signoff_both_revisions.rst``: the whole sign-off of the partition,
+* ``r22_r30_signoff_and_release.rst``: the whole sign-off of the partition,
   the change order's partition, the top and the change order's top on the
   layouts of record, the top's rtl check with two units under
-  ``[[retimed]]``, and the own checks.
+  ``[[retimed]]``, the own checks, further drc seeds and the release runs.

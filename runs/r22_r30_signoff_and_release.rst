@@ -1,5 +1,5 @@
-r22 to r27: both revisions signed off at both levels
-====================================================
+r22 to r30: both revisions signed off at both levels, and release runs
+======================================================================
 
 These runs sign off the partition and the top of both revisions on the
 layouts of record, after the top's rtl check is settled, and run the own
@@ -20,6 +20,9 @@ r24 whole sign-off of the change order's partition: SIGNOFF PASS        1e10154
 r25 whole sign-off of the top                                           1e10154
 r26 whole sign-off of the change order's top                            1e10154
 r27 the own checks on these layouts and runs                            1e10154
+r28 ``--release`` run of the partition: SIGNOFF PASS                    1e10154
+r29 ``--release`` run of the top: FAIL on record alone                  1e10154
+r30 ``--release`` run of the top                                        0ea00ee
 === ================================================================== ==========
 
 r22: the partition
@@ -194,9 +197,31 @@ FF), 410.6 mW with each partition at the 50.01 mW of its own run, drop 1.99%
 VDD and 2.03% VSS. The rtl check's items are those of r25. This was the
 configuration's first run, so ``--record`` wrote its 17 figures.
 
-Further drc seeds on the partition: ``--only drc --seed 5`` (18 min 39 s at
--j 3) read 39 windows, all clean, 11 of them new, so that 115 of the 192
-windows have been read over five seeds.
+Further drc seeds on the partition: ``--only drc --seed N`` for N = 5 to
+10, each with its own output folder (about 18 min each at -j 3, beside the
+whole runs), read 39 windows each, all clean. With r22's windows and seeds
+2 to 4 of the last session, 147 of the 192 windows have been read over ten
+seeds. The map below shows them on a grid of 16 columns (west to east) and
+12 rows (south at the bottom), taken from the centre of each window's
+shapes; X is a window read at least once:
+
+.. code-block:: text
+
+   XX.X...XXX....X.
+   .X..X..XXX..X..X
+   .X.XX.X.XX.XX.XX
+   XX.X...XXX.XX.XX
+   XXXXXXXXXX....XX
+   ..XXXXXXXXXXXXXX
+   .XXXXXXXXX.XXXX.
+   .XXXXXXXXXXXXXXX
+   XX.XXXXXXXXXXXX.
+   XX.XXXXXXXXXXXXX
+   XXXXXXXXXXXXXXXX
+   XXXXX.XXXX.XXXXX
+
+The top's drc read 381 of its 1,904 windows in each of r25 and r26 (the
+default seed); no further top seeds were run.
 
 
 r27: own checks
@@ -233,3 +258,26 @@ partitions are clocked three buffers late; that case's reference assertion
 was run once against the check without the filter and failed
 (``u_pair0/in_q/CLK``), and passes with it (``capture/CLK``).
 
+r28 to r30: release runs
+------------------------
+
+``signoff run ... --release`` runs every check, and nothing may be open.
+Each was given its own output folder, so that the levels check of the top
+still reads the partition's whole run r22 in ``build/signoff``.
+
+r28, the partition at 1e10154 (``-j 12 --release``, 25 min 7 s): SIGNOFF
+PASS, 29 passed, with the same figures as r22; its report says release.
+
+r29, the top at 1e10154 (``-j 12 --release``, 57 min 42 s): 29 checks
+passed, and it said SIGNOFF FAIL on record alone:
+
+.. code-block:: text
+
+   FAIL  record       18 of 19 items passed, 0 s
+           fail power_mw: 410.61, recorded as 10.473 (within 0.209)
+
+That commit's ``runs/signoff.csv`` still held r19's power, since r25 was
+recorded in a later commit, and the merge of r26's figures had then put the
+old value back. 0ea00ee sets it to r25's 410.608 mW.
+
+r30, the top at 0ea00ee (``-j 12 --release``), was started after that fix; its result is not in this record.

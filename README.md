@@ -29,7 +29,7 @@ both from the final layouts.
 ## Targets and results
 
 The table is kept true to the latest measured run; `runs/README.rst` has
-every run and its record (`runs/r22_r27_signoff_both_revisions.rst` for the
+every run and its record (`runs/r22_r30_signoff_and_release.rst` for the
 sign-off runs below, `runs/r14_r21_closure_and_change_order.rst` for the
 layouts and the closure before them). The layouts are r16's: `make layout`
 and `make change-order` rebuilt them at c43f650 from the committed files,
@@ -49,7 +49,7 @@ in the project's own checkout at the commits named.
 | Setup and hold, top, every mode and corner, extracted | met at 909 ps | setup +30.1 ps, hold +7.0 ps (r13: -7.4 ps and +7.8 ps) | 1e10154 r25 |
 | Flat timing across the levels (own check) | met | SS setup +30.1 ps, hold +24.1 ps; FF setup +204.0 ps, hold +7.0 ps | 1e10154 r27 |
 | Static IR drop | 0.7% partition, 2.3% top | 0.427% VDD, 0.367% VSS partition; 1.99% VDD and 2.03% VSS top, fed under the bump pads, with the partitions' power | c43f650 r22, 1e10154 r25 |
-| DRC and LVS | clean | clean at both levels; drc reads sampled windows: 39 of 192 partition windows a run (115 over five seeds), 381 of 1,904 at the top | r22, r25 |
+| DRC and LVS | clean | clean at both levels; drc reads sampled windows: 39 of 192 partition windows a run (147 over ten seeds), 381 of 1,904 at the top | r22, r25 |
 | Power at TT, workload run | none set | 50.0 mW a partition (39.6 mW in SRAMs); 410.6 mW for the block, eight partitions of 50.02 mW included | c43f650 r22, 1e10154 r25 |
 | Coverage, lines and branches | at least 90% | 100% and 100% at both levels | r22, r25 |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | 26 and 18 partition (both revisions); 28 and 18 top | r22, r24, r25 |
@@ -102,12 +102,17 @@ What the sign-off leaves weaker, and what is open:
   the front end's flops sit up to 48 ps (SS) and 55 ps (FF) early against
   the western partitions. The trunk's trim is set on estimates; setting it
   again on extracted latencies after the first detailed route is not done.
-* drc reads sampled windows: 39 of the partition's 192 a run (115 over
-  five seeds, all clean) and 381 of the top's 1,904 (one seed).
-* Not run: `signoff run --release` at any level, and one `make signoff`
-  from an empty build folder at one commit. The runs above are separate
-  whole runs at the commits named, on layouts rebuilt by `make` from the
-  committed files (CI at 7b2f607 built the same DEFs from a clean checkout).
+* drc reads sampled windows: 39 of the partition's 192 a run (147 over
+  ten seeds, all clean; the record maps them) and 381 of the top's 1,904
+  (one seed).
+* Release runs (`signoff run --release`): the partition passed (r28,
+  1e10154). The top's first one (r29, 1e10154) passed 29 checks and failed
+  record alone, on a power figure in `runs/signoff.csv` that predated r25;
+  a second one at 0ea00ee (r30) was started, and its result is not recorded here. The change order's two levels had no release run.
+* Not run: one `make signoff` from an empty build folder at one commit. The
+  runs above are separate whole runs at the commits named, on layouts
+  rebuilt by `make` from the committed files (CI at 7b2f607 built the same
+  DEFs from a clean checkout).
 * The sign-off bench's runs take 42 s together, over its guide of 40 s.
 * The SRAMs are black boxes in drc and lvs, with typical timing views only.
 * For `tiu_uniformity`, the change to descending packed rows was not proved
