@@ -73,11 +73,11 @@ unit's operand registers and scoreboard, and what they reach in
   RTL (``make equiv``; in CI at 7b2f607, on this DEF: EQUIVALENT, mode
   replace, registers free, not paired one to one).
 
-The cause of the 870 is not found. Sign-off's settings provide
+The cause was not found before the runs below. Sign-off's settings provide
 ``[[retimed]]`` for registers that its comparison can't pair where another
 proof stands, so both top configurations list ``u_uniformity.*`` and
-``u_scalar.*`` there, with that reason; what they feed rests on the check's
-random runs. On r16's top (``--only rtl`` in a scratch checkout, 614 s):
+``u_scalar.*`` there; what they feed rests on the check's random runs. On
+r16's top (``--only rtl`` in a scratch checkout, 614 s):
 
 .. code-block:: text
 
@@ -91,6 +91,24 @@ random runs. On r16's top (``--only rtl`` in a scratch checkout, 614 s):
 Both pending rows were then removed (1e10154), and ``signoff/pending`` is
 empty. This is a weaker check than a full proof for these two units, and it
 is listed as such in the README.
+
+The cause, read after r25 in sign-off's reading of the RTL (its read_slang
+script run by hand, ``write_verilog`` after it): an unpacked array of bits
+is numbered there from the other end. ``u_scalar.pend_valid_q`` (``logic
+pend_valid_q [STAGES]``, 7 bits) is one 7-bit register whose bit 6 takes
+``u_issue`` and whose bit k takes bit k + 1, so element 0 is bit 6; in the
+synthesized netlist ``pend_valid_q[0]`` is element 0 (its D is ``u_issue``
+and ``pend_valid_q[1]`` takes it). The check pairs registers by name, so
+each name joins two different elements, and every next state that reads
+them differs. A small probe in the same reader puts element [0][0] of a
+``logic w [2][4]`` at bit 3 of word 0, so ``record_valid_q [2][32]`` is
+read the same way. The two packed rows changed in 41244ce and 2a607c5 were
+only part of it. The fix is in the RTL, to declare these bit arrays packed
+and descending as those rows are, and was not made in this session: it
+needs the top laid out again and both levels signed off again. The
+``[[retimed]]`` comment and reason in both configurations now say this
+(after r30's commit, whose configurations differ from these in that text
+alone).
 
 r24: the change order's partition
 ---------------------------------

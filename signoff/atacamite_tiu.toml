@@ -115,15 +115,18 @@ modes = ["func"]
 reason = "the register-side reset is registered at the east edge and passed down a pipeline to every reg_clk flop"
 
 # RTL MATCH
-# The rtl check's proof leaves the next states in the cones of these two
-# units unequal (870 of 10,279 registers at this layout, under three forms of
-# their register rows; the cause is not found), while the equivalence checker
-# (make equiv) proves the final netlist a replacement for the RTL at the ports
-# and at the partitions' pins, with registers not paired one to one. What these
-# units feed rests on the check's random runs.
+# The rtl check found 870 next states unequal in the cones of these two units
+# (r17, r19). Its reading of the RTL numbers an unpacked array of bits from
+# the other end (element 0 of u_scalar.pend_valid_q, of 7 bits, is its bit 6),
+# while synthesis names each register by its element, so that registers of
+# the same name are different elements. Until the RTL declares such arrays
+# packed, the two units are listed here: the equivalence checker (make equiv)
+# proves the final netlist a replacement for the RTL at the ports and at the
+# partitions' pins, with registers not paired one to one, and what these units
+# feed rests on the check's random runs.
 [[retimed]]
 registers = ["u_uniformity.*", "u_scalar.*"]
-reason = "this check's proof finds 870 next states unequal in these units' cones, cause not found after three forms of their RTL; the equivalence checker proves the whole netlist a replacement for the RTL, with registers not paired one to one"
+reason = "this check reads unpacked bit arrays such as pend_valid_q from the other end than synthesis names their registers, so registers of one name are different elements (870 next states unequal); the equivalence checker proves the whole netlist a replacement for the RTL"
 
 # SCAN
 [[inserted]]

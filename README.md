@@ -86,11 +86,15 @@ What the sign-off leaves weaker, and what is open:
 
 * The top's rtl check does not prove two units. It found the next states of
   870 registers in the cones of `u_uniformity` and `u_scalar` unequal to the
-  RTL (r17, r19), under three forms of their register rows, while the
-  equivalence checker proves the whole netlist a replacement for the RTL
-  (with registers not paired one to one) and the gate-level bench passes.
-  The cause is not found. Both top configurations list the two units under
-  `[[retimed]]`, so that in r25 the check proved 7,367 of 7,389 compared
+  RTL (r17, r19), while the equivalence checker proves the whole netlist a
+  replacement for the RTL (with registers not paired one to one) and the
+  gate-level bench passes. The cause, found after the runs: sign-off's
+  reading numbers an unpacked array of bits (`pend_valid_q`,
+  `record_valid_q`) from the other end than synthesis names its registers,
+  so that registers of one name are different elements. Declaring those
+  arrays packed is the fix, not yet made (it needs a new top layout and new
+  runs). Both top configurations list the two units under `[[retimed]]`,
+  so that in r25 the check proved 7,367 of 7,389 compared
   registers and 1,904 of 2,160 partition inputs, and left 2,890 registers,
   the 22 undecided ones and 256 partition inputs to its 64 random runs of
   20,000 cycles, which found no difference.
