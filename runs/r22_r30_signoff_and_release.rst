@@ -103,8 +103,12 @@ each name joins two different elements, and every next state that reads
 them differs. A small probe in the same reader puts element [0][0] of a
 ``logic w [2][4]`` at bit 3 of word 0, so ``record_valid_q [2][32]`` is
 read the same way. The two packed rows changed in 41244ce and 2a607c5 were
-only part of it. The fix is in the RTL, to declare these bit arrays packed
-and descending as those rows are, and was not made in this session: it
+only part of it. In a scratch copy of the RTL that declares ``logic [STAGES-1:0]
+pend_valid_q`` (and the function argument alike) and ``logic [31:0]
+record_valid_q [2]``, the same reader gives bit 0 of ``pend_valid_q`` the
+next state ``u_issue``, as synthesis names it; nothing else was run on that
+copy. The fix is in the RTL, to declare these bit arrays packed and
+descending as those rows are, and was not made in this session: it
 needs the top laid out again and both levels signed off again. The
 ``[[retimed]]`` comment and reason in both configurations now say this
 (after r30's commit, whose configurations differ from these in that text
