@@ -302,4 +302,19 @@ That commit's ``runs/signoff.csv`` still held r19's power, since r25 was
 recorded in a later commit, and the merge of r26's figures had then put the
 old value back. 0ea00ee sets it to r25's 410.608 mW.
 
-r30, the top at 0ea00ee (``-j 12 --release``), was started after that fix; its result is not in this record.
+r30, the top at 0ea00ee (``-j 12 --release``, 59 min 44 s): SIGNOFF PASS,
+30 passed, record included, with the figures of r25; its report says
+release.
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 1852 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS atacamite_tiu: 30 passed; not applicable: frozen, antenna,
+           rebuilt, faults
+
+So the base revision passes release runs at both levels: the partition at
+1e10154 (r28) and the top at 0ea00ee (r30), whose partition configuration,
+design files and RTL are those of 1e10154. The change order's two levels
+had no release run in this session.

@@ -61,6 +61,7 @@ in the project's own checkout at the commits named.
 | Change order: cells added or moved | at most 250 a partition | 23 added, 0 moved (12 removed, 4 resized) | 1e10154 r24 |
 | Change order: partition signed off | SIGNOFF PASS | SIGNOFF PASS, 30 checks: setup +36.2 ps, hold +7.8 ps, frozen 7 of 7 | 1e10154 r24 |
 | Change order: top signed off | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +30.1 ps, hold +7.0 ps, 410.6 mW, drop 1.99% / 2.03% | 1e10154 r26 |
+| Release runs (`signoff run --release`) | SIGNOFF PASS at every level | base revision: partition PASS, top PASS (30 checks); change order: not run | 1e10154 r28, 0ea00ee r30 |
 
 ## Status
 
@@ -112,7 +113,7 @@ What the sign-off leaves weaker, and what is open:
 * Release runs (`signoff run --release`): the partition passed (r28,
   1e10154). The top's first one (r29, 1e10154) passed 29 checks and failed
   record alone, on a power figure in `runs/signoff.csv` that predated r25;
-  a second one at 0ea00ee (r30) was started, and its result is not recorded here. The change order's two levels had no release run.
+  the second, at 0ea00ee after that figure was set right (r30), said SIGNOFF PASS, 30 checks. The change order's two levels had no release run.
 * Not run: one `make signoff` from an empty build folder at one commit. The
   runs above are separate whole runs at the commits named, on layouts
   rebuilt by `make` from the committed files (CI at 7b2f607 built the same
