@@ -243,16 +243,22 @@ power-sources: $(BUILD)/tiu_lane_pair/final.def $(BUILD)/atacamite_tiu/final.def
 # SIGN-OFF
 # Both levels from the RTL to GDS, sign-off of the partition and then of the
 # top, one whole run at a time, and the project's own checks.
+# 'make release' is the same with sign-off's release bars at every level:
+# nothing may be open, and each level's figures must match runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-tiu_lane_pair signoff-atacamite_tiu
+.PHONY: signoff release signoff-tiu_lane_pair signoff-atacamite_tiu
 signoff: signoff-tiu_lane_pair signoff-atacamite_tiu signoff-change-order checks
 
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
+
 signoff-tiu_lane_pair: final-tiu_lane_pair
-	$(SIGNOFF) run signoff/tiu_lane_pair.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/tiu_lane_pair.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-atacamite_tiu: final-atacamite_tiu signoff-tiu_lane_pair
-	$(SIGNOFF) run signoff/atacamite_tiu.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/atacamite_tiu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 include tools/equiv.mk
 include flow/change_order.mk

@@ -168,5 +168,5 @@ $(CHANGE_ORDER_TOP_DIR)/final.gds: $(CHANGE_ORDER_TOP_DIR)/final.def flow/script
 # SIGN-OFF
 # The partition's ECO revision, then the top with it.
 signoff-change-order: change-order change-order-top
-	$(SIGNOFF) run signoff/tiu_lane_pair_eco.toml -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/atacamite_tiu_eco.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/tiu_lane_pair_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/atacamite_tiu_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
