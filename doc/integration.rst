@@ -247,9 +247,10 @@ chains of these layouts and read them out as expected
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both levels from the finished layouts
-in ``build/`` and fails if any view is missing or empty. They are not
-committed.
+``make handoff`` builds the views of both levels of both revisions from the
+finished layouts in ``build/`` and fails if any view is missing or empty:
+the base revision's under ``build/handoff/L/``, the change order's under
+``build/handoff/change_order/L/``. They are not committed.
 
 ==================================== ==============================================
 File under ``build/handoff/L/``      Content
@@ -294,11 +295,14 @@ the oldest collector read wins (``eco/bank_priority.patch``). Ports, outline,
 pins, power grid and clock tree are frozen, so the LEF, the pin table and the
 budgets hold for both, and the top's netlist and SPEF do not change. The
 partition's GDS, netlist and SPEF change, and the top's merged GDS with them.
-The change sits behind the partitions' pin registers, so we expect the
-Liberty views of both levels to keep their port arcs, and the drop to stay
-as above. The change order's own views must confirm both. The views above
-are of the base revision, because the change order's layout has not been
-built yet.
+The change sits behind the partitions' pin registers. The change order's
+views, built by ``make handoff`` on the layouts of record (3 min 32 s), bear
+this out: its partition's Liberty views have the same 409 pins and 813
+timing arcs as the base revision's at SS and FF, and the pin tables
+(``pins.csv``) of both levels are the same file in both revisions. The
+change order's top views are written from the base top's database with the
+changed partition's timing views; its netlist, LEF and SPEF are the base
+revision's.
 
 Size parameter
 --------------

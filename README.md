@@ -169,9 +169,10 @@ Other targets:
   mix, utilization and channel density, scan shift through every chain, flat
   timing, reserved bands); `make check-selftest` shows each failing on a bad
   input.
-* `make handoff`: each level's hand-off views (GDS, LEF, netlist, Liberty and
-  SPEF at SS, TT and FF, stand-alone SDC for each mode, pin order) under
-  `build/handoff`; see `doc/integration.rst`.
+* `make handoff`: the hand-off views of each level of both revisions (GDS,
+  LEF, netlist, Liberty and SPEF at SS, TT and FF, stand-alone SDC for each
+  mode, pin order) under `build/handoff` and `build/handoff/change_order`;
+  see `doc/integration.rst`.
 * `make pictures`: the layout pictures of both levels into `build/pictures`
   (`make pictures-doc` copies them to `doc/images`).
 * `make power-sources`: the feed points of both drop analyses, written from
