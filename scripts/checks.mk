@@ -103,6 +103,9 @@ check-selftest:
 	grep -E '^FLAT reference clk: (launch|capture)/CLK$$' $(FLAT_SELFTEST_DIR)/late_partition.log
 
 # RESERVED BANDS
-# No wire, via or pin of the routed partition on the top's M6 bands.
+# No wire, via or pin of the routed partition on the top's M6 bands, in both
+# revisions: the change order's partition is routed again by its ECO. Without
+# the change order's layout the second line fails on the missing DEF.
 check-bands:
 	$(PYTHON) scripts/check_bands.py $(BUILD)/tiu_lane_pair/final.def
+	$(PYTHON) scripts/check_bands.py $(BUILD)/change_order/tiu_lane_pair/final.def
