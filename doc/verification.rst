@@ -540,7 +540,9 @@ of lane 0 (the drawn instance) held on. ``banks`` missed in cases 1, 2, 3 and
 6 (27 misses, words stored by lane 0 and its request hash), and so did
 ``workload``, ``uniform``, ``operations``, ``memory``, ``long``, ``pressure``
 and both random runs. ``resets``, ``registers`` and ``murphi`` passed.
-Sign-off's own mutant check has not been run on the changed revision.
+Sign-off's own mutant check on the change order's partition draws the same
+mutant as its trial 109 and catches it with ``workload`` (run r33 of the run
+records); its survivors there are the other five of the base partition's.
 
 With the new cases and checks, the mutant check on the present RTL and its
 default draw gave:

@@ -319,3 +319,7 @@ Records
   the change order's partition, the top and the change order's top on the
   layouts of record, the top's rtl check with two units under
   ``[[retimed]]``, the own checks, further drc seeds and the release runs.
+* ``r31_r37_clean_release.rst``: release 1.0: ``make release`` from an
+  empty build folder at a85b38b and d401da9 (SIGNOFF PASS at all four
+  levels, every own check), the RTL fix for the top's rtl check not taken,
+  partition drc over 28 seeds, and CI.

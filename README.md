@@ -29,12 +29,13 @@ both from the final layouts.
 ## Targets and results
 
 The table is kept true to the latest measured run; `runs/README.rst` has
-every run and its record (`runs/r22_r30_signoff_and_release.rst` for the
-sign-off runs below, `runs/r14_r21_closure_and_change_order.rst` for the
-layouts and the closure before them). The layouts are r16's: `make layout`
-and `make change-order` rebuilt them at c43f650 from the committed files,
-and their final DEFs came out byte for byte the same. Sign-off ran on them
-in the project's own checkout at the commits named.
+every run and its record (`runs/r31_r37_clean_release.rst` for the release
+run, `runs/r22_r30_signoff_and_release.rst` and
+`runs/r14_r21_closure_and_change_order.rst` for the runs before). The
+layouts are r16's: `make release` rebuilt them at d401da9 from an empty
+build folder (run r34), and their final DEFs came out byte for byte the
+same; r34's four sign-off runs gave every sign-off figure below equal to
+the earlier runs named.
 
 | Target | Specification | Measured, base revision | Commit, run |
 |---|---|---|---|
@@ -49,39 +50,39 @@ in the project's own checkout at the commits named.
 | Setup and hold, top, every mode and corner, extracted | met at 909 ps | setup +30.1 ps, hold +7.0 ps (r13: -7.4 ps and +7.8 ps) | 1e10154 r25 |
 | Flat timing across the levels (own check) | met | SS setup +30.1 ps, hold +24.1 ps; FF setup +204.0 ps, hold +7.0 ps | 1e10154 r27 |
 | Static IR drop | 0.7% partition, 2.3% top | 0.427% VDD, 0.367% VSS partition; 1.99% VDD and 2.03% VSS top, fed under the bump pads, with the partitions' power | c43f650 r22, 1e10154 r25 |
-| DRC and LVS | clean | clean at both levels; drc reads sampled windows: 39 of 192 partition windows a run (147 over ten seeds), 381 of 1,904 at the top | r22, r25 |
+| DRC and LVS | clean | clean at both levels; drc reads sampled windows: 39 of 192 partition windows a run (168 over 28 seeds), 381 of 1,904 at the top (one seed) | d401da9 r34, r35 |
 | Power at TT, workload run | none set | 50.0 mW a partition (39.6 mW in SRAMs); 410.6 mW for the block, eight partitions of 50.02 mW included | c43f650 r22, 1e10154 r25 |
 | Coverage, lines and branches | at least 90% | 100% and 100% at both levels | r22, r25 |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | 26 and 18 partition (both revisions); 28 and 18 top | r22, r24, r25 |
 | SLVT share of cells | at most 28% a level | 2.1% partition, 21.6% top (routed, own check) | 1e10154 r27 |
 | Scan chains | at most about 1,500 flops, one clock domain | 1,346 to 1,347 partition, 83 to 1,275 top, each on one clock; shifted through every chain (own check) | 1e10154 r27 |
 | Hold buffers a register | | 0.46 partition, 0.25 top (15,854 at the top, 1.54 a register, in r13) | 2a607c5 r16 |
-| No partition wire on the top's M6 bands | none | none, both revisions (own check) | 1e10154 r27 |
-| CI run time | well inside 180 min, aim 30 | 25 min 50 s on an idle machine (31 min 57 s at 2a607c5 beside two sign-off runs; 36 min 16 s serial at 8b1bfc9) | 7b2f607 r21 |
+| No partition wire on the top's M6 bands | none | none, both revisions (own check, in `make checks`) | d401da9 r34 |
+| CI run time | well inside 180 min, aim 30 | 18 min 19 s, beside the end of a sign-off run (25 min 50 s on an idle machine at 7b2f607, r21) | d401da9 r37 |
 | Change order: cells added or moved | at most 250 a partition | 23 added, 0 moved (12 removed, 4 resized) | 1e10154 r24 |
 | Change order: partition signed off | SIGNOFF PASS | SIGNOFF PASS, 30 checks: setup +36.2 ps, hold +7.8 ps, frozen 7 of 7 | 1e10154 r24 |
 | Change order: top signed off | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +30.1 ps, hold +7.0 ps, 410.6 mW, drop 1.99% / 2.03% | 1e10154 r26 |
-| Release runs (`signoff run --release`) | SIGNOFF PASS at every level | base revision: partition PASS, top PASS (30 checks); change order: not run | 1e10154 r28, 0ea00ee r30 |
+| Release 1.0 (`make release`: `make signoff` with `--release`, from an empty build folder) | SIGNOFF PASS at every level, every own check | SIGNOFF PASS at all four levels (29, 30, 30 and 30 checks), every own check passed, in 1 h 38 min | d401da9 r34 |
 
 ## Status
 
-Both revisions are signed off at both levels, each in a whole run of the
-`signoff` command on the layouts of record:
+Release 1.0 is commit d401da9. At that commit `make release` (the whole
+`make signoff` with sign-off's release bars at every level) from an empty
+build folder built both revisions, the change order's ECO included, and
+said SIGNOFF PASS with `--release` at every level, then passed every own
+check (run r34, 5,907 s; r33 at a85b38b gave the same):
 
-* Partition, base: SIGNOFF PASS, 29 checks (r22, c43f650).
+* Partition, base: SIGNOFF PASS, 29 checks.
+* Top, base: SIGNOFF PASS, 30 checks, levels and record included.
 * Partition, change order: SIGNOFF PASS, 30 checks, with the frozen check
-  against the base layout (7 of 7) and 23 cells added, none moved (r24,
-  1e10154).
-* Top, base: SIGNOFF PASS, 29 checks, levels included: the partition's own
-  run r22 judged the same GDS and RTL (r25, 1e10154).
-* Top, change order: SIGNOFF PASS, 29 checks, levels against the change
-  order's partition run r24 (r26, 1e10154).
+  against the base layout (7 of 7) and 23 cells added, none moved.
+* Top, change order: SIGNOFF PASS, 30 checks.
 
-`signoff/pending` is empty. The project's own checks (`make checks`, r27)
-all pass on these layouts: reset X on RTL and netlists, SLVT share, scan
-shift through all 8 and 73 chains, utilization and the bank channels (21.6%
-and 19.3% against the plan's 25%), flat timing across the hierarchy at both
-modes and corners, and the reserved M6 bands on both revisions.
+`signoff/pending` is empty. The project's own checks all pass on these
+layouts: reset X on RTL and netlists, SLVT share, scan shift through all 8
+and 73 chains, utilization and the bank channels (21.6% and 19.3% against
+the plan's 25%), flat timing across the hierarchy at both modes and
+corners, and the reserved M6 bands on both revisions' partitions.
 
 What the sign-off leaves weaker, and what is open:
 
@@ -107,17 +108,16 @@ What the sign-off leaves weaker, and what is open:
   the front end's flops sit up to 48 ps (SS) and 55 ps (FF) early against
   the western partitions. The trunk's trim is set on estimates; setting it
   again on extracted latencies after the first detailed route is not done.
-* drc reads sampled windows: 39 of the partition's 192 a run (147 over
-  ten seeds, all clean; the record maps them) and 381 of the top's 1,904
-  (one seed).
-* Release runs (`signoff run --release`): the partition passed (r28,
-  1e10154). The top's first one (r29, 1e10154) passed 29 checks and failed
-  record alone, on a power figure in `runs/signoff.csv` that predated r25;
-  the second, at 0ea00ee after that figure was set right (r30), said SIGNOFF PASS, 30 checks. The change order's two levels had no release run.
-* Not run: one `make signoff` from an empty build folder at one commit. The
-  runs above are separate whole runs at the commits named, on layouts
-  rebuilt by `make` from the committed files (CI at 7b2f607 built the same
-  DEFs from a clean checkout).
+* drc reads sampled windows: 39 of the partition's 192 a run (168 read
+  over 28 seeds, all clean; 24 never drawn, mapped in the record of r35) and
+  381 of the top's 1,904 (one seed).
+* The top's rtl check still lists `u_uniformity` and `u_scalar` under
+  `[[retimed]]` (278 of 24,483 compare points rest on random cycles). The
+  RTL fix (packing the two bit arrays) was laid out as r32 and not taken:
+  its new top netlist routed with twice the clock spread and 73% more hold
+  buffers, and its cause was not analysed.
+* `make handoff` was not run on the release build (it ran at a85b38b on
+  the same layouts; see the integration notes).
 * The sign-off bench's runs take 42 s together, over its guide of 40 s.
 * The SRAMs are black boxes in drc and lvs, with typical timing views only.
 * For `tiu_uniformity`, the change to descending packed rows was not proved
