@@ -158,10 +158,11 @@ $(ABSTRACT_FILES) &: $(PARTITION_DIR)/abstract.sha
 FORCE:
 
 # CONTINUOUS INTEGRATION
-# Sign-off's source checks (lock, design, bench and mutants) at both levels,
-# the flow at full size to GDS, sign-off's early check on each placed layout,
-# the floorplan and scan targets, and the equivalence of each level's last
-# netlist. Each sign-off run has its own output folder.
+# Sign-off's source checks (lock, design, bench and mutants) on the partition
+# and on the top of release 1.1, the flow at full size to GDS, sign-off's early
+# check on each placed layout, the floorplan and scan targets, the equivalence
+# of each level's last netlist, and both ECOs with their proofs. Each sign-off
+# run has its own output folder.
 SIGNOFF ?= signoff
 CI_DIR := $(BUILD)/ci
 CI_SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage
@@ -174,7 +175,8 @@ ci_step = start=$$(date +%s); $(MAKE) --no-print-directory $(1) > $(CI_DIR)/$(1)
           echo "ci step $(1): $$(( $$(date +%s) - start )) s, exit $$status"; \
           [ $$status -eq 0 ] || tail -n 40 $(CI_DIR)/$(1).log; exit $$status
 
-.PHONY: ci ci-source ci-flow ci-early ci-targets ci-selftest ci-equiv ci-gate ci-checks-after-flow ci-change-order
+.PHONY: ci ci-source ci-flow ci-early ci-targets ci-selftest ci-equiv ci-gate ci-checks-after-flow ci-change-order \
+        ci-front-end-eco
 ci:
 	@mkdir -p $(CI_DIR)
 	@( $(call ci_step,ci-selftest) )
@@ -185,17 +187,21 @@ ci:
 	  [ $$flow -eq 0 ] && [ $$source -eq 0 ]
 
 # Gate, targets and equivalence read only the finished layouts; the two
-# early checks, and the change order's ECO on the finished partition, run
-# beside them.
+# early checks, the change order's ECO on the finished partition and then the
+# front-end ECO on the finished top, each with its proof, run beside them.
 ci-checks-after-flow:
 	@( $(call ci_step,ci-early) ) & early=$$!; \
-	  ( $(call ci_step,ci-change-order) ) & change=$$!; \
+	  ( ( $(call ci_step,ci-change-order) ) && ( $(call ci_step,ci-front-end-eco) ) ) & change=$$!; \
 	  ( $(call ci_step,ci-gate) ) && ( $(call ci_step,ci-targets) ) && ( $(call ci_step,ci-equiv) ); rest=$$?; \
 	  wait $$early; early=$$?; wait $$change; change=$$?; \
 	  [ $$rest -eq 0 ] && [ $$early -eq 0 ] && [ $$change -eq 0 ]
 
 ci-change-order: ci-flow
 	$(MAKE) change-order THREADS=4 EQUIV_THREADS=2
+
+ci-front-end-eco: ci-change-order
+	$(MAKE) front-end-eco-layout front-end-eco-equiv front-end-eco-frozen front-end-eco-change-order \
+	  THREADS=4 EQUIV_THREADS=2
 
 ci-selftest:
 	$(PYTHON) scripts/check_targets.py --selftest
@@ -205,9 +211,10 @@ ci-selftest:
 	$(MAKE) check-selftest
 	$(MAKE) handoff-selftest
 
-ci-source:
+ci-source: front-end-eco-designs
 	$(SIGNOFF) run signoff/tiu_lane_pair.toml --only $(CI_SIGNOFF_ONLY) -j $(CI_JOBS) --out $(CI_DIR)/source_tiu_lane_pair
-	$(SIGNOFF) run signoff/atacamite_tiu.toml --only $(CI_SIGNOFF_ONLY) -j $(CI_JOBS) --out $(CI_DIR)/source_atacamite_tiu
+	$(SIGNOFF) run signoff/atacamite_tiu_1_1.toml --only $(CI_SIGNOFF_ONLY) -j $(CI_JOBS) \
+	  --out $(CI_DIR)/source_atacamite_tiu_1_1
 
 ci-flow: layout
 
@@ -241,15 +248,18 @@ power-sources: $(BUILD)/tiu_lane_pair/final.def $(BUILD)/atacamite_tiu/final.def
 	  --partition-out signoff/tiu_lane_pair.power.toml --top-out signoff/atacamite_tiu.power.toml
 
 # SIGN-OFF
-# Both levels from the RTL to GDS, sign-off of the partition and then of the
-# top, one whole run at a time, and the project's own checks.
-# 'make release' is the same with sign-off's release bars at every level:
-# nothing may be open, and each level's figures must match runs/signoff.csv.
+# The levels of release 1.1 from the RTL to GDS, each sign-off run after the
+# partition's that it rests on and one whole run at a time, the project's own
+# checks, and the hand-off views with their check. 'make release' is the same
+# with sign-off's release bars at every level: nothing may be open, and each
+# level's figures must match runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff release signoff-tiu_lane_pair signoff-atacamite_tiu
-signoff: signoff-tiu_lane_pair signoff-atacamite_tiu signoff-change-order checks
+.PHONY: signoff release signoff-tiu_lane_pair signoff-atacamite_tiu_1_1 signoff-tiu_lane_pair_eco \
+        signoff-atacamite_tiu_1_1_eco signoff-1.0 signoff-atacamite_tiu signoff-atacamite_tiu_eco
+signoff: signoff-tiu_lane_pair signoff-atacamite_tiu_1_1 signoff-tiu_lane_pair_eco signoff-atacamite_tiu_1_1_eco \
+         checks handoff handoff-check
 
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
@@ -257,10 +267,27 @@ release:
 signoff-tiu_lane_pair: final-tiu_lane_pair
 	$(SIGNOFF) run signoff/tiu_lane_pair.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
+signoff-atacamite_tiu_1_1: front-end-eco signoff-tiu_lane_pair
+	$(SIGNOFF) run signoff/atacamite_tiu_1_1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-tiu_lane_pair_eco: change-order
+	$(SIGNOFF) run signoff/tiu_lane_pair_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-atacamite_tiu_1_1_eco: front-end-eco signoff-tiu_lane_pair_eco
+	$(SIGNOFF) run signoff/atacamite_tiu_1_1_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# RELEASE 1.0
+# The tops of release 1.0, before the front-end ECO, are signed off on request.
+signoff-1.0: signoff-tiu_lane_pair signoff-atacamite_tiu signoff-tiu_lane_pair_eco signoff-atacamite_tiu_eco
+
 signoff-atacamite_tiu: final-atacamite_tiu signoff-tiu_lane_pair
 	$(SIGNOFF) run signoff/atacamite_tiu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
+signoff-atacamite_tiu_eco: change-order-top signoff-tiu_lane_pair_eco
+	$(SIGNOFF) run signoff/atacamite_tiu_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
 include tools/equiv.mk
 include flow/change_order.mk
+include flow/front_end_eco.mk
 include flow/handoff.mk
 include flow/pictures.mk

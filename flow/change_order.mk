@@ -1,3 +1,15 @@
+# CONTENT-KEYED COPY
+# $(call stamped_copy,copy,file) copies the file again only when its content
+# changes.
+define stamped_copy
+$(1).sha: $(2) FORCE
+	@$$(STAMP) $$@ $(2)
+
+$(1): $(1).sha
+	@mkdir -p $$(@D)/logs $$(@D)/reports
+	cp $(2) $$@
+endef
+
 # CHANGE ORDER
 # The changed revision of the partition is a patch on a copy of the RTL and a
 # scripted ECO on the base revision's finished layout, which stays as built.
@@ -12,7 +24,7 @@ CHANGE_ORDER_ENV = $($(PARTITION)_ENV) RESULTS_DIR=$(CHANGE_ORDER_PARTITION_DIR)
                    REPORTS_DIR=$(CHANGE_ORDER_PARTITION_DIR)/reports RTL_LIST=$(CHANGE_ORDER_RTL_LIST)
 
 .PHONY: change-order change-order-rtl change-order-designs change-order-synth change-order-layout \
-        change-order-abstract change-order-paths change-order-equiv change-order-frozen signoff-change-order \
+        change-order-abstract change-order-paths change-order-equiv change-order-frozen \
         change-order-top
 
 change-order: change-order-layout change-order-abstract change-order-designs \
@@ -39,8 +51,11 @@ $(CHANGE_ORDER_RTL_LIST): $(CHANGE_ORDER_DIR)/rtl.sha
 CHANGE_ORDER_DESIGNS := $(foreach level,$(LEVELS),$(CHANGE_ORDER_DIR)/$(level).json)
 change-order-designs: $(CHANGE_ORDER_DESIGNS)
 
-$(CHANGE_ORDER_DIR)/%.json: designs/%.json $(CHANGE_ORDER_RTL_LIST)
-	sed -e 's|"rtl/|"$(CHANGE_ORDER_RTL)/|' $< > $@
+$(CHANGE_ORDER_DIR)/%.json.sha: designs/%.json $(CHANGE_ORDER_RTL_LIST) FORCE
+	@$(STAMP) $@ --text "$(CHANGE_ORDER_RTL)" designs/$*.json
+
+$(CHANGE_ORDER_DIR)/%.json: $(CHANGE_ORDER_DIR)/%.json.sha
+	sed -e 's|"rtl/|"$(CHANGE_ORDER_RTL)/|' designs/$*.json > $@
 
 # SYNTHESIS
 # Same script and settings as the base revision, on the changed copy.
@@ -59,18 +74,22 @@ $(CHANGE_ORDER_PARTITION_DIR)/synth.v: $(CHANGE_ORDER_PARTITION_DIR)/synth.sha
 # The ECO starts from a copy of the base revision's finished database.
 CHANGE_ORDER_LAYOUT_FILES := $($(PARTITION)_LAYOUT_FILES) $(BLOCK_VIEWS_$(PARTITION))
 
-$(CHANGE_ORDER_PARTITION_DIR)/base.odb: $(CHANGE_ORDER_BASE)/final.odb
-	@mkdir -p $(@D)/logs $(@D)/reports
-	cp $< $@
+$(eval $(call stamped_copy,$(CHANGE_ORDER_PARTITION_DIR)/base.odb,$(CHANGE_ORDER_BASE)/final.odb))
 
-$(CHANGE_ORDER_PARTITION_DIR)/base_scan.txt: $(CHANGE_ORDER_PARTITION_DIR)/base.odb \
-    flow/scripts/change_order_base.tcl $(CHANGE_ORDER_LAYOUT_FILES)
+$(CHANGE_ORDER_PARTITION_DIR)/base_scan.sha: $(CHANGE_ORDER_PARTITION_DIR)/base.odb FORCE
+	@$(STAMP) $@ $(CHANGE_ORDER_PARTITION_DIR)/base.odb flow/scripts/change_order_base.tcl $(CHANGE_ORDER_LAYOUT_FILES)
+
+$(CHANGE_ORDER_PARTITION_DIR)/base_scan.txt: $(CHANGE_ORDER_PARTITION_DIR)/base_scan.sha
+	@mkdir -p $(@D)/logs $(@D)/reports
 	$(CHANGE_ORDER_ENV) $(call layout,flow/scripts/change_order_base.tcl,$(@D)/logs/base_scan.log)
 
 # The changed netlist with the base layout's scan flops and chains.
-$(CHANGE_ORDER_PARTITION_DIR)/target.v: $(CHANGE_ORDER_PARTITION_DIR)/synth.v \
-    $(CHANGE_ORDER_PARTITION_DIR)/base_scan.txt flow/scripts/change_order_netlist.tcl \
-    flow/scripts/scan.tcl $(CHANGE_ORDER_LAYOUT_FILES)
+$(CHANGE_ORDER_PARTITION_DIR)/target.sha: $(CHANGE_ORDER_PARTITION_DIR)/synth.v \
+    $(CHANGE_ORDER_PARTITION_DIR)/base_scan.txt FORCE
+	@$(STAMP) $@ $(CHANGE_ORDER_PARTITION_DIR)/synth.v $(CHANGE_ORDER_PARTITION_DIR)/base_scan.txt \
+	  flow/scripts/change_order_netlist.tcl flow/scripts/scan.tcl $(CHANGE_ORDER_LAYOUT_FILES)
+
+$(CHANGE_ORDER_PARTITION_DIR)/target.v: $(CHANGE_ORDER_PARTITION_DIR)/target.sha
 	$(CHANGE_ORDER_ENV) $(call layout,flow/scripts/change_order_netlist.tcl,$(@D)/logs/target.log)
 
 # ECO
@@ -80,15 +99,22 @@ $(CHANGE_ORDER_PARTITION_DIR)/target.v: $(CHANGE_ORDER_PARTITION_DIR)/synth.v \
 export CHANGE_ORDER_TOOL_SETTINGS ?= $(CURDIR)/tools/change_order.tcl
 change-order-layout: $(CHANGE_ORDER_PARTITION_DIR)/final.gds
 
+$(CHANGE_ORDER_PARTITION_DIR)/final.sha: $(CHANGE_ORDER_PARTITION_DIR)/base.odb \
+    $(CHANGE_ORDER_PARTITION_DIR)/target.v FORCE
+	@$(STAMP) $@ $(CHANGE_ORDER_PARTITION_DIR)/base.odb $(CHANGE_ORDER_PARTITION_DIR)/target.v \
+	  flow/scripts/change_order.tcl $(CHANGE_ORDER_TOOL_SETTINGS) flow/scripts/final_checks.tcl \
+	  $(REPORT_FILES) $(CHANGE_ORDER_LAYOUT_FILES)
+
 $(CHANGE_ORDER_PARTITION_DIR)/final.odb $(CHANGE_ORDER_PARTITION_DIR)/final.def \
 $(CHANGE_ORDER_PARTITION_DIR)/final.v $(CHANGE_ORDER_PARTITION_DIR)/final.spef &: \
-    $(CHANGE_ORDER_PARTITION_DIR)/base.odb $(CHANGE_ORDER_PARTITION_DIR)/target.v \
-    flow/scripts/change_order.tcl $(CHANGE_ORDER_TOOL_SETTINGS) flow/scripts/final_checks.tcl \
-    $(REPORT_FILES) $(CHANGE_ORDER_LAYOUT_FILES)
+    $(CHANGE_ORDER_PARTITION_DIR)/final.sha
 	$(CHANGE_ORDER_ENV) $(call layout,flow/scripts/change_order.tcl,$(CHANGE_ORDER_PARTITION_DIR)/logs/change_order.log)
 
-$(CHANGE_ORDER_PARTITION_DIR)/final.gds: $(CHANGE_ORDER_PARTITION_DIR)/final.def flow/scripts/stream.py
-	$(KLAYOUT_PYTHON) flow/scripts/stream.py --def $< --top $(PARTITION) --tech $(LAYER_MAP_TECH) \
+$(CHANGE_ORDER_PARTITION_DIR)/gds.sha: $(CHANGE_ORDER_PARTITION_DIR)/final.def FORCE
+	@$(STAMP) $@ $(CHANGE_ORDER_PARTITION_DIR)/final.def flow/scripts/stream.py
+
+$(CHANGE_ORDER_PARTITION_DIR)/final.gds: $(CHANGE_ORDER_PARTITION_DIR)/gds.sha
+	$(KLAYOUT_PYTHON) flow/scripts/stream.py --def $(CHANGE_ORDER_PARTITION_DIR)/final.def --top $(PARTITION) --tech $(LAYER_MAP_TECH) \
 	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) \
 	  --gds $(SC_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(@D)/logs/stream.log 2>&1
 
@@ -97,8 +123,12 @@ $(CHANGE_ORDER_PARTITION_DIR)/final.gds: $(CHANGE_ORDER_PARTITION_DIR)/final.def
 CHANGE_ORDER_ABSTRACT := $(addprefix $(CHANGE_ORDER_PARTITION_DIR)/abstract/$(PARTITION), .lef _SS.lib _TT.lib _FF.lib)
 change-order-abstract: $(CHANGE_ORDER_ABSTRACT)
 
-$(CHANGE_ORDER_ABSTRACT) &: $(CHANGE_ORDER_PARTITION_DIR)/final.odb $(CHANGE_ORDER_PARTITION_DIR)/final.spef \
-    flow/scripts/abstract.tcl
+$(CHANGE_ORDER_PARTITION_DIR)/abstract.sha: $(CHANGE_ORDER_PARTITION_DIR)/final.odb \
+    $(CHANGE_ORDER_PARTITION_DIR)/final.spef FORCE
+	@$(STAMP) $@ $(CHANGE_ORDER_PARTITION_DIR)/final.odb $(CHANGE_ORDER_PARTITION_DIR)/final.spef \
+	  flow/scripts/abstract.tcl $(CHANGE_ORDER_LAYOUT_FILES)
+
+$(CHANGE_ORDER_ABSTRACT) &: $(CHANGE_ORDER_PARTITION_DIR)/abstract.sha
 	@mkdir -p $(CHANGE_ORDER_PARTITION_DIR)/abstract
 	$(CHANGE_ORDER_ENV) ABSTRACT_STAGE=final CORNER=SS $(call layout,flow/scripts/abstract.tcl,$(CHANGE_ORDER_PARTITION_DIR)/logs/abstract_SS.log)
 	$(CHANGE_ORDER_ENV) ABSTRACT_STAGE=final CORNER=TT $(call layout,flow/scripts/abstract.tcl,$(CHANGE_ORDER_PARTITION_DIR)/logs/abstract_TT.log)
@@ -111,13 +141,16 @@ CHANGE_ORDER_PATH_RUNS := $(foreach revision,base final,$(foreach mode,func shif
 CHANGE_ORDER_PATH_REPORTS := $(foreach run,$(CHANGE_ORDER_PATH_RUNS),$(CHANGE_ORDER_PARTITION_DIR)/reports/bank_paths_$(run).txt)
 change-order-paths: $(CHANGE_ORDER_PARTITION_DIR)/reports/bank_paths.txt
 
-$(CHANGE_ORDER_PARTITION_DIR)/base.spef: $(CHANGE_ORDER_BASE)/final.spef
-	@mkdir -p $(@D)
-	cp $< $@
+$(eval $(call stamped_copy,$(CHANGE_ORDER_PARTITION_DIR)/base.spef,$(CHANGE_ORDER_BASE)/final.spef))
 
-$(CHANGE_ORDER_PARTITION_DIR)/reports/bank_paths_%.txt: flow/scripts/change_order_paths.tcl \
-    $(CHANGE_ORDER_PARTITION_DIR)/base.odb $(CHANGE_ORDER_PARTITION_DIR)/base.spef \
-    $(CHANGE_ORDER_PARTITION_DIR)/final.odb $(CHANGE_ORDER_PARTITION_DIR)/final.spef
+$(CHANGE_ORDER_PARTITION_DIR)/reports/bank_paths_%.sha: $(CHANGE_ORDER_PARTITION_DIR)/base.odb \
+    $(CHANGE_ORDER_PARTITION_DIR)/base.spef $(CHANGE_ORDER_PARTITION_DIR)/final.odb \
+    $(CHANGE_ORDER_PARTITION_DIR)/final.spef FORCE
+	@$(STAMP) $@ --text "$*" flow/scripts/change_order_paths.tcl constraints/$(PARTITION)/$(word 2,$(subst _, ,$*)).sdc \
+	  $(CHANGE_ORDER_PARTITION_DIR)/base.odb $(CHANGE_ORDER_PARTITION_DIR)/base.spef \
+	  $(CHANGE_ORDER_PARTITION_DIR)/final.odb $(CHANGE_ORDER_PARTITION_DIR)/final.spef $(CHANGE_ORDER_LAYOUT_FILES)
+
+$(CHANGE_ORDER_PARTITION_DIR)/reports/bank_paths_%.txt: $(CHANGE_ORDER_PARTITION_DIR)/reports/bank_paths_%.sha
 	$(CHANGE_ORDER_ENV) PATH_STAGE=$(word 1,$(subst _, ,$*)) MODE=$(word 2,$(subst _, ,$*)) \
 	  CORNER=$(word 3,$(subst _, ,$*)) REVISION=$(if $(filter base_%,$*),base,eco) \
 	  MODE_SDC=constraints/$(PARTITION)/$(word 2,$(subst _, ,$*)).sdc PATH_REPORT=$@ \
@@ -149,24 +182,24 @@ change-order-frozen: $(CHANGE_ORDER_PARTITION_DIR)/final.def
 CHANGE_ORDER_TOP_DIR := $(CHANGE_ORDER_DIR)/atacamite_tiu
 change-order-top: $(CHANGE_ORDER_TOP_DIR)/final.gds $(CHANGE_ORDER_TOP_DIR)/synth.v
 
-$(CHANGE_ORDER_TOP_DIR)/final.def: $(BUILD)/atacamite_tiu/final.def $(CHANGE_ORDER_ABSTRACT)
+$(CHANGE_ORDER_TOP_DIR)/final.def.sha: $(BUILD)/atacamite_tiu/final.def $(CHANGE_ORDER_ABSTRACT) FORCE
+	@$(STAMP) $@ $(BUILD)/atacamite_tiu/final.def $(PARTITION_DIR)/abstract/$(PARTITION).lef \
+	  $(CHANGE_ORDER_PARTITION_DIR)/abstract/$(PARTITION).lef
+
+$(CHANGE_ORDER_TOP_DIR)/final.def: $(CHANGE_ORDER_TOP_DIR)/final.def.sha
 	cmp $(PARTITION_DIR)/abstract/$(PARTITION).lef $(CHANGE_ORDER_PARTITION_DIR)/abstract/$(PARTITION).lef
 	@mkdir -p $(@D)/logs
-	cp $< $@
+	cp $(BUILD)/atacamite_tiu/final.def $@
 
-$(CHANGE_ORDER_TOP_DIR)/synth.v: $(BUILD)/atacamite_tiu/synth.v
-	@mkdir -p $(@D)
-	cp $< $@
+$(eval $(call stamped_copy,$(CHANGE_ORDER_TOP_DIR)/synth.v,$(BUILD)/atacamite_tiu/synth.v))
 
-$(CHANGE_ORDER_TOP_DIR)/final.gds: $(CHANGE_ORDER_TOP_DIR)/final.def flow/scripts/stream.py \
-    $(CHANGE_ORDER_PARTITION_DIR)/final.gds
-	$(KLAYOUT_PYTHON) flow/scripts/stream.py --def $< --top atacamite_tiu --tech $(LAYER_MAP_TECH) \
+$(CHANGE_ORDER_TOP_DIR)/gds.sha: $(CHANGE_ORDER_TOP_DIR)/final.def $(CHANGE_ORDER_PARTITION_DIR)/final.gds FORCE
+	@$(STAMP) $@ $(CHANGE_ORDER_TOP_DIR)/final.def flow/scripts/stream.py $(CHANGE_ORDER_PARTITION_DIR)/final.gds \
+	  $(CHANGE_ORDER_PARTITION_DIR)/abstract/$(PARTITION).lef
+
+$(CHANGE_ORDER_TOP_DIR)/final.gds: $(CHANGE_ORDER_TOP_DIR)/gds.sha
+	@mkdir -p $(@D)/logs
+	$(KLAYOUT_PYTHON) flow/scripts/stream.py --def $(CHANGE_ORDER_TOP_DIR)/final.def --top atacamite_tiu --tech $(LAYER_MAP_TECH) \
 	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(CHANGE_ORDER_PARTITION_DIR)/abstract/$(PARTITION).lef \
 	  --gds $(SC_GDS) $(CHANGE_ORDER_PARTITION_DIR)/final.gds --allow-empty '$(GDS_ALLOW_EMPTY)' \
 	  --out $@ > $(@D)/logs/stream.log 2>&1
-
-# SIGN-OFF
-# The partition's ECO revision, then the top with it.
-signoff-change-order: change-order change-order-top
-	$(SIGNOFF) run signoff/tiu_lane_pair_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(SIGNOFF) run signoff/atacamite_tiu_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

@@ -9,10 +9,16 @@ CHECK_THREADS ?= 2
 CHECK_LEVELS := tiu_lane_pair atacamite_tiu
 PAIR_SCAN_OFFSETS := 0 8 16 24 32 40 48 56
 FLAT_RUNS := func_SS func_FF shift_SS shift_FF
+FLAT_TOP_RUN := atacamite_tiu_1_1
 
 # The newest layout of a level: its final DEF once the flow writes one, else
 # the placed DEF. With neither, the final DEF is named and the check fails.
 level_def = $(firstword $(wildcard $(BUILD)/$(1)/final.def $(BUILD)/$(1)/place.def) $(BUILD)/$(1)/final.def)
+
+# Release 1.1 hands over the top after the front-end ECO, and its RTL.
+TOP_DEF = $(BUILD)/front_end_eco/atacamite_tiu/final.def
+TOP_RTL_LIST = $(BUILD)/front_end_eco/rtl/files.f
+check_def = $(if $(filter atacamite_tiu,$(1)),$(TOP_DEF),$(call level_def,$(1)))
 
 .PHONY: check-bands checks check-reset-x check-reset-x-netlist check-vt check-util check-scan check-flat check-selftest \
         $(addprefix check-vt-,$(CHECK_LEVELS)) $(addprefix check-util-,$(CHECK_LEVELS)) \
@@ -21,18 +27,21 @@ level_def = $(firstword $(wildcard $(BUILD)/$(1)/final.def $(BUILD)/$(1)/place.d
 checks: check-reset-x check-reset-x-netlist check-vt check-util check-scan check-flat check-bands
 
 # FOUR-STATE RESET
-check-reset-x:
+# The RTL of both releases, and the netlist of release 1.1.
+check-reset-x: $(TOP_RTL_LIST)
 	$(PYTHON) scripts/reset_x_check.py --work $(CHECKS_DIR)/reset_x
+	$(PYTHON) scripts/reset_x_check.py --work $(CHECKS_DIR)/reset_x_1_1 \
+	  --rtl $$(sed -e 's/[#].*//' -e 's|//.*||' $(TOP_RTL_LIST)) rtl/sim/*.sv
 
 check-reset-x-netlist:
 	$(PYTHON) scripts/reset_x_check.py --work $(CHECKS_DIR)/reset_x_netlist \
-	  --netlist $(call level_def,atacamite_tiu) $(call level_def,tiu_lane_pair)
+	  --netlist $(TOP_DEF) $(call level_def,tiu_lane_pair)
 
 # VT MIX
 check-vt: $(addprefix check-vt-,$(CHECK_LEVELS))
 
 $(addprefix check-vt-,$(CHECK_LEVELS)): check-vt-%:
-	$(PYTHON) scripts/vt_mix.py $(call level_def,$*) --report $(CHECKS_DIR)/vt_mix_$*.txt
+	$(PYTHON) scripts/vt_mix.py $(call check_def,$*) --report $(CHECKS_DIR)/vt_mix_$*.txt
 
 # UTILIZATION
 UTIL_ARGS_tiu_lane_pair := --settings flow/tiu_lane_pair/config.tcl
@@ -41,7 +50,7 @@ UTIL_ARGS_atacamite_tiu = --lef $(BUILD)/tiu_lane_pair/abstract/tiu_lane_pair.le
 check-util: $(addprefix check-util-,$(CHECK_LEVELS))
 
 $(addprefix check-util-,$(CHECK_LEVELS)): check-util-%:
-	$(PYTHON) scripts/utilization.py $(call level_def,$*) --lef $(SC_LEF) $(MACRO_LEFS) $(UTIL_ARGS_$*) \
+	$(PYTHON) scripts/utilization.py $(call check_def,$*) --lef $(SC_LEF) $(MACRO_LEFS) $(UTIL_ARGS_$*) \
 	  --report $(CHECKS_DIR)/utilization_$*.txt
 
 # SCAN SHIFT
@@ -51,9 +60,10 @@ check-scan-tiu_lane_pair:
 	$(PYTHON) scripts/scan_shift.py $(call level_def,tiu_lane_pair) \
 	  --chains $(BUILD)/tiu_lane_pair/reports/scan_chains.txt --work $(CHECKS_DIR)/scan_tiu_lane_pair
 
-# Every partition copy carries the partition's chains on its own eight scan ports.
+# Every partition copy carries the partition's chains on its own eight scan
+# ports. The ECO keeps the top's chains as the layout stitched them.
 check-scan-atacamite_tiu:
-	$(PYTHON) scripts/scan_shift.py $(call level_def,atacamite_tiu) --extra $(call level_def,tiu_lane_pair) \
+	$(PYTHON) scripts/scan_shift.py $(TOP_DEF) --extra $(call level_def,tiu_lane_pair) \
 	  --chains $(BUILD)/atacamite_tiu/reports/scan_chains.txt \
 	  $(foreach offset,$(PAIR_SCAN_OFFSETS),--chains $(BUILD)/tiu_lane_pair/reports/scan_chains.txt@$(offset)) \
 	  --work $(CHECKS_DIR)/scan_atacamite_tiu
@@ -66,6 +76,8 @@ check-flat:
 	@failed=0; \
 	for run in $(FLAT_RUNS); do \
 	  export FLAT_MODE=$${run%_*} FLAT_CORNER=$${run#*_} FLAT_SIGNOFF_DIR=$(SIGNOFF_DIR) \
+	         FLAT_TOP_NETLIST=$(SIGNOFF_DIR)/$(FLAT_TOP_RUN)/layout/final.v \
+	         FLAT_TOP_SPEF=$(SIGNOFF_DIR)/$(FLAT_TOP_RUN)/parasitics/$${run#*_}.spef \
 	         FLAT_REPORT=$(CHECKS_DIR)/flat/$$run.txt; \
 	  $(call layout,scripts/flat_timing.tcl,$(CHECKS_DIR)/flat/$$run.log) || failed=1; \
 	  grep -h '^FLAT\|^Error' $(CHECKS_DIR)/flat/$$run.log || { echo "FLAT $$run: no result"; failed=1; }; \

@@ -32,6 +32,9 @@ proc trace_back {net target_port} {
       error "shift net [$net getName] has no driver"
     }
     set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock]} {
+      return [list block $inversions]
+    }
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master]} {
       return [list $inst $inversions]
@@ -66,7 +69,16 @@ foreach bterm [$block getBTerms] {
   }
   set order {}
   lassign [trace_back [$bterm getNet] "scan_in\[$port\]"] inst inversions
+  # At the top, a partition's chains run from its own scan pins to the top's
+  # ports as the RTL connects them, and stay so in the changed netlist.
+  if {$inst eq "block"} {
+    puts "chain $port: a block's scan output, kept as the netlist connects it"
+    continue
+  }
   while {$inst ne "port"} {
+    if {$inst eq "block"} {
+      error "chain $port runs through a block's pin"
+    }
     if {$inversions % 2} {
       error "an odd number of inverters lies before chain $port's output or after [$inst getName]"
     }
