@@ -8,7 +8,9 @@ could show with a failing case. Every finding was taken, and the plan now
 carries each fix. A second review of the plan on the same terms found the five
 cases in rows 27 to 31, and the plan carries those fixes too. The change
 order was reviewed on the same terms before design work on it, with the
-requirements and the changed plan; its findings are rows 32 and 33.
+requirements and the changed plan; its findings are rows 32 and 33. The
+front-end patch of release 1.1 was reviewed on the same terms, with the
+requirements, the plan and the patch; its finding is row 34.
 
 A case is serious where it loses data, hangs the block or misses a target, and
 minor otherwise. The last column names the bench run or check that covers
@@ -290,3 +292,47 @@ architecture gets the same review, and its findings are added here.
        ``r8``, which kills trial 109.
      - bench run ``banks`` on the changed revision with trial 109 applied by
        hand (cases 1, 2, 3 and 6 fail)
+   * - 34
+     - Release 1.1: the comment on the new reset of the broadcast's group
+       register said that the group selects downstream logic from the first
+       cycle after reset. It does not. Both readers qualify it with the
+       broadcast's valid bit, which is 0 until the first broadcast, seven
+       cycles after the reset at the earliest, and in lockstep runs of the
+       RTL before and after the patch the old unknown or stale group never
+       reached a port or an internal control signal.
+     - minor
+     - The comment gives the real reason: the reset keeps the group known in
+       four-state runs, and its readers also need the valid bit.
+     - the four-state reset check on the RTL and the netlist of release 1.1,
+       and ``resets`` cases 10 to 13
+
+The review of the front-end patch worked these cases through it, each in
+lockstep runs of the RTL before and after the patch and of the ECO netlist
+against the patched RTL, with no other fault:
+
+* A request burst that fills a partition's six-entry queue and wraps its
+  pointers, with the memory's credits withheld and then given again. The
+  bench now runs it as ``memory`` case 5.
+* A reset of each clock domain in mid-traffic, with full queues, wrapped
+  pointers and withheld credits, and an instruction at the first
+  ``in_ready`` after it.
+* A broadcast in the first cycle after reset. The bench now runs it as
+  ``resets`` cases 10 to 13, and the four-state reset check checks the
+  first two broadcasts at the partition pins.
+* Four-state simulation from power-up through reset. No output and no reset
+  register stays unknown, and after the reset no value differs.
+
+It also noted three weaknesses that it could not show as faults:
+
+* The new choice over the queue's entries reads entry 0 where the read
+  pointer is unknown, so a later reset fault on that pointer would be hidden
+  from RTL runs in four states. No assertion on the pointer was added.
+* ``record_valid_q`` is one packed word a group, written bit by bit from 32
+  processes a group. One reading of the language standard (processes of
+  ``always_ff``) forbids that; ``record_seq_q`` has had the same form since
+  release 1.0. The simulators and synthesis of this project take both.
+* In the netlist lockstep, two reads of ``MEASURE`` in ``banks`` came back
+  one count apart. The 1.0 netlist gives the same, and the difference goes
+  with a 30 ps shift of ``reg_clk``, so it comes from the register port's
+  clock crossing and not from the patch.
+

@@ -517,3 +517,17 @@ set from the measured gap and checked in simulation:
 A queued write may wait at most 18 cycles, one less than the shortest gap. The
 longest wait is a measurement over the bench's programs and not a proof for
 every program.
+
+Release 1.1
+-----------
+
+Release 1.1 changes nothing that is seen at the top's ports, at the
+partitions' ports or in the registers listed above, from reset on. Two
+internal values that were undefined are now defined:
+
+* The broadcast's group register is 0 from reset until the first broadcast.
+  In release 1.0 it was undefined until then. It is read only together with
+  the broadcast's valid bit, which is 0 from reset.
+* A request queue's read pointer counts 0 to 5 and wraps, so it never holds 6
+  or 7. Should it do so, the queue head is entry 2 or 3. In release 1.0 the
+  RTL left that head undefined.

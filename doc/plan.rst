@@ -612,7 +612,7 @@ the centre is east of one and west of the other. ``mq_`` and ``mr_`` flank
 them, and the scan pins sit at the ends.
 
 The top has 345 pins on the west edge (intake, memory port, ``clk`` and
-``rst_n``) and 220 on the east edge (register and scan ports), on M4 and M6
+``rst_n``) and 224 on the east edge (register and scan ports), on M4 and M6
 next to the spine. At one pin every other track, the spine's 30.24 um of edge
 offers about 315 M4 and 236 M6 places, so the west pins fit there. The rest of the
 edge channel takes any pins that routing pushes out.
@@ -789,14 +789,53 @@ The base revision is built so that the change stays small and local.
 * The channel mouths, where the arbiters sit, are kept below the partition's
   density to leave room for the new cells.
 
+Release 1.1
+-----------
+
+Release 1.1 takes five changes to the front end's RTL into the routed top of
+release 1.0 by a functional ECO. The partitions, their views, the macros,
+pins, power grid and clock tree stay as released, under the change order's
+limits above. Each change has its reason in a report of release 1.0 or of the
+ECO's first trial:
+
+============================================ ================================================ ==================
+Change                                       Reason                                           Seen at the ports
+============================================ ================================================ ==================
+``pend_valid_q`` in ``tiu_scalar`` becomes   sign-off's register match reads an unpacked bit  nothing
+a packed vector                              array from the other end than synthesis names
+                                             its registers, so the 1.0 configurations listed
+                                             ``u_scalar`` and ``u_uniformity`` as retimed
+                                             (870 next states unequal in r17 and r19, 278 of
+                                             24,483 compare points on random cycles in r34)
+``record_valid_q`` in ``tiu_uniformity``     the same                                         nothing
+becomes a packed word for each group
+The request queues of ``tiu_mem_arbiter``    synthesis warned of a read past the end of the   nothing
+are read by a choice over their six entries  six entries, so the top's equivalence proof had
+                                             to let an unknown of the RTL take any value
+``group_q`` of ``tiu_broadcast`` is reset    synthesis warned that, from power-up, the cells  nothing
+                                             give unknowns where the RTL has a value, with
+                                             the broadcast group among the selects behind it
+The start count of ``tiu_skew_tracker`` is   with the first four changes the register match  nothing
+summed as a balanced tree                    left three bits of ``start_count_q`` on random
+                                             cycles (trial of r39)
+============================================ ================================================ ==================
+
+The read pointer of a request queue wraps after entry 5, so its codes 6 and 7
+never occur. The choice reads entries 2 and 3 for them, as the 1.0 netlist
+already does, so the patch costs no gate there. ``group_q`` is read only
+together with the broadcast's valid bit, which has always been reset. The
+packed arrays and the sum tree keep every register's name and function. The
+whole change is therefore one gate in front of ``group_q``, and no register is
+added or replaced.
+
 RTL freeze
 ----------
 
 The RTL is frozen at commit ee67d52, the last change to ``rtl/`` (a rewrite
 of simulation hot spots that was proved or run equal to the version before).
 From there on an RTL change needs a reason from a report, a review or a
-failing test, written in its commit. The ECO's RTL change is the patch in
-``eco/``, applied to a copy.
+failing test, written in its commit. The RTL changes of the change order and
+of release 1.1 are the patches in ``eco/``, each applied to a copy.
 
 The outlines that follow from the frozen netlist, by the rules of the
 Floorplan section (run r05):

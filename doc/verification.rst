@@ -82,31 +82,47 @@ Runs
 
 The bench has twelve runs, chosen by plusargs, which is the most that
 sign-off takes. The cycle counts were measured on the RTL with Verilator,
-which also runs the bench in sign-off. On the present RTL the twelve runs
+which also runs the bench in sign-off. Before release 1.1 the twelve runs
 took 36.1 seconds together on the base revision and 36.8 seconds on the
 changed one, one run at a time on a shared machine (load average about 16),
-against the 40 seconds that sign-off allows. ``pressure`` and ``long`` are
-the longest at 5 to 6 seconds each. Most of the time is spent in the lanes.
+against the 40 seconds that sign-off allows. With the cases added for
+release 1.1 they took 27 to 29 seconds on each of the four RTL revisions
+below, two revisions at a time (load average about 5).
+``pressure`` and ``long`` are the longest at 4 to 6 seconds each. Most of
+the time is spent in the lanes.
 
 To build and run the bench locally (add ``rtl/sim/*.sv`` for the SRAM and
 clock-gate models)::
 
-    verilator --binary --timing --top-module tiu_tb $(cat rtl/files.f) rtl/sim/*.sv \
+    verilator --binary --timing -Wno-fatal --top-module tiu_tb $(cat rtl/files.f) rtl/sim/*.sv \
         tb/tiu_tb_pkg.sv tb/tiu_tb_memory.sv tb/tiu_tb_host.sv tb/tiu_tb.sv
     obj_dir/Vtiu_tb +test=memory
 
 ``+trace`` prints every intake transfer, request and return, and
 ``+script=FILE`` runs another script. ``python3 tests/gen_cases.py`` writes
 the scripts again, and ``python3 model/tiu_model.py --seed N`` writes one
-random program. The first eleven runs also pass, with the same misses, in the
-four-state simulator that tools/ names. ``banks`` has not been run there.
+random program. All twelve runs also pass in the four-state simulator that
+tools/ names, on each of the four revisions below.
 
-The changed revision of the change order is built the same way from a copy
-of ``rtl/`` with ``eco/bank_priority.patch`` applied, with the copy's files
-in place of those of ``rtl/files.f``::
+The bench runs unchanged on four revisions of the RTL. Each other revision
+is built the same way from a copy of ``rtl/`` with patches applied, with the
+copy's files in place of those of ``rtl/files.f``:
+
+============================== ==========================================
+Revision                       Patches, in order
+============================== ==========================================
+base                           none
+change order                   ``eco/bank_priority.patch``
+front end (release 1.1)        ``eco/front_end.patch``
+both                           ``eco/bank_priority.patch``, then
+                               ``eco/front_end.patch``
+============================== ==========================================
+
+For example::
 
     mkdir -p /tmp/rtl_eco && cp -r rtl /tmp/rtl_eco/
     patch -d /tmp/rtl_eco -p1 < eco/bank_priority.patch
+    patch -d /tmp/rtl_eco -p1 < eco/front_end.patch
 
 .. list-table::
    :header-rows: 1
@@ -147,8 +163,13 @@ in place of those of ``rtl/files.f``::
        of order; the last return held, then dependent instructions; a masked
        three-source instruction during a return burst, with request credits
        withheld and then trickled; a store then a load of the same address;
-       a predicated load to a uniform register; the exact window.
-     - 14,800
+       a predicated load to a uniform register; the exact window; lanes 0
+       and 1 alone in group 0 send 320 requests, with stores and loads of
+       the same words among them, while the memory grants no request
+       credit, so that partition 0's six-entry request queue fills, and then
+       one credit at a time, so that its read pointer passes entry 5 back to
+       0 with the queue full (case 5).
+     - 19,000
      -
    * - ``+test=long``
      - A uniform write after 300 lane instructions past a lane read (group
@@ -165,8 +186,11 @@ in place of those of ``rtl/files.f``::
        return at the first return credit; core resets during a register
        read at six offsets, in each of 24 cycles after an acknowledge, and
        around a write; register-side resets during accesses while the core
-       runs, and an access in the first cycle after.
-     - 10,200
+       runs, and an access in the first cycle after; lane instructions of
+       both groups in turn from the first ``in_ready`` after a core reset,
+       group 1 first after a group 1 broadcast (cases 10 and 11) and group 0
+       first after a group 0 broadcast (cases 12 and 13).
+     - 15,800
      -
    * - ``+test=registers``
      - Every register after reset; read-only fields; window limits (0, 127,
@@ -316,7 +340,8 @@ result's push to the next read of its word. On the changed revision the
 longest wait outside ``banks`` was 9 cycles (``long``), the longest load
 wait 6 (``memory``), at most 2 entries were held, and the shortest gap was
 19 cycles, in ``banks`` case 2. No run on either revision went over the limit,
-and every run passed.
+and every run passed. The runs with the cases of release 1.1 gave the same
+figures, on the change order alone and with the front-end patch as well.
 
 The workload run gives the same figures on both revisions, with the counters
 behind them exact:
@@ -332,6 +357,46 @@ Figure                                    Base revision Changed revision
 
 Under the change the workload's writes waited up to 4 cycles, and two
 entries were held in 448 cycles, without a lost start.
+
+Four-state reset check
+----------------------
+
+``scripts/reset_x_check.py`` runs ``tests/reset_x/tb_reset_x.sv`` in the
+four-state simulator, on the RTL or on the placed netlists of the top and
+the partition. Both resets are low from time zero for 64 cycles, and a little
+traffic follows their release. From the eighth cycle of the reset on, none
+of these signals may be unknown just before a rising edge:
+
+===================== =========================================================
+Where                 Signals
+===================== =========================================================
+top ports             ``in_ready``, ``mem_req_valid``, ``mem_rsp_credit``,
+                      ``reg_ack``
+partition outputs     ``trk_start``, ``mq_valid``
+partition inputs      ``bc_valid``, ``bc_lane_en``, ``cfg_group``, ``trk_hold``,
+                      ``ur_valid``, ``mq_credit``, ``mr_valid``
+===================== =========================================================
+
+The first instruction offered after the release is a ``TID`` of group 1,
+taken at the first ``in_ready``, and the next lane instruction is a ``TID``
+of group 0. ``bc_valid`` must rise at all eight partitions at once, and for
+these two broadcasts ``bc_lane_en`` must name exactly the lanes of the group
+under the reset map (lanes 8 to 15, then lanes 0 to 7), ``cfg_group`` must
+read 0xFF00 and ``bc_instr`` must carry the ``TID`` and its destination.
+
+The front-end patch of release 1.1 gives the broadcast register's group a
+reset. The bench's cases for it (``resets`` cases 10 to 13) and this check
+show the same outcome on both sides of the patch. The last runs all passed:
+
+============================================= ==========================
+Design                                        Result
+============================================= ==========================
+RTL, each of the four revisions               pass
+Top and partition netlists, base revision     pass
+Change order's top and partition              pass
+Front-end top, base partition                 pass
+Front-end top, change order's partition       pass
+============================================= ==========================
 
 Design review coverage
 ----------------------
@@ -439,6 +504,45 @@ Each check was seen to miss once on a bad input:
   lanes, and the present one in the exact-window case below;
 * each case of ``pressure`` except the window at 37 against a mutant of the
   present RTL from sign-off's mutant check (see Mutants).
+
+The cases of release 1.1 were run alone, in a script that held only them,
+against copies of the front-end revision with one fault each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - Check
+     - Fault
+     - Miss
+   * - ``memory`` case 5
+     - Seven request credits for each partition, one more than its queue
+       holds
+     - groups never idle after the burst. Requests written over in the full
+       queue were lost and others sent twice, so loads never completed.
+   * - ``memory`` case 5
+     - The queue's read pointer runs on from entry 5 to 6 and 7
+     - the same
+   * - ``memory`` case 5
+     - Lane 0's request hash flipped in a copy of the script
+     - lane 0's request stream (288 requests)
+   * - ``resets`` cases 10 to 13
+     - The broadcast register leaves reset ten cycles after the rest of the
+       core
+     - case 11: groups never idle, since the lanes did not get the first
+       broadcasts. ``resets`` case 2 misses the same way.
+   * - ``resets`` cases 10 to 13
+     - The first broadcast after a reset takes its lanes from the group
+       register's reset value (group 0)
+     - case 11: groups never idle. The ``resets`` run of release 1.0 passed
+       on this copy.
+   * - Four-state reset check
+     - The lane enables of the broadcast and spine registers without reset
+     - ``bc_lane_en`` unknown from the first sample
+   * - Four-state reset check
+     - The two broadcast faults above
+     - first broadcast at lanes 0 to 7 (both faults), and the second with
+       the wrong instruction (late reset)
 
 Coverage
 --------
@@ -591,7 +695,17 @@ large addends, found the mutated signals different in about 450,000 and
 Known misses
 ------------
 
-None of the twelve runs misses on either revision of the present RTL.
+None of the twelve runs misses on any of the four revisions of the present
+RTL.
+
+An earlier form of the front-end patch cleared the sum tree of
+``tiu_skew_tracker.sv`` with ``level_sum = '{default: '0};``, a default
+pattern for an array of two unpacked dimensions. Verilator 5.046 refused it,
+so the bench did not build on the front-end revisions, while the four-state
+simulator took it and all twelve runs passed there. The patch now clears the
+array in a loop, which gives the same netlist, and sign-off's bench check
+builds and runs the bench in Verilator on it (see the run record of release
+1.1).
 
 Readings of the Interface
 -------------------------
@@ -616,7 +730,13 @@ What is not covered
 -------------------
 
 * The size-1 build, the scan chains and any netlist: other checks of the
-  project cover them. The changed revision is run only as RTL.
+  project cover them. The patched revisions are run only as RTL.
+* After a core reset the registers are undefined, so a lane instruction that
+  also reaches the lanes of the other group is seen only where that group
+  does not write the register again. In ``resets`` cases 11 and 13 the
+  other group's first broadcast writes the same register, so a first
+  broadcast that reached every lane would pass there. The four-state reset
+  check sees it at the partition ports after the first reset.
 * The wait of a queued write is seen only by the probe of local builds, which
   sign-off's bench list does not hold. The 18-cycle limit is held by the
   runs listed above, not proved for every program.

@@ -4,8 +4,8 @@
      .gated_clk(bc_clk)
    );
  
-+  // The group selects downstream logic from the first cycle after reset, so
-+  // it is reset with the lane enables; the instruction word is data only.
++  // The group is reset with the lane enables, so that four-state runs never
++  // see it unknown. Its readers also qualify it with sent_valid.
    always_ff @(posedge bc_clk) begin
      if (rst) begin
        lane_en_q <= '0;
@@ -71,7 +71,7 @@
      hit = 1'b0;
 --- a/rtl/tiu_skew_tracker.sv
 +++ b/rtl/tiu_skew_tracker.sv
-@@ -155,16 +155,29 @@
+@@ -155,16 +155,33 @@
    assign trk_hold = hold_q;
  
    // START COUNT FOR THE COUNTERS
@@ -86,7 +86,11 @@
  
    always_comb begin
 -    start_sum = '0;
-+    level_sum = '{default: '0};
++    for (int k = 0; k <= SUM_LEVELS; k++) begin
++      for (int i = 0; i < NUM_LANES; i++) begin
++        level_sum[k][i] = '0;
++      end
++    end
      for (int l = 0; l < NUM_LANES; l++) begin
 -      start_sum = start_sum + 5'(start_q[l]);
 +      level_sum[0][l] = 5'(start_q[l]);

@@ -592,7 +592,50 @@ def memory_cases():
     script.memory_mode()
 
     window_exact(script, data)
+    queue_wrap(script, data)
     return script
+
+
+def queue_wrap(script, data):
+    """Partition 0 alone in group 0 fills its six-entry request queue while the
+    memory grants no request credit, then drains it one credit at a time."""
+    script.case("request queue of one partition full and wrapping, credits stalled",
+                group_map=0xFFFC, memory=data)
+
+    # Every lane loads once with a small credit capacity, so that the block
+    # spends the credits left from earlier cases and holds at most eight.
+    script.memory_mode(capacity=8)
+    for group in GROUPS:
+        open_group(script, group)
+        lane_values(script, group, 1, 13)
+        script.instr(group, "LD", rd=2, ra=ADDRESS_REG, imm=DATA_BASE + 4 * 7)
+    script.wait_idle()
+    script.wait(200)
+
+    # A burst of 320 requests from lanes 0 and 1 against no credits, with
+    # stores and loads of the same words among them
+    script.memory_mode(credit_percent=0, capacity=8)
+    script.instr(0, "LD", rd=3, ra=ADDRESS_REG, imm=DATA_BASE + 4 * 100)
+    script.instr(0, "ST", ra=ADDRESS_REG, rb=1, imm=SCRATCH_BASE)
+    script.instr(0, "LD", rd=4, ra=ADDRESS_REG, imm=SCRATCH_BASE)
+    script.instr(0, "ST", ra=ADDRESS_REG, rb=3, imm=SCRATCH_BASE)
+    script.instr(0, "LD", rd=5, ra=PAIR_REG, imm=SCRATCH_BASE)
+    script.wait(300)
+
+    # One credit at a time, then the rest at full rate
+    script.memory_mode(capacity=1)
+    script.wait(800)
+    script.memory_mode(min_latency=0, spread=40, capacity=6)
+    for group in GROUPS:
+        dump(script, group, 2, 0)
+        if group == 0:
+            dump(script, group, 4, 1)
+            fold(script, group, [3, 5], seed_value=0x31)
+            dump(script, group, FOLD_REG, 2)
+    script.check()
+    script.memory_mode()
+    script.wait_idle()
+    script.reg_write(R_GROUP_MAP, 0xFF00)
 
 
 # WINDOW AND BUFFERS
@@ -783,7 +826,43 @@ def reset_cases():
     script.reg_read(R_ID)
     script.reg_read(R_WINDOW)
     script.check()
+
+    broadcasts_after_reset(script, data)
     return script
+
+
+def broadcasts_after_reset(script, data):
+    """Lane broadcasts from the first in_ready after a core reset, the groups
+    taking turns. The broadcast register's group is reset to 0, so one reset
+    follows a group 1 broadcast and is followed by group 1 first, the other
+    the same with group 0. p0 is 0 after a reset, so @!p0 runs every thread."""
+    for cycles, first in ((1, 1), (3, 0)):
+        second = 1 - first
+        script.case("core reset after a group %d broadcast" % first, memory=data)
+        for group in (second, first):
+            open_group(script, group)
+            for reg in (5, 6, 7, 8, 10):
+                lane_values(script, group, reg, reg + 2 * group)
+        script.wait_idle()
+        script.core_reset(cycles)
+        script.case("lane broadcasts of both groups from the first in_ready, group %d first" % first,
+                    memory=data, after_reset=True)
+        every = {"pe": 1, "pn": 1, "ps": 0}
+        for step, reg in enumerate((5, 6, 7, 8)):
+            for group in (first, second):
+                script.instr(group, "MOV", rd=reg, bi=1, imm=0x100 * (group + 1) + 0x10 * step + cycles,
+                             **every)
+        for group in (first, second):
+            script.instr(group, "MOV", rd=9, bi=1, imm=0x55 + group)
+            script.instr(group, "IADD", rd=10, ra=9, rb=5, **every)
+        for group in GROUPS:
+            open_group(script, group)
+            dump(script, group, 5, 0)
+            dump(script, group, 6, 1)
+            fold(script, group, [7, 8, 10], seed_value=group + 0x20)
+            dump(script, group, FOLD_REG, 2)
+        script.check(counters=False)
+        script.reg_read(R_GROUP_MAP)
 
 
 # REGISTERS

@@ -63,6 +63,32 @@ module tb_reset_x;
   assign pair_request = {dut.u_pair7.mq_valid, dut.u_pair6.mq_valid, dut.u_pair5.mq_valid, dut.u_pair4.mq_valid,
                          dut.u_pair3.mq_valid, dut.u_pair2.mq_valid, dut.u_pair1.mq_valid, dut.u_pair0.mq_valid};
 
+  // PARTITION CONTROL INPUTS
+  logic [7:0]  pair_broadcast;
+  logic [15:0] pair_lane_en;
+  logic [15:0] pair_group;
+  logic [15:0] pair_hold;
+  logic [7:0]  pair_credit;
+  logic [7:0]  pair_return;
+  logic [7:0]  pair_uniform;
+  logic [63:0] pair4_instr;
+
+  assign pair_broadcast = {dut.u_pair7.bc_valid, dut.u_pair6.bc_valid, dut.u_pair5.bc_valid, dut.u_pair4.bc_valid,
+                           dut.u_pair3.bc_valid, dut.u_pair2.bc_valid, dut.u_pair1.bc_valid, dut.u_pair0.bc_valid};
+  assign pair_lane_en = {dut.u_pair7.bc_lane_en, dut.u_pair6.bc_lane_en, dut.u_pair5.bc_lane_en, dut.u_pair4.bc_lane_en,
+                         dut.u_pair3.bc_lane_en, dut.u_pair2.bc_lane_en, dut.u_pair1.bc_lane_en, dut.u_pair0.bc_lane_en};
+  assign pair_group = {dut.u_pair7.cfg_group, dut.u_pair6.cfg_group, dut.u_pair5.cfg_group, dut.u_pair4.cfg_group,
+                       dut.u_pair3.cfg_group, dut.u_pair2.cfg_group, dut.u_pair1.cfg_group, dut.u_pair0.cfg_group};
+  assign pair_hold = {dut.u_pair7.trk_hold, dut.u_pair6.trk_hold, dut.u_pair5.trk_hold, dut.u_pair4.trk_hold,
+                      dut.u_pair3.trk_hold, dut.u_pair2.trk_hold, dut.u_pair1.trk_hold, dut.u_pair0.trk_hold};
+  assign pair_credit = {dut.u_pair7.mq_credit, dut.u_pair6.mq_credit, dut.u_pair5.mq_credit, dut.u_pair4.mq_credit,
+                        dut.u_pair3.mq_credit, dut.u_pair2.mq_credit, dut.u_pair1.mq_credit, dut.u_pair0.mq_credit};
+  assign pair_return = {dut.u_pair7.mr_valid, dut.u_pair6.mr_valid, dut.u_pair5.mr_valid, dut.u_pair4.mr_valid,
+                        dut.u_pair3.mr_valid, dut.u_pair2.mr_valid, dut.u_pair1.mr_valid, dut.u_pair0.mr_valid};
+  assign pair_uniform = {dut.u_pair7.ur_valid, dut.u_pair6.ur_valid, dut.u_pair5.ur_valid, dut.u_pair4.ur_valid,
+                         dut.u_pair3.ur_valid, dut.u_pair2.ur_valid, dut.u_pair1.ur_valid, dut.u_pair0.ur_valid};
+  assign pair4_instr = dut.u_pair4.bc_instr;
+
   // CHECKS
   // Outputs are sampled just before each rising edge, where a registered
   // output has settled for the whole cycle.
@@ -73,6 +99,8 @@ module tb_reset_x;
   int reg_samples = 0;
   int starts_seen = 0;
   int requests_seen = 0;
+  int broadcasts_seen = 0;
+  int broadcast_errors = 0;
   logic [31:0] identity = 'x;
 
   task automatic report_unknown(input string name, input logic [15:0] value);
@@ -91,10 +119,41 @@ module tb_reset_x;
       if ($isunknown(mem_rsp_credit)) report_unknown("mem_rsp_credit", 16'(mem_rsp_credit));
       if ($isunknown(pair_start)) report_unknown("trk_start", pair_start);
       if ($isunknown(pair_request)) report_unknown("mq_valid", 16'(pair_request));
+      if ($isunknown(pair_broadcast)) report_unknown("bc_valid", 16'(pair_broadcast));
+      if ($isunknown(pair_lane_en)) report_unknown("bc_lane_en", pair_lane_en);
+      if ($isunknown(pair_group)) report_unknown("cfg_group", pair_group);
+      if ($isunknown(pair_hold)) report_unknown("trk_hold", pair_hold);
+      if ($isunknown(pair_credit)) report_unknown("mq_credit", 16'(pair_credit));
+      if ($isunknown(pair_return)) report_unknown("mr_valid", 16'(pair_return));
+      if ($isunknown(pair_uniform)) report_unknown("ur_valid", 16'(pair_uniform));
       if (!$isunknown(pair_start)) starts_seen += $countones(pair_start);
       if (!$isunknown(pair_request)) requests_seen += $countones(pair_request);
+      if (pair_broadcast === 8'hFF) begin
+        check_broadcast();
+      end else if (pair_broadcast !== 8'h00) begin
+        broadcast_errors++;
+        $display("BROADCAST at %0t ps: bc_valid %b, not the same at every partition", $time, pair_broadcast);
+      end
     end
   end
+
+  // The first two lane instructions after the release are TID of group 1 and
+  // then of group 0. Under the reset map, group 1 is lanes 8 to 15, which are
+  // both lanes of partitions 4 to 7.
+  task automatic check_broadcast();
+    logic [15:0] lanes;
+    logic [4:0]  rd;
+    broadcasts_seen++;
+    if (broadcasts_seen > 2) return;
+    lanes = (broadcasts_seen == 1) ? 16'hFF00 : 16'h00FF;
+    rd = (broadcasts_seen == 1) ? 5'd3 : 5'd1;
+    if (pair_lane_en !== lanes || pair_group !== 16'hFF00 || pair4_instr[63:58] !== OP_TID
+        || pair4_instr[57:53] !== rd) begin
+      broadcast_errors++;
+      $display("BROADCAST %0d at %0t ps: bc_lane_en %b, cfg_group %b, bc_instr %h", broadcasts_seen, $time,
+               pair_lane_en, pair_group, pair4_instr);
+    end
+  endtask
 
   always @(negedge reg_clk) begin
     #(REG_CLK_HALF - 20);
@@ -161,10 +220,12 @@ module tb_reset_x;
     rst_n <= 1'b1;
 
     // A little traffic on every port, so that the lanes start instructions and
-    // send requests. Both groups open a block and store each thread's index at
-    // four times the index.
+    // send requests. A lane instruction of group 1 meets the first in_ready,
+    // then both groups open a block and store each thread's index at four
+    // times the index.
     fork
       begin
+        offer(instruction(OP_TID, 5'd3, 5'd0, 5'd0), 1'b1);
         for (int group = 0; group < 2; group++) begin
           offer(instruction(OP_BLOCK, 5'd0, 5'd0, 5'd0), group);
           offer(instruction(OP_TID, 5'd1, 5'd0, 5'd0), group);
@@ -186,10 +247,12 @@ module tb_reset_x;
       end
     join
 
-    $display("RESET_X samples %0d clk, %0d reg_clk; lane starts seen %0d, requests seen %0d, ID read %h",
-             core_samples, reg_samples, starts_seen, requests_seen, identity);
+    $display("RESET_X samples %0d clk, %0d reg_clk; lane starts seen %0d, requests seen %0d, broadcasts seen %0d, ID read %h",
+             core_samples, reg_samples, starts_seen, requests_seen, broadcasts_seen, identity);
     if (unknown_count > 0) begin
       $error("RESET_X FAIL: %0d unknown control outputs", unknown_count);
+    end else if (broadcasts_seen < 2 || broadcast_errors > 0) begin
+      $error("RESET_X FAIL: %0d of the first two broadcasts wrong, %0d seen", broadcast_errors, broadcasts_seen);
     end else begin
       $display("RESET_X PASS");
     end

@@ -2,10 +2,18 @@
 module tiu_lane_pair #(
   parameter bit RESET_REQUEST = 1'b1
 ) (
-  input  logic       clk,
-  input  logic       rst_n,
-  output logic [1:0] trk_start,
-  output logic       mq_valid
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [1:0]  cfg_group,
+  input  logic        bc_valid,
+  input  logic [1:0]  bc_lane_en,
+  input  logic [63:0] bc_instr,
+  input  logic [1:0]  trk_hold,
+  input  logic        ur_valid,
+  input  logic        mq_credit,
+  input  logic        mr_valid,
+  output logic [1:0]  trk_start,
+  output logic        mq_valid
 );
 
   always_ff @(posedge clk) begin
@@ -60,13 +68,29 @@ module atacamite_tiu (
   assign reg_rdata = '0;
   assign scan_out = '0;
 
-  tiu_lane_pair u_pair0 (.clk(clk), .rst_n(rst_n), .trk_start(), .mq_valid());
-  tiu_lane_pair u_pair1 (.clk(clk), .rst_n(rst_n), .trk_start(), .mq_valid());
-  tiu_lane_pair u_pair2 (.clk(clk), .rst_n(rst_n), .trk_start(), .mq_valid());
-  tiu_lane_pair #(.RESET_REQUEST(1'b0)) u_pair3 (.clk(clk), .rst_n(rst_n), .trk_start(), .mq_valid());
-  tiu_lane_pair u_pair4 (.clk(clk), .rst_n(rst_n), .trk_start(), .mq_valid());
-  tiu_lane_pair u_pair5 (.clk(clk), .rst_n(rst_n), .trk_start(), .mq_valid());
-  tiu_lane_pair u_pair6 (.clk(clk), .rst_n(rst_n), .trk_start(), .mq_valid());
-  tiu_lane_pair u_pair7 (.clk(clk), .rst_n(rst_n), .trk_start(), .mq_valid());
+  tiu_lane_pair u_pair0 (.clk(clk), .rst_n(rst_n), .cfg_group(2'b00), .bc_valid(1'b0), .bc_lane_en(2'b00),
+                .bc_instr('0), .trk_hold(2'b00), .ur_valid(1'b0), .mq_credit(1'b0), .mr_valid(1'b0),
+                .trk_start(), .mq_valid());
+  tiu_lane_pair u_pair1 (.clk(clk), .rst_n(rst_n), .cfg_group(2'b00), .bc_valid(1'b0), .bc_lane_en(2'b00),
+                .bc_instr('0), .trk_hold(2'b00), .ur_valid(1'b0), .mq_credit(1'b0), .mr_valid(1'b0),
+                .trk_start(), .mq_valid());
+  tiu_lane_pair u_pair2 (.clk(clk), .rst_n(rst_n), .cfg_group(2'b00), .bc_valid(1'b0), .bc_lane_en(2'b00),
+                .bc_instr('0), .trk_hold(2'b00), .ur_valid(1'b0), .mq_credit(1'b0), .mr_valid(1'b0),
+                .trk_start(), .mq_valid());
+  tiu_lane_pair #(.RESET_REQUEST(1'b0)) u_pair3 (.clk(clk), .rst_n(rst_n), .cfg_group(2'b00), .bc_valid(1'b0),
+                .bc_lane_en(2'b00), .bc_instr('0), .trk_hold(2'b00), .ur_valid(1'b0), .mq_credit(1'b0),
+                .mr_valid(1'b0), .trk_start(), .mq_valid());
+  tiu_lane_pair u_pair4 (.clk(clk), .rst_n(rst_n), .cfg_group(2'b00), .bc_valid(1'b0), .bc_lane_en(2'b00),
+                .bc_instr('0), .trk_hold(2'b00), .ur_valid(1'b0), .mq_credit(1'b0), .mr_valid(1'b0),
+                .trk_start(), .mq_valid());
+  tiu_lane_pair u_pair5 (.clk(clk), .rst_n(rst_n), .cfg_group(2'b00), .bc_valid(1'b0), .bc_lane_en(2'b00),
+                .bc_instr('0), .trk_hold(2'b00), .ur_valid(1'b0), .mq_credit(1'b0), .mr_valid(1'b0),
+                .trk_start(), .mq_valid());
+  tiu_lane_pair u_pair6 (.clk(clk), .rst_n(rst_n), .cfg_group(2'b00), .bc_valid(1'b0), .bc_lane_en(2'b00),
+                .bc_instr('0), .trk_hold(2'b00), .ur_valid(1'b0), .mq_credit(1'b0), .mr_valid(1'b0),
+                .trk_start(), .mq_valid());
+  tiu_lane_pair u_pair7 (.clk(clk), .rst_n(rst_n), .cfg_group(2'b00), .bc_valid(1'b0), .bc_lane_en(2'b00),
+                .bc_instr('0), .trk_hold(2'b00), .ur_valid(1'b0), .mq_credit(1'b0), .mr_valid(1'b0),
+                .trk_start(), .mq_valid());
 
 endmodule
