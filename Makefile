@@ -259,7 +259,8 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff release signoff-tiu_lane_pair signoff-atacamite_tiu_1_1 signoff-tiu_lane_pair_eco \
         signoff-atacamite_tiu_1_1_eco signoff-1.0 signoff-atacamite_tiu signoff-atacamite_tiu_eco
 signoff: signoff-tiu_lane_pair signoff-atacamite_tiu_1_1 signoff-tiu_lane_pair_eco signoff-atacamite_tiu_1_1_eco \
-         checks handoff handoff-check
+         checks handoff
+	$(MAKE) handoff-check
 
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release

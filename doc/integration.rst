@@ -9,11 +9,11 @@ configured through a slow register port on the east edge. These notes say
 what the chip must provide and what it receives. The behaviour at the ports
 is specified in the Interface, and the block's design in the Plan.
 
-The views below come from the layouts that ``make layout`` builds at commit
-2a607c5 (run r16), rebuilt byte for byte at c43f650. Both levels pass
-sign-off in both revisions (runs r22 and r25 for the base revision, r24 and
-r26 for the change order). In the top's comparison with the RTL, two front
-end units rest on random runs rather than a full proof (see the README).
+These notes describe release 1.1. Its partitions are those of release 1.0
+(run r16 for the base revision, r24 for the change order, rebuilt byte for
+byte in the release run r34), and its top is the top of release 1.0 after the
+front-end ECO of run r39, which leaves macros, pins, power grid and clock
+tree as they were. The partitions of both revisions passed sign-off in r34.
 Timing through the SRAMs rests on their typical-only views and is an
 estimate.
 
@@ -38,9 +38,10 @@ Pins
 ----
 
 Every signal pin lies on the west or east edge, next to the spine. The table
-is the summary that ``scripts/pin_order.py`` writes from the final DEF of r16
-(``build/handoff/atacamite_tiu/pins_summary.txt``, DEF sha256 c804f6d25d97).
-Positions count from the die's lower edge.
+is the summary that ``scripts/pin_order.py`` writes from the top's final DEF
+of r39 (``build/handoff/atacamite_tiu_1_1/pins_summary.txt``, DEF sha256
+c802471c6704). It is the same as for the DEF of release 1.0, since the ECO
+keeps the pins. Positions count from the die's lower edge.
 
 ===== ===== ====== ======= ================= ============== ==================
 Edge  Pins  Inputs Outputs From, to (um)     Span (um)      Layers
@@ -101,9 +102,10 @@ Ports                               Clock    func (ps)    shift (ps)
 Every hold budget (``-min``) is 0. Every input is driven by a
 ``BUFx2_ASAP7_75t_L`` and every output sees 4 fF, and the chip must stay
 within those. ``scan_en`` has no budget, because case analysis holds it at
-0 in func and at 1 in shift. The reference pins are
-``u_intake.accept_valid_q[0]$_SDFF_PP0_/CLK`` for ``clk`` and
-``u_reg_port.wdata_q[12]$_DFFE_PP_/CLK`` for ``reg_clk``.
+0 in func and at 1 in shift. In the constraints of release 1.1 the reference
+pins are ``u_mem_arbiter.g_queue[4].g_entry[1].entry_q[60]$_DFF_P_/CLK`` for
+``clk`` and ``u_reg_port.rdata_q[13]$_DFFE_PP_/CLK`` for ``reg_clk``, the
+registers nearest the mean arrival at SS.
 
 Every input goes straight to a register at the edge and every output comes
 straight from one. The scan ports are the exception, because ``scan_en``
@@ -121,10 +123,11 @@ Clocks
 
 The chip's tree must bring its registers that face the block to the block's
 insertion delay. These are the latencies from each clock pin, midway between
-early and late arrival, in ``build/atacamite_tiu/reports/clock_route.txt`` of
-r16, measured with the ``BUFx2_ASAP7_75t_L`` that the constraints put on
-each clock pin. The first column counts the top's own flops, the second
-those of them that meet a data port.
+early and late arrival, in the ECO's timing reports of run r39
+(``build/front_end_eco/atacamite_tiu/reports/eco_clock_final_func_SS.txt``
+and ``_FF.txt``), measured with the ``BUFx2_ASAP7_75t_L`` that the
+constraints put on each clock pin. The first column counts the top's own
+flops, the second those of them that meet a data port.
 
 =========== ====== ============================== ===============================
 Clock       Corner Top registers, mean (range)    Port registers, mean (range)
@@ -136,13 +139,45 @@ Clock       Corner Top registers, mean (range)    Port registers, mean (range)
 =========== ====== ============================== ===============================
 
 The counts are 10,196 ``clk`` flops (373 on port paths) and 83 ``reg_clk``
-flops (78 on port paths). The partitions' flops sit behind each partition's
-own insertion delay, which the top's tree balances: in the same report the
-top's flops next to each partition lie from -47.6 to -2.3 ps at SS from that
-partition's clock pin plus the insertion in its view. The budgets count from
-the first column. The Liberty views carry the minimum and maximum clock tree paths
-against the clock pin's slew, without the driving cell, so a chip tool that
-reads them needs no figure from this table.
+flops (78 on port paths). The budgets count from the first column. The
+Liberty views carry the minimum and maximum clock tree paths against the clock
+pin's slew, without the driving cell, so a chip tool that reads them needs no
+figure from this table. Every figure here and below is the same as in
+release 1.0 (``eco_clock_base_func_SS.txt`` and ``_FF.txt`` of r39), because
+the ECO leaves the clock tree as it was.
+
+Partition clock pins
+~~~~~~~~~~~~~~~~~~~~
+
+Each partition's flops sit behind its own clock pin and tree. The table gives,
+from the same reports of r39, the latency at each partition's clock pin, that
+plus the insertion delay in the partition's Liberty view (midway between its
+minimum and maximum, at the slew on the pin), and the mean latency of the
+top's flops that meet the partition's data pins, counted from that sum. Each
+partition has 753 such flops.
+
+========= ======== ============== ============ ======== ============== ============
+Partition SS pin   SS pin + view  SS top flops FF pin   FF pin + view  FF top flops
+========= ======== ============== ============ ======== ============== ============
+u_pair0   378.3 ps 577.3 ps       -40.1 ps     258.5 ps 382.1 ps       -48.2 ps
+u_pair1   384.8 ps 584.0 ps       -47.6 ps     264.4 ps 388.1 ps       -55.3 ps
+u_pair2   349.6 ps 548.6 ps       -11.4 ps     235.1 ps 358.7 ps       -24.4 ps
+u_pair3   344.2 ps 543.1 ps       -5.2 ps      229.9 ps 353.4 ps       -18.9 ps
+u_pair4   378.2 ps 577.2 ps       -38.5 ps     258.4 ps 382.0 ps       -47.2 ps
+u_pair5   384.8 ps 583.9 ps       -47.1 ps     264.4 ps 388.1 ps       -54.5 ps
+u_pair6   349.3 ps 548.2 ps       -6.2 ps      234.8 ps 358.4 ps       -20.4 ps
+u_pair7   344.2 ps 543.1 ps       -2.3 ps      229.9 ps 353.5 ps       -16.0 ps
+========= ======== ============== ============ ======== ============== ============
+
+The clock pins' latencies spread over 40.6 ps at SS (344.2 to 384.8 ps) and
+34.5 ps at FF (229.9 to 264.4 ps). The top's flops next to every partition
+are clocked at about the mean of the top's registers, so they run early
+against that partition's own flops, by up to 47.6 ps at SS and 55.3 ps at FF
+(``u_pair1``). A chip flow that times the block from its netlist with the
+partitions' views must allow for both. The early arrival takes hold margin
+from the paths into a partition and setup margin from the paths out of it.
+The block's sign-off and its own flat timing check cover these paths, and
+the top's Liberty views carry them inside their arcs.
 
 Resets
 ------
@@ -247,62 +282,172 @@ chains of these layouts and read them out as expected
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both levels of both revisions from the
-finished layouts in ``build/`` and fails if any view is missing or empty:
-the base revision's under ``build/handoff/L/``, the change order's under
-``build/handoff/change_order/L/``. They are not committed.
+``make handoff`` builds the views of the four levels of release 1.1 from the
+finished layouts in ``build/``, and fails if any view is missing or empty.
+Each level has a folder under ``build/handoff/`` named after its sign-off
+configuration. The views are not committed.
+
+========================= ==========================================================
+Folder                    Level
+========================= ==========================================================
+``tiu_lane_pair``         partition, base revision
+``tiu_lane_pair_eco``     partition, change order
+``atacamite_tiu_1_1``     top after the front-end ECO, with the base partitions
+``atacamite_tiu_1_1_eco`` the same top with the change order's partitions
+========================= ==========================================================
+
+In each folder ``D`` stands for the design, ``tiu_lane_pair`` or
+``atacamite_tiu``:
 
 ==================================== ==============================================
-File under ``build/handoff/L/``      Content
+File                                 Content
 ==================================== ==============================================
-``L.gds``                            the final GDS, partitions merged in at the top
-``L.lef``                            outline, pins and obstructions
-``L_SS.lib``, ``_TT``, ``_FF``       Liberty timing model, one corner a session
-``L.v``                              the final netlist, partitions as instances
-``L_SS.spef``, ``_TT``, ``_FF``      parasitics of the level's own wires
-``L_func.sdc``, ``L_shift.sdc``      constraints of each mode, standing alone
+``D.gds``                            the final GDS, partitions merged in at a top
+``D.lef``                            outline, pins and obstructions
+``D_SS.lib``, ``_TT``, ``_FF``       Liberty timing model of each corner
+``D.v``                              the final netlist, partitions as instances
+``D_SS.spef``, ``_TT``, ``_FF``      parasitics of the level's own wires
+``D_func.sdc``, ``D_shift.sdc``      constraints of each mode, standing alone
 ``pins.csv``, ``pins_summary.txt``   pin order and the summary per edge
 ==================================== ==============================================
 
-``L`` is ``atacamite_tiu`` or ``tiu_lane_pair``. A few points about them:
+Every view is keyed on the content of its inputs, as the layout stages are,
+so a second ``make handoff`` on the same layouts copies and writes nothing.
+Stamps and logs stay in ``build/handoff/work/``. A few points about the views:
 
 * The kit's SRAMs have no layout of their own, so the GDS holds them as empty
-  cells of their LEF outline.
-* The partition's LEF is the abstract that the top was laid out against. It
-  leaves the top's reserved M6 bands open. The top's LEF is written the same
-  way, with no band.
-* Each Liberty view is written in a session of its own corner, from the
-  flow's constraints (``flow.sdc``) without any driving cell, so that its
-  arcs do not count the chip's clock driver. Those constraints leave
-  ``scan_en`` free, so the view carries its setup arcs too. The top's views
-  give no arc to ``in_instr[31:28]``, which intake ignores, nor to
-  ``mem_req_data[127:81]``, which are tied to 0.
-* Each corner's SPEF is extracted as the flow's final stage extracts. The
-  kit has one set of extraction rules, so the three corners carry the same
-  wires.
-* Each SDC is the mode's constraints read on the extracted layout with the
-  clock tree built, and written back. It sources no file and names no
-  folder of this machine, and every budget in it is a number. It keeps every exception but not its comment, so
-  the reasons are in the committed constraints.
+  cells of their LEF outline. Each top's GDS has the partitions of its
+  revision merged in.
+* A partition's LEF and Liberty views are copies of its abstract, which the
+  top's sign-off of the same revision reads. The LEF leaves the top's
+  reserved M6 bands open. The top's LEF is written from its final layout in the same way,
+  with no band, and serves both tops.
+* A top's Liberty view is written in a session of its own corner, from the
+  flow's constraints (``flow.sdc``) without any driving cell, so that its arcs
+  do not count the chip's clock driver, and with its revision's partition
+  views. Those constraints leave ``scan_en`` free, so the view carries its
+  setup arcs too. The top's views give no arc to ``in_instr[31:28]``, which
+  intake ignores, nor to ``mem_req_data[127:81]``, which are tied to 0.
+* The SPEF is the final layout's own extraction. The kit has one set of
+  extraction rules, so the three corners carry the same file.
+* Each SDC is the mode's constraints read on the extracted layout at SS with
+  the clock tree built, and written back. It sources no file and names no
+  folder of this machine, and every budget in it is a number against its
+  reference pin. It keeps every exception but not its comment, so the
+  reasons are in the committed constraints. The reference pin is the
+  register nearest the mean arrival at SS, and lies a little off the mean at
+  TT and FF (2.4 ps at FF on the partition of r34).
+
+Hand-off check
+--------------
+
+``make handoff-check`` reads each level's views as an integrator would and
+compares them with sign-off's report of the same layout
+(``build/signoff/<level>/report.json``). It fails on a missing view, report,
+figure or timing result, and on any line of the LEF, the pin order or a
+timing result that it cannot read. For each level it checks:
+
+* that the views are all there and belong to the level (GDS header, netlist
+  module, Liberty library of each corner and its cell, SPEF design), and that
+  no SDC reads another file;
+* that sign-off judged the same layout, by the DEF's sha256 in the report;
+* the timing of each mode and corner in a session of the layout tool
+  (``scripts/handoff_timing.tcl``) on the handed-off netlist, SPEF and SDC
+  with the kit's Liberty, and at a top also the partition's handed-off LEF
+  and Liberty of the same revision, and no file of sign-off's. Every loaded
+  net must carry parasitics;
+* that the LEF's pins have the final DEF's names, directions, uses, layers and
+  shapes, and its size the die's;
+* that ``pins.csv`` lists every signal pin of the LEF once, with its
+  direction, layers, centre and edge, in order along the edge.
+
+Sign-off reports the worst setup and hold slack of each mode and corner
+(``setup_slack_<mode>_<corner>_ns``, ``hold_slack_...``), each over every
+check of its kind, ports included, and the mean clock arrival at the
+registers (``clock_arrival_<clock>_<mode>_<corner>_ns``) from which its
+budgets count. The check's worst slack must lie within these bounds of
+sign-off's:
+
+* 4% of the path's delay from startpoint to endpoint, and 3 ps more for the
+  clock skew that even the shortest path sees, either way. The two do not
+  share the extraction, since the handed-off SPEF is the layout tool's own
+  and sign-off extracts the layout again with its own via resistances (10%
+  less wire capacitance on the partition of r34). Nor do they share the
+  timer's delay calculation. Both differences grow with the length of a
+  path. The worst path of the change order's partition at SS (712 ps) comes
+  out 21.5 ps lower here, 13.9 ps of it from the extraction and 7.6 ps from
+  the timer.
+* plus the distance between the arrival at the SDC's reference pin here and
+  sign-off's mean arrival at that corner. Sign-off chooses its reference
+  register again at every corner, on clock wires of its own extraction (its
+  mean arrival of ``clk`` at the top is 10 to 12 ps later than here).
+* plus, on the low side, the reference pin's window from early to late
+  arrival when the worst path ends at an output port. The layout tool times
+  the capture at an output from the reference pin's early arrival for setup
+  and its late one for hold, and sign-off's timer the other way round, so
+  such a path comes out lower here by up to that window (39 ps at SS and
+  20 ps at FF on the partition of r34). Paths from the inputs are timed
+  alike by both.
+
+Uncertainty, derates, loads, drivers and case analysis are the same in both,
+as the SDC carries them. An SDC without its uncertainties or derates raises
+the partition's hold or setup slacks here above sign-off's by more than these
+bounds.
+
+Against sign-off's timing of the same layouts, the check gave these worst
+slacks here and at sign-off, for the partitions of r34 in both revisions and
+the top of r39 with the base partitions:
+
+================== ============ ==================== ==============
+Level              Mode, corner Setup (ps)           Hold (ps)
+================== ============ ==================== ==============
+base partition     func SS      +28.2, +36.2         +23.4, +25.2
+                   func TT      +196.3, +219.3 (o)   +16.7, +16.7
+                   func FF      +240.8, +259.6 (o)   +8.7, +7.8
+                   shift SS     +5705.9, +5739.7 (o) +23.4, +25.2
+change order's     func SS      +14.7, +36.2         +23.4, +25.2
+partition          func TT      +198.6, +219.3 (o)   +16.7, +16.7
+                   func FF      +245.4, +259.8 (o)   +8.7, +7.8
+                   shift SS     +5705.9, +5739.2 (o) +23.4, +25.2
+top                func SS      +23.3, +30.1         +25.8, +24.2
+                   func TT      +153.7, +152.6       +14.4, +13.2
+                   func FF      +207.6, +206.7       +7.5, +7.0
+                   shift SS     +622.4, +625.5       +25.8, +24.2
+================== ============ ==================== ==============
+
+(o) marks a worst path that ends at an output port (``scan_out``). Shift at
+TT and FF, left out here, agrees as closely. Each level's full result stands
+in ``build/handoff/work/<level>/check.txt``. The top with the change
+order's partitions gave the same figures as the top with the base
+partitions, here and at sign-off.
+
+``make handoff-selftest`` runs the check on a level of three flops in
+``tests/cases/handoff_check/``, first as it should be and then with one bad
+input at a time, each of which must fail with its own message: a sign-off
+slack below the hand-off's by 30 ps, a figure missing from the report, a
+report of another layout, a timing result with a line the check cannot read,
+a missing timing result, a loaded net without parasitics, a LEF pin moved, a
+LEF pin of the wrong direction, a LEF statement the check cannot read, a pin
+order on another layer, a Liberty view of another corner, an SDC that sources
+a file, a missing Liberty view and a GDS that is not one.
 
 Revisions
 ---------
 
-Two revisions are delivered, the base and the change order. They differ only
-in the bank arbiters' priority term inside the partitions: under the change,
-write-back wins a bank only when two or more write-backs wait, and otherwise
-the oldest collector read wins (``eco/bank_priority.patch``). Ports, outline,
-pins, power grid and clock tree are frozen, so the LEF, the pin table and the
-budgets hold for both, and the top's netlist and SPEF do not change. The
-partition's GDS, netlist and SPEF change, and the top's merged GDS with them.
-The change sits behind the partitions' pin registers. The change order's
-views, built by ``make handoff`` on the layouts of record (3 min 32 s), bear
-this out: its partition's Liberty views have the same 409 pins and 813
-timing arcs as the base revision's at SS and FF, and the pin tables
-(``pins.csv``) of both levels are the same file in both revisions. The
-change order's top views are written from the base top's database with the
-changed partition's timing views; its netlist, LEF and SPEF are the base
-revision's.
+Release 1.1 delivers two revisions, the base and the change order. They
+differ only in the bank arbiters' priority term inside the partitions: under
+the change, write-back wins a bank only when two or more write-backs wait,
+and otherwise the oldest collector read wins (``eco/bank_priority.patch``).
+Both tops carry the front-end ECO of release 1.1 (``eco/front_end.patch``),
+which changes no port. Ports, outline, pins, power grid and clock tree are
+frozen, so the LEF, the pin table and the budgets hold for both revisions,
+and the top's netlist, SPEF and SDC are the same file in both. The
+partition's GDS, netlist, SPEF and Liberty change, and so do the top's merged
+GDS and its Liberty views. The change sits behind the partitions' pin
+registers. The views built on the layouts of r34 and r39 bear this out: the
+change order's partition Liberty views have the same 409 pins and 813 timing
+arcs as the base revision's at every corner, and the pin tables
+(``pins.csv``) of both levels are the same file in both revisions.
 
 Size parameter
 --------------

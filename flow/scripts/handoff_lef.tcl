@@ -1,11 +1,10 @@
 set load_stage final
 source $::env(FLOW_DIR)/scripts/load.tcl
-set design $::env(DESIGN_NAME)
-set handoff_dir $::env(HANDOFF_DIR)
+set lef_file $::env(HANDOFF_LEF_OUT)
 
 # LEF
 # Every used layer is closed over the block, as for the partition's abstract.
-set raw_lef $handoff_dir/${design}_raw.lef
+set raw_lef $lef_file.raw
 write_abstract_lef -bloat_occupied_layers $raw_lef
 
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -18,7 +17,7 @@ set height [expr {[$die dy] / double($dbu)}]
 set lef_in [open $raw_lef]
 set lef_lines [split [read $lef_in] "\n"]
 close $lef_in
-set lef_out [open $handoff_dir/$design.lef w]
+set lef_out [open $lef_file w]
 set in_obs 0
 foreach line $lef_lines {
   if {[regexp {^\s*SIZE } $line]} {

@@ -1,7 +1,6 @@
 set load_stage final
 source $::env(FLOW_DIR)/scripts/load.tcl
-set design $::env(DESIGN_NAME)
-set spef $::env(HANDOFF_DIR)/${design}_$::env(CORNER).spef
+set spef $::env(HANDOFF_SPEF)
 
 # The budgets count from the mean arrival of the built tree, so the mode's
 # constraints are read on the extracted layout and written back with every
