@@ -28,8 +28,9 @@ checks: check-reset-x check-reset-x-netlist check-vt check-util check-scan check
 
 # FOUR-STATE RESET
 # The RTL of both releases, and the netlist of release 1.1.
-check-reset-x: $(TOP_RTL_LIST)
+check-reset-x:
 	$(PYTHON) scripts/reset_x_check.py --work $(CHECKS_DIR)/reset_x
+	$(MAKE) --no-print-directory $(TOP_RTL_LIST)
 	$(PYTHON) scripts/reset_x_check.py --work $(CHECKS_DIR)/reset_x_1_1 \
 	  --rtl $$(sed -e 's/[#].*//' -e 's|//.*||' $(TOP_RTL_LIST)) rtl/sim/*.sv
 
