@@ -16,6 +16,42 @@ atacamite_tiu,setup_slack_ns,0.030097
 atacamite_tiu,synth_cells,28939
 atacamite_tiu,timed_endpoints,45952
 atacamite_tiu,wire_length_um,734023
+atacamite_tiu_1_1,bench_combined_thread_ops_per_cycle,16
+atacamite_tiu_1_1,bench_combined_uniform_ops_per_cycle,0.938
+atacamite_tiu_1_1,bench_thread_ops_per_cycle,16
+atacamite_tiu_1_1,bench_uniform_ops_per_cycle,1
+atacamite_tiu_1_1,cell_area_um2,7085.82
+atacamite_tiu_1_1,core_area_um2,20156.6
+atacamite_tiu_1_1,die_area_um2,186540
+atacamite_tiu_1_1,eco_cells,1
+atacamite_tiu_1_1,excepted_endpoints,304
+atacamite_tiu_1_1,exceptions,6
+atacamite_tiu_1_1,hold_slack_ns,0.007033
+atacamite_tiu_1_1,max_delays_ns,0.909
+atacamite_tiu_1_1,period_ns,0.909
+atacamite_tiu_1_1,power_mw,410.609
+atacamite_tiu_1_1,setup_slack_ns,0.030097
+atacamite_tiu_1_1,synth_cells,29035
+atacamite_tiu_1_1,timed_endpoints,45952
+atacamite_tiu_1_1,wire_length_um,734024
+atacamite_tiu_1_1_eco,bench_combined_thread_ops_per_cycle,16
+atacamite_tiu_1_1_eco,bench_combined_uniform_ops_per_cycle,0.938
+atacamite_tiu_1_1_eco,bench_thread_ops_per_cycle,16
+atacamite_tiu_1_1_eco,bench_uniform_ops_per_cycle,1
+atacamite_tiu_1_1_eco,cell_area_um2,7085.82
+atacamite_tiu_1_1_eco,core_area_um2,20156.6
+atacamite_tiu_1_1_eco,die_area_um2,186540
+atacamite_tiu_1_1_eco,eco_cells,1
+atacamite_tiu_1_1_eco,excepted_endpoints,304
+atacamite_tiu_1_1_eco,exceptions,6
+atacamite_tiu_1_1_eco,hold_slack_ns,0.007033
+atacamite_tiu_1_1_eco,max_delays_ns,0.909
+atacamite_tiu_1_1_eco,period_ns,0.909
+atacamite_tiu_1_1_eco,power_mw,410.566
+atacamite_tiu_1_1_eco,setup_slack_ns,0.030097
+atacamite_tiu_1_1_eco,synth_cells,29035
+atacamite_tiu_1_1_eco,timed_endpoints,45952
+atacamite_tiu_1_1_eco,wire_length_um,734024
 atacamite_tiu_eco,bench_combined_thread_ops_per_cycle,16
 atacamite_tiu_eco,bench_combined_uniform_ops_per_cycle,0.938
 atacamite_tiu_eco,bench_thread_ops_per_cycle,16
