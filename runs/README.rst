@@ -323,3 +323,8 @@ Records
   empty build folder at a85b38b and d401da9 (SIGNOFF PASS at all four
   levels, every own check), the RTL fix for the top's rtl check not taken,
   partition drc over 28 seeds, and CI.
+* ``r38_r45_release_1_1.rst``: release 1.1: release 1.0's layouts rebuilt,
+  the front-end ECO on the routed top (one cell), the whole sign-off of the
+  four levels with ``--record``, drc over further seeds at both levels, the
+  hand-off views and their check, ``make release`` from a clean clone, and
+  CI.

@@ -10,15 +10,24 @@ own instruction buffer and a two-bank register file in SRAM. A slow register
 port on its own clock sets the skew window, the lane-to-group map and the
 measurement counters.
 
-Two revisions are delivered. The base revision is the frozen design. The
-change order (`eco/bank_priority.patch`) changes only the bank arbiters'
-priority inside the partitions: write-back wins a bank only when two or more
-write-backs wait, and otherwise the oldest collector read wins. It is built
-as a scripted ECO on the base revision's routed partition.
+Two revisions of the partition are delivered. The base revision is the
+frozen design. The change order (`eco/bank_priority.patch`) changes only the
+bank arbiters' priority inside the partitions: write-back wins a bank only
+when two or more write-backs wait, and otherwise the oldest collector read
+wins. It is built as a scripted ECO on the base revision's routed partition.
+
+Release 1.1 changes the front end's RTL (`eco/front_end.patch`) and takes
+the change into the routed top of release 1.0 by a scripted functional ECO,
+with the partitions, clock tree and power grid as released. It packs two bit
+arrays so that sign-off's register match proves the whole top, keeps the
+memory arbiter's queue reads within their six entries, resets the broadcast
+group, and writes the start count as a sum tree. The ECO adds one cell. The
+top of release 1.1 is delivered with either revision of the partition.
 
 ![Top level after routing](doc/images/atacamite_tiu_final.png)
 
-The routed top level (commit 2a607c5, run r16): eight partitions in two
+The routed top level (commit 2a607c5, run r16; release 1.1's ECO adds one
+cell to it): eight partitions in two
 rows, the north row R0 and the south row MX, each with its register banks,
 instruction buffers (blue) and bank channels (orange), and its signal pins
 (red) on the edge that faces the 30.24 um spine. The spine holds the front
@@ -29,128 +38,126 @@ both from the final layouts.
 ## Targets and results
 
 The table is kept true to the latest measured run; `runs/README.rst` has
-every run and its record (`runs/r31_r37_clean_release.rst` for the release
-run, `runs/r22_r30_signoff_and_release.rst` and
-`runs/r14_r21_closure_and_change_order.rst` for the runs before). The
-layouts are r16's: `make release` rebuilt them at d401da9 from an empty
-build folder (run r34), and their final DEFs came out byte for byte the
-same; r34's four sign-off runs gave every sign-off figure below equal to
-the earlier runs named.
+every run and its record (`runs/r38_r45_release_1_1.rst` for release 1.1,
+`runs/r31_r37_clean_release.rst` for release 1.0 and the records before it).
+The partitions' layouts are r16's, rebuilt byte for byte; the top is release
+1.0's routed top with the front-end ECO. The figures are those of the
+sign-off runs of r40 (761de6f). `make release` from a clean clone at
+9ecb94a (r44) was still running when this table was written. Where the two revisions of the partition
+give one figure, one is written.
 
-| Target | Specification | Measured, base revision | Commit, run |
-|---|---|---|---|
-| Lane thread-operations a cycle | 16 | 16.000 (both revisions) | c43f650 r22, 1e10154 r24 (sign-off bench, workload run) |
-| Uniform instructions a cycle | 1 | 1.000 (both revisions) | c43f650 r22, 1e10154 r24 |
-| Partition cells (planned) | 36,000 | 34,815 synthesized, 42,394 placed (no taps or fill) | 2a607c5 r16 |
-| Top cells (planned) | 30,000 | 28,947 synthesized, 41,031 placed | 2a607c5 r16 |
-| Block cells (estimate about 318,000) | | 307,467 synthesized, 380,183 placed: 8 x 42,394 + 41,031 | 2a607c5 r16 |
-| Partition outline, utilization | 1.4:1, starting at 62%; at most 17,663 um2 | 157.248 x 112.320 um, 17,662 um2, 62.2% | c43f650 r22 |
-| Top outline | at most 186,541 um2 | 678.672 x 274.86 um, 186,540 um2 | 1e10154 r25 |
-| Setup and hold, partition, every mode and corner, extracted | met at 909 ps | setup +36.2 ps, hold +7.8 ps (both revisions) | c43f650 r22, 1e10154 r24 |
-| Setup and hold, top, every mode and corner, extracted | met at 909 ps | setup +30.1 ps, hold +7.0 ps (r13: -7.4 ps and +7.8 ps) | 1e10154 r25 |
-| Flat timing across the levels (own check) | met | SS setup +30.1 ps, hold +24.1 ps; FF setup +204.0 ps, hold +7.0 ps | 1e10154 r27 |
-| Static IR drop | 0.7% partition, 2.3% top | 0.427% VDD, 0.367% VSS partition; 1.99% VDD and 2.03% VSS top, fed under the bump pads, with the partitions' power | c43f650 r22, 1e10154 r25 |
-| DRC and LVS | clean | clean at both levels; drc reads sampled windows: 39 of 192 partition windows a run (168 over 28 seeds), 381 of 1,904 at the top (one seed) | d401da9 r34, r35 |
-| Power at TT, workload run | none set | 50.0 mW a partition (39.6 mW in SRAMs); 410.6 mW for the block, eight partitions of 50.02 mW included | c43f650 r22, 1e10154 r25 |
-| Coverage, lines and branches | at least 90% | 100% and 100% at both levels | r22, r25 |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 26 and 18 partition (both revisions); 28 and 18 top | r22, r24, r25 |
-| SLVT share of cells | at most 28% a level | 2.1% partition, 21.6% top (routed, own check) | 1e10154 r27 |
-| Scan chains | at most about 1,500 flops, one clock domain | 1,346 to 1,347 partition, 83 to 1,275 top, each on one clock; shifted through every chain (own check) | 1e10154 r27 |
-| Hold buffers a register | | 0.46 partition, 0.25 top (15,854 at the top, 1.54 a register, in r13) | 2a607c5 r16 |
-| No partition wire on the top's M6 bands | none | none, both revisions (own check, in `make checks`) | d401da9 r34 |
-| CI run time | well inside 180 min, aim 30 | 18 min 19 s, beside the end of a sign-off run (25 min 50 s on an idle machine at 7b2f607, r21) | d401da9 r37 |
-| Change order: cells added or moved | at most 250 a partition | 23 added, 0 moved (12 removed, 4 resized) | 1e10154 r24 |
-| Change order: partition signed off | SIGNOFF PASS | SIGNOFF PASS, 30 checks: setup +36.2 ps, hold +7.8 ps, frozen 7 of 7 | 1e10154 r24 |
-| Change order: top signed off | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +30.1 ps, hold +7.0 ps, 410.6 mW, drop 1.99% / 2.03% | 1e10154 r26 |
-| Release 1.0 (`make release`: `make signoff` with `--release`, from an empty build folder) | SIGNOFF PASS at every level, every own check | SIGNOFF PASS at all four levels (29, 30, 30 and 30 checks), every own check passed, in 1 h 38 min | d401da9 r34 |
+| Target | Specification | Release 1.1, base partition | Release 1.1, change order's partition | Commit, run |
+|---|---|---|---|---|
+| Lane thread-operations a cycle | 16 | 16.000 | 16.000 | 761de6f r40 (sign-off bench, workload run) |
+| Uniform instructions a cycle | 1 | 1.000 | 1.000 | 761de6f r40 |
+| Partition cells (planned) | 36,000 | 34,815 synthesized, 42,445 placed | 35,116 synthesized, 42,456 placed | 761de6f r40 |
+| Top cells (planned) | 30,000 | 29,035 synthesized (patched RTL), 41,105 placed | same top | 761de6f r40 |
+| Block cells (estimate about 318,000) | | 307,425 logic cells (8 x 34,806 + 28,977), 380,665 placed (8 x 42,445 + 41,105) | 309,833 logic cells, 380,753 placed | 761de6f r40 |
+| Partition outline, utilization | 1.4:1, starting at 62%; at most 17,663 um2 | 157.248 x 112.320 um, 17,662 um2, 62.2% | same | c43f650 r22 |
+| Top outline | at most 186,541 um2 | 678.672 x 274.86 um, 186,540 um2 | same | 761de6f r40 |
+| Setup and hold, partition, every mode and corner, extracted | met at 909 ps | setup +36.25 ps, hold +7.83 ps | setup +36.19 ps, hold +7.83 ps | 761de6f r40 |
+| Setup and hold, top, every mode and corner, extracted | met at 909 ps | setup +30.10 ps, hold +7.03 ps (release 1.0: the same) | setup +30.10 ps, hold +7.03 ps | 761de6f r40 |
+| Flat timing across the levels (own check) | met | SS setup +30.1 ps, hold +24.1 ps; FF setup +204.0 ps, hold +7.0 ps | not run | 761de6f r40 |
+| Static IR drop | 0.7% partition, 2.3% top | 0.427% VDD, 0.367% VSS partition; 1.99% VDD, 2.03% VSS top | the same | 761de6f r40 |
+| DRC and LVS | clean | clean at every level; drc reads sampled windows (see Status) | clean | 761de6f r40, r41, r42 |
+| Power at TT, workload run | none set | 50.02 mW a partition; 410.61 mW for the block | 50.01 mW a partition; 410.57 mW for the block | 761de6f r40 |
+| Coverage, lines and branches | at least 90% | 100% and 100% at both levels | 100% and 100% | 761de6f r40 |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | partition 26 and 18; top 28 and 18 | partition 26 and 19 | 761de6f r40 |
+| Top's register match against the RTL | proved | 10,279 of 10,279 next states and 2,160 of 2,160 partition inputs proved, no `[[retimed]]` entry (release 1.0: 278 of 24,483 compare points on random cycles) | the same top | 761de6f r40 |
+| SLVT share of cells | at most 28% a level | 2.1% partition, 21.6% top (own check) | | 761de6f r40 |
+| Scan chains | at most about 1,500 flops, one clock domain | 1,346 to 1,347 partition, 83 to 1,275 top; shifted through all 8 and 73 chains (own check) | | 761de6f r40 |
+| No partition wire on the top's M6 bands | none | none | none | 761de6f r40 (own check) |
+| CI run time | well inside 180 min, aim 30 | 28 min 43 s from a clean clone with an empty HOME, beside a sign-off run and two drc runs | | 7fa3388 r45 |
+| Change order: cells added or moved | at most 250 a partition | | 23 added, 0 moved (12 removed, 4 resized) | 761de6f r40 |
+| Front-end ECO: cells added or moved | at most 250 | 1 added, 0 moved, none removed or resized; frozen 6 of 6 | the same; frozen 6 of 6 | 761de6f r40 |
+| Front-end ECO: clock spread and port-register skew, before and after | a few ps at most | 38.8 and 23.2 ps at SS before and after (no change) | same top | f1b63c5 r39 |
+| Front-end ECO: netlist equal to the patched RTL | proved | EQUIVALENT, every unknown of the RTL matched | same top | f1b63c5 r39, 7fa3388 r45 |
+| Hand-off views read in timing by an integrator (own check) | agree with sign-off | PASS at all four levels (23 items each); the largest setup difference is 21.5 ps, on the change order's bank path, within its allowance of 32.6 ps | | 306a00d r43 |
+| Release 1.1 (`make release` from an empty build folder) | SIGNOFF PASS at every level, every own check, the hand-off check | all four levels SIGNOFF PASS in r40 (without the release bars, one level at a time); the release run r44 was still running | | 761de6f r40, 9ecb94a r44 |
 
 ## Status
 
-Release 1.0 is commit d401da9. At that commit `make release` (the whole
-`make signoff` with sign-off's release bars at every level) from an empty
-build folder built both revisions, the change order's ECO included, and
-said SIGNOFF PASS with `--release` at every level, then passed every own
-check (run r34, 5,907 s; r33 at a85b38b gave the same):
+Release 1.1 is proposed as commit 9ecb94a. It changes from release 1.0
+(d401da9):
 
-* Partition, base: SIGNOFF PASS, 29 checks.
-* Top, base: SIGNOFF PASS, 30 checks, levels and record included.
-* Partition, change order: SIGNOFF PASS, 30 checks, with the frozen check
-  against the base layout (7 of 7) and 23 cells added, none moved.
-* Top, change order: SIGNOFF PASS, 30 checks.
+* The front end's RTL, by `eco/front_end.patch` (the plan, Release 1.1):
+  two bit arrays packed, the memory arbiter's queue reads kept within their
+  six entries, the broadcast group reset, the start count written as a sum
+  tree. Nothing changes at the ports or in the registers of the interface.
+* The top is release 1.0's routed top with a scripted functional ECO
+  (`make front-end-eco`): one cell added, none moved, the partitions, clock
+  tree, power grid and scan chains as released. Setup, hold, the clock
+  spread and the port registers' skew are the same before and after (r39).
+* Its sign-off configurations (`signoff/atacamite_tiu_1_1.toml` and
+  `_eco`) carry a `[frozen]` table on release 1.0's top and no
+  `[[retimed]]` entry: the register match proves all 10,279 registers and
+  2,160 partition inputs. The equivalence checker proves the ECO netlist
+  equal to the patched RTL with every unknown of the RTL matched.
+* `make signoff` signs off the four levels of release 1.1, runs the own
+  checks on the new top, builds the hand-off views of every level and runs
+  the hand-off check; the tops of release 1.0 are signed off by `make
+  signoff-1.0`. The rules of the change order, the front-end ECO and the
+  hand-off are keyed on content.
+* The bench adds a queue that fills and wraps (`memory` case 5) and
+  broadcasts from the first `in_ready` after a reset (`resets` cases 10 to
+  13), and the four-state reset check reads the partitions' control inputs.
+  The review of the patch is row 34 of the design review.
 
-`signoff/pending` is empty. The project's own checks all pass on these
-layouts: reset X on RTL and netlists, SLVT share, scan shift through all 8
-and 73 chains, utilization and the bank channels (21.6% and 19.3% against
-the plan's 25%), flat timing across the hierarchy at both modes and
-corners, and the reserved M6 bands on both revisions' partitions.
+In r40 all four levels said SIGNOFF PASS (30, 30, 29 and 28 checks), and
+every own check and the hand-off check passed. `make release` from a clean
+clone at 9ecb94a (r44) was still running when this was written.
 
-What the sign-off leaves weaker, and what is open:
+`signoff/pending` is empty. What is open or weaker:
 
-* The top's rtl check does not prove two units. It found the next states of
-  870 registers in the cones of `u_uniformity` and `u_scalar` unequal to the
-  RTL (r17, r19), while the equivalence checker proves the whole netlist a
-  replacement for the RTL (with registers not paired one to one) and the
-  gate-level bench passes. The cause, found after the runs: sign-off's
-  reading numbers an unpacked array of bits (`pend_valid_q`,
-  `record_valid_q`) from the other end than synthesis names its registers,
-  so that registers of one name are different elements. Declaring those
-  arrays packed is the fix, not yet made (it needs a new top layout and new
-  runs). Both top configurations list the two units under `[[retimed]]`,
-  so that in r25 the check proved 7,367 of 7,389 compared
-  registers and 1,904 of 2,160 partition inputs, and left 2,890 registers,
-  the 22 undecided ones and 256 partition inputs to its 64 random runs of
-  20,000 cycles, which found no difference.
-* Flat timing now counts the port budgets from the top's own registers, as
-  the top's sign-off does (a1ddd0a); before that, read flat, the reference
-  landed inside a partition and 85 output ports missed hold at FF by up to
-  30.2 ps.
-* The partitions' clock pins spread 41 ps after routing (aim about 10), so
-  the front end's flops sit up to 48 ps (SS) and 55 ps (FF) early against
-  the western partitions. The trunk's trim is set on estimates; setting it
-  again on extracted latencies after the first detailed route is not done.
-* drc reads sampled windows: 39 of the partition's 192 a run (168 read
-  over 28 seeds, all clean; 24 never drawn, mapped in the record of r35) and
-  381 of the top's 1,904 (one seed).
-* The top's rtl check still lists `u_uniformity` and `u_scalar` under
-  `[[retimed]]` (278 of 24,483 compare points rest on random cycles). The
-  RTL fix (packing the two bit arrays) was laid out as r32 and not taken:
-  its new top netlist routed with twice the clock spread and 73% more hold
-  buffers, and its cause was not analysed.
-* `make handoff` was not run on the release build (it ran at a85b38b on
-  the same layouts; see the integration notes).
-* The sign-off bench's runs take 42 s together, over its guide of 40 s.
+* drc reads sampled windows. Over seven seeds the top's drc has read
+  1,117 of its 1,904 windows, short of the three quarters asked for;
+  the draw favours the spine, whose four rows are read whole, and rarely
+  falls on the die's edges (r41). The partition: 171 of 192 over
+  31 seeds (r42). Every run was clean.
+* Synthesis still warns (from power-up, on drawn inputs) that the cells give
+  unknowns where the RTL has a value, naming the broadcast group although it
+  is now reset (see `tools/README.rst`). The four-state reset check finds
+  every control output and partition input known from the eighth cycle of
+  reset on, on the RTL and the netlist.
+* The partitions' clock pins spread 40.6 ps at SS (aim about 10), and the
+  front end's flops sit up to 47.6 ps (SS) and 55.3 ps (FF) early against
+  the western partitions (integration notes). The ECO froze the tree, so
+  these are release 1.0's figures.
+* Timed by an integrator with the handed-off views, the change order's
+  partition shows +14.7 ps at SS against sign-off's +36.2 ps on its bank
+  path: the handed-off SPEF carries about 10% more wire capacitance than
+  sign-off's extraction (r43).
+* The review's weaknesses (design review, after row 34): the queue's choice
+  reads entry 0 for an unknown pointer, so RTL runs would hide a reset fault
+  on it; `record_valid_q` and `record_seq_q` are packed words written bit by
+  bit from many processes.
+* The flat timing check runs on the base partition only.
+* `u_mem_arbiter.credit_in_q` is not held at the west edge (22.5 ps at SS).
 * The SRAMs are black boxes in drc and lvs, with typical timing views only.
-* For `tiu_uniformity`, the change to descending packed rows was not proved
-  equal to the RTL before it by the equivalence checker (out of budget); the
-  argument is in the run record.
-* Synthesis warns of a read of `g_queue[0].entry_word` past its six entries
-  (`tiu_mem_arbiter.sv`, line 99), where the netlist may take any value and
-  simulation gives X. The read pointer resets to 0 and wraps after 5, so the
-  read is not reached from reset, but the RTL leaves it open. It also warns
-  that choices in `tiu_broadcast.sv` whose arms agree give X in the cells
-  from power-up where the RTL has a value, since their select has no reset.
-* `u_mem_arbiter.credit_in_q` is not held at the west edge (its reset gate
-  stops the floorplan's trace); its path has 22.5 ps at SS.
-* The GDS that sign-off judged in r15, r18 and r19 had timestamps; those
-  from 7ac3e87 on (r22 to r26) rebuild byte for byte.
+* The locked cell limits (72,000 and 60,000) are twice the statement's
+  planned 36,000 and 30,000; the project reports against the latter.
+* For `tiu_uniformity`, the change to descending packed rows (release 1.0)
+  was not proved equal to the RTL before it by the equivalence checker.
 
 The RTL is frozen at commit ee67d52 (see the plan, RTL freeze). The RTL
 changes since, each with its reason from a report: 3786ef7 (invariant
 assertions wait for the first reset), 41244ce and 2a607c5 (two register
-rows packed and declared descending, for sign-off's register comparison).
+rows packed and declared descending, for sign-off's register comparison),
+and the patches in `eco/`.
 
 ## Using it
 
 `make ci` is the test command, and `.ci/run` calls it from a clean checkout.
 It runs the own checks' self-tests; sign-off's source checks (lock, design
-JSON, testbench, mutants, coverage) at both levels beside the whole flow of
-both levels at full size through detailed routing, the ECO stage and GDS;
-then, side by side, a gate on each level's final reports (router DRC, slack
-at both corners, unrouted nets, supplies, macros, against `signoff/pending`),
-sign-off's early check on each placed layout, the floorplan and scan target
-check, the reserved-band check, the equivalence of each level's last netlist
-with the RTL, and the change order's ECO with its own checks. Each step
-prints its time.
+JSON, testbench, mutants, coverage) on the partition and on the top of
+release 1.1 beside the whole flow of both levels at full size through
+detailed routing, the ECO stage and GDS; then, side by side, a gate on each
+level's final reports (router DRC, slack at both corners, unrouted nets,
+supplies, macros, against `signoff/pending`), sign-off's early check on each
+placed layout, the floorplan and scan target check, the reserved-band check,
+the equivalence of each level's last netlist with the RTL, the change
+order's ECO with its own checks, and then the front-end ECO on the finished
+top with its equivalence proof. Each step prints its time.
 
 Other targets:
 
@@ -163,16 +170,24 @@ Other targets:
   synthesis, the ECO on the routed partition, its views, the bank-pin slack
   before and after, the supply-wiring check and the equivalence proof;
   `make change-order-top` the top of that revision.
-* `make signoff`: the layouts, the whole sign-off of the partition and the
-  top, then of both levels of the change order, and the own checks.
+* `make front-end-eco`: release 1.1's top: the patched RTL, its synthesis,
+  the ECO on release 1.0's routed top, timing and clock figures before and
+  after (`reports/eco_timing.txt`), the supply-wiring check, the equivalence
+  proof, and the same top with the change order's partitions.
+* `make signoff`: the layouts, the whole sign-off of the four levels of
+  release 1.1 one after another (partition, top, change order's partition,
+  its top), the own checks, the hand-off views and the hand-off check.
+  `make release` is the same with sign-off's release bars. `make
+  signoff-1.0` signs off release 1.0's tops.
 * `make checks`: the project's own checks (reset X on RTL and netlist, Vt
   mix, utilization and channel density, scan shift through every chain, flat
   timing, reserved bands); `make check-selftest` shows each failing on a bad
   input.
-* `make handoff`: the hand-off views of each level of both revisions (GDS,
+* `make handoff`: the hand-off views of the four levels of release 1.1 (GDS,
   LEF, netlist, Liberty and SPEF at SS, TT and FF, stand-alone SDC for each
-  mode, pin order) under `build/handoff` and `build/handoff/change_order`;
-  see `doc/integration.rst`.
+  mode, pin order) under `build/handoff/<level>`; `make handoff-check` reads
+  them in timing as an integrator would and compares them with sign-off's
+  reports; see `doc/integration.rst`.
 * `make pictures`: the layout pictures of both levels into `build/pictures`
   (`make pictures-doc` copies them to `doc/images`).
 * `make power-sources`: the feed points of both drop analyses, written from
@@ -199,4 +214,4 @@ make.
 | `scripts/` | the project's own checks |
 | `doc/` | the plan (specification), interface, integration notes, design review, verification plan, protocol models |
 | `runs/` | the run table and run records |
-| `eco/` | the change order's RTL patch |
+| `eco/` | the RTL patches of the change order and of release 1.1 |
