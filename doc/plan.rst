@@ -706,14 +706,15 @@ input is driven by a ``BUFx2_ASAP7_75t_L`` and every output sees 4 fF.
      - func
      - 2.25 ns on ``reg_clk`` (the specification's)
    * - ``rst_n``
-     - func
-     - 365 ps, as the intake on the same edge
+     - both
+     - 455 ps, the memory port's, since it meets one flop at the west edge
    * - ``scan_in``, ``scan_out``
      - func
-     - 0 ns, so the route to or from a chain end has the whole core period
-   * - ``rst_n``, ``scan_in``, ``scan_out``
+     - 100 ps, since the partitions leave 500 ps outside their own scan pins
+       and the route from the east edge takes most of it
+   * - ``scan_in``, ``scan_out``
      - shift
-     - 3.0 ns of the 10 ns period
+     - 2.5 ns of the 10 ns period, a quarter for the tester
 
 ``scan_en`` is held by case analysis in both modes.
 
