@@ -251,9 +251,27 @@ only). With the 168 windows that seeds 1 to 28 had read (the map of r35):
    seed 29: 39 windows on 39 cells, 1 not read before, 169 of 192 read
    seed 30: 39 windows on 39 cells, 1 not read before, 170 of 192 read
    seed 31: 39 windows on 39 cells, 1 not read before, 171 of 192 read
+   seed 32: 39 windows on 39 cells, 1 not read before, 172 of 192 read
 
-Each of the three passed, in 703 to 766 s. Seeds 32 to 34 were running
-beside r44 when this record was written.
+Each of the four passed, in 703 to 766 s. Seeds 33 and 34 were stopped to
+leave the cores to r44, since each seed now found only one window not read
+before. 172 of the 192 windows have been read over 32 seeds, all clean; the
+20 dots were never drawn:
+
+.. code-block:: text
+
+   XX.XX..XXXXXX.X.
+   .XXXX..XXX.XX..X
+   XX.XX.XXXXXXX.XX
+   XXXXX.XXXX.XX.XX
+   XXXXXXXXXXXXXXXX
+   XXXXXXXXXXXXXXXX
+   .XXXXXXXXXXXXXX.
+   XXXXXXXXXXXXXXXX
+   XXXXXXXXXXXXXXX.
+   XXXXXXXXXXXXXXXX
+   XXXXXXXXXXXXXXXX
+   XXXXXXXXXXXXXXXX
 
 r43: the hand-off views and their check
 ---------------------------------------

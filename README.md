@@ -112,8 +112,8 @@ clone at 9ecb94a (r44) was still running when this was written.
 * drc reads sampled windows. Over seven seeds the top's drc has read
   1,117 of its 1,904 windows, short of the three quarters asked for;
   the draw favours the spine, whose four rows are read whole, and rarely
-  falls on the die's edges (r41). The partition: 171 of 192 over
-  31 seeds (r42). Every run was clean.
+  falls on the die's edges (r41). The partition: 172 of 192 over
+  32 seeds (r42). Every run was clean.
 * Synthesis still warns (from power-up, on drawn inputs) that the cells give
   unknowns where the RTL has a value, naming the broadcast group although it
   is now reset (see `tools/README.rst`). The four-state reset check finds
