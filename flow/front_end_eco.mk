@@ -120,7 +120,8 @@ FRONT_END_TIMING_RUNS := $(foreach stage,base final,$(foreach mode,func shift,$(
 FRONT_END_TIMING_REPORTS := $(foreach run,$(FRONT_END_TIMING_RUNS),$(FRONT_END_TOP_DIR)/reports/eco_timing_$(run).txt)
 front-end-eco-timing: $(FRONT_END_TOP_DIR)/reports/eco_timing.txt
 
-$(FRONT_END_TOP_DIR)/reports/eco_timing_%.sha: $(FRONT_END_TOP_DIR)/base.odb $(FRONT_END_TOP_DIR)/final.odb FORCE
+$(FRONT_END_TOP_DIR)/reports/eco_timing_%.sha: $(FRONT_END_TOP_DIR)/base.odb $(FRONT_END_TOP_DIR)/base.spef \
+    $(FRONT_END_TOP_DIR)/final.odb $(FRONT_END_TOP_DIR)/final.spef FORCE
 	@$(STAMP) $@ --text "$*" flow/scripts/eco_timing.tcl $(REPORT_FILES) \
 	  constraints/atacamite_tiu/$(word 2,$(subst _, ,$*)).sdc constraints/atacamite_tiu/common.sdc \
 	  $(FRONT_END_TOP_DIR)/$(word 1,$(subst _, ,$*)).odb $(FRONT_END_TOP_DIR)/$(word 1,$(subst _, ,$*)).spef \
