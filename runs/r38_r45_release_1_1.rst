@@ -18,7 +18,7 @@ r40 the whole sign-off of the four levels of release 1.1 with            761de6f
 r41 the top's drc on further seeds (``--only drc --seed N``)               761de6f
 r42 the partition's drc on further seeds                                  9ecb94a
 r43 ``make handoff`` and ``make handoff-check`` on r40's build folder     306a00d
-r44 ``make release`` from a clean clone in an empty build folder          9ecb94a
+r44 ``make release`` from a clean clone in an empty build folder          811a39f
 r45 CI from a clean clone with an empty HOME                              7fa3388
 === ===================================================================== ========
 
@@ -309,9 +309,18 @@ top. The self-test fails on each of 14 bad inputs.
 r44: release 1.1 from a clean clone
 -----------------------------------
 
-``make -k release SIGNOFF_JOBS=10 THREADS=8`` in a fresh clone of 9ecb94a,
-with its build folder empty, started at 23:54 beside the drc seeds of r41
-and r42. It was still running when this record was written.
+The first attempt, ``make -k release SIGNOFF_JOBS=10 THREADS=8`` in a fresh
+clone of 9ecb94a with an empty build folder, passed the partition with
+``--release`` (29 checks) and then stopped at the front-end ECO's timing
+reports: their stamp read ``base.spef`` before any rule had copied it, a
+prerequisite that r39's build folder had hidden. 811a39f adds it; ``make
+front-end-eco`` and ``make handoff`` then ran from emptied report and
+hand-off folders in r40's build, and ``make handoff-check`` passed again at
+all four levels.
+
+``make -k release SIGNOFF_JOBS=12 THREADS=8`` in a fresh clone of 811a39f,
+with its build folder empty, started at 00:33. It was still running when
+this record was written.
 
 r45: CI
 -------

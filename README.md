@@ -43,7 +43,7 @@ every run and its record (`runs/r38_r45_release_1_1.rst` for release 1.1,
 The partitions' layouts are r16's, rebuilt byte for byte; the top is release
 1.0's routed top with the front-end ECO. The figures are those of the
 sign-off runs of r40 (761de6f). `make release` from a clean clone at
-9ecb94a (r44) was still running when this table was written. Where the two revisions of the partition
+811a39f (r44) was still running when this table was written. Where the two revisions of the partition
 give one figure, one is written.
 
 | Target | Specification | Release 1.1, base partition | Release 1.1, change order's partition | Commit, run |
@@ -73,11 +73,11 @@ give one figure, one is written.
 | Front-end ECO: clock spread and port-register skew, before and after | a few ps at most | 38.8 and 23.2 ps at SS before and after (no change) | same top | f1b63c5 r39 |
 | Front-end ECO: netlist equal to the patched RTL | proved | EQUIVALENT, every unknown of the RTL matched | same top | f1b63c5 r39, 7fa3388 r45 |
 | Hand-off views read in timing by an integrator (own check) | agree with sign-off | PASS at all four levels (23 items each); the largest setup difference is 21.5 ps, on the change order's bank path, within its allowance of 32.6 ps | | 306a00d r43 |
-| Release 1.1 (`make release` from an empty build folder) | SIGNOFF PASS at every level, every own check, the hand-off check | all four levels SIGNOFF PASS in r40 (without the release bars, one level at a time); the release run r44 was still running | | 761de6f r40, 9ecb94a r44 |
+| Release 1.1 (`make release` from an empty build folder) | SIGNOFF PASS at every level, every own check, the hand-off check | all four levels SIGNOFF PASS in r40 (without the release bars, one level at a time); the release run r44 was still running | | 761de6f r40, 811a39f r44 |
 
 ## Status
 
-Release 1.1 is proposed as commit 9ecb94a. It changes from release 1.0
+Release 1.1 is proposed as commit 811a39f. It changes from release 1.0
 (d401da9):
 
 * The front end's RTL, by `eco/front_end.patch` (the plan, Release 1.1):
@@ -105,7 +105,9 @@ Release 1.1 is proposed as commit 9ecb94a. It changes from release 1.0
 
 In r40 all four levels said SIGNOFF PASS (30, 30, 29 and 28 checks), and
 every own check and the hand-off check passed. `make release` from a clean
-clone at 9ecb94a (r44) was still running when this was written.
+clone at 811a39f (r44) was still running when this was written; a first
+attempt at 9ecb94a stopped on a missing prerequisite of the ECO's timing
+reports.
 
 `signoff/pending` is empty. What is open or weaker:
 
