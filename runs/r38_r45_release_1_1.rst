@@ -182,8 +182,8 @@ r41: the top's drc over further seeds
 
 ``signoff run signoff/atacamite_tiu_1_1.toml --only drc --seed N -j 3`` for
 N = 2 to 8, each with its own output folder, on the GDS of r39's ECO (md5
-33537f3a), up to three side by side beside r40; the default seed is r40's
-own drc. Each took 72 to 83 minutes and passed; none found a judged marker.
+33537f3a), up to three side by side beside r40 and r44; the default seed is
+r40's own drc. Each took 66 to 83 minutes and passed; none found a judged marker.
 ``runs/drc_windows.py`` places each window on the die's grid of 68 columns
 and 28 rows by the midpoint of the 2% and 98% quantiles of its small shapes'
 centres:
@@ -197,6 +197,7 @@ centres:
    seed 5:       381 windows on 378 cells,  98 not read before,  932 of 1904 read
    seed 6:       381 windows on 381 cells, 101 not read before, 1033 of 1904 read
    seed 7:       381 windows on 379 cells,  84 not read before, 1117 of 1904 read
+   seed 8:       381 windows on 379 cells,  81 not read before, 1198 of 1904 read
 
 After seven seeds 1,117 of the 1,904 windows (59%) have been read, short of
 the three quarters asked for. The draw is not uniform: the four rows of the
@@ -236,7 +237,8 @@ would be needed. The map after seven seeds (north at the top, X read):
    .XXXXXX.XX...XX..XXXX.XXX.X..XXXX.XX.XXX..X.XXX.XXX.XXXXX.XXXXXXXXX.
    ......X....X...................................X.....X..............
 
-Seed 8 was running beside r44 when this record was written.
+Seed 8 then added 81 windows, beside r44: 1,198 of the 1,904 windows (63%)
+have been read over eight seeds, all clean.
 
 r42: the partition's drc over further seeds
 -------------------------------------------

@@ -111,8 +111,8 @@ reports.
 
 `signoff/pending` is empty. What is open or weaker:
 
-* drc reads sampled windows. Over seven seeds the top's drc has read
-  1,117 of its 1,904 windows, short of the three quarters asked for;
+* drc reads sampled windows. Over eight seeds the top's drc has read
+  1,198 of its 1,904 windows (63%), short of the three quarters asked for;
   the draw favours the spine, whose four rows are read whole, and rarely
   falls on the die's edges (r41). The partition: 172 of 192 over
   32 seeds (r42). Every run was clean.
