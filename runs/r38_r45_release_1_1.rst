@@ -321,8 +321,35 @@ hand-off folders in r40's build, and ``make handoff-check`` passed again at
 all four levels.
 
 ``make -k release SIGNOFF_JOBS=12 THREADS=8`` in a fresh clone of 811a39f,
-with its build folder empty, started at 00:33. It was still running when
-this record was written.
+with its build folder empty, started at 00:33 (beside the last drc seed of
+r41 for its first 40 minutes) and ended without error after 104 min 24 s:
+
+.. code-block:: text
+
+   SIGNOFF PASS tiu_lane_pair: 29 passed; not applicable: frozen, antenna,
+           rebuilt, levels, faults
+   SIGNOFF PASS atacamite_tiu_1_1: 31 passed; not applicable: antenna,
+           rebuilt, faults
+   SIGNOFF PASS tiu_lane_pair_eco: 30 passed; not applicable: antenna,
+           rebuilt, levels, faults
+   SIGNOFF PASS atacamite_tiu_1_1_eco: 31 passed; not applicable: antenna,
+           rebuilt, faults
+   equivalence of atacamite_tiu: eqcheck exit 0 after 9 s
+   equivalence of tiu_lane_pair: eqcheck exit 0 after 10 s
+   HANDOFF tiu_lane_pair: PASS, 23 items, 0 failed
+   HANDOFF tiu_lane_pair_eco: PASS, 23 items, 0 failed
+   HANDOFF atacamite_tiu_1_1: PASS, 23 items, 0 failed
+   HANDOFF atacamite_tiu_1_1_eco: PASS, 23 items, 0 failed
+
+Each run was with ``--release``, and the record check (20 items at each top)
+compared the figures with r40's rows of ``runs/signoff.csv``. Every own
+check passed: the four-state reset check on the RTL of both releases and on
+release 1.1's netlist, the SLVT share, utilization, scan shift through all 8
+and 73 chains, flat timing (SS setup +30.1 ps, hold +24.1 ps; FF +204.0 ps,
++7.0 ps) and the reserved M6 bands on both partitions. The front-end ECO
+added the same one cell, and the final DEFs and the top's GDS are those of
+r38 to r40 byte for byte (md5 6c862636 partition, 7f33d242 change order's
+partition, ed31da4a top, 33537f3a top GDS).
 
 r45: CI
 -------

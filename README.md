@@ -42,8 +42,8 @@ every run and its record (`runs/r38_r45_release_1_1.rst` for release 1.1,
 `runs/r31_r37_clean_release.rst` for release 1.0 and the records before it).
 The partitions' layouts are r16's, rebuilt byte for byte; the top is release
 1.0's routed top with the front-end ECO. The figures are those of the
-sign-off runs of r40 (761de6f). `make release` from a clean clone at
-811a39f (r44) was still running when this table was written. Where the two revisions of the partition
+sign-off runs of r40 (761de6f), and `make release` from a clean clone at
+811a39f (r44) gave the same. Where the two revisions of the partition
 give one figure, one is written.
 
 | Target | Specification | Release 1.1, base partition | Release 1.1, change order's partition | Commit, run |
@@ -73,12 +73,11 @@ give one figure, one is written.
 | Front-end ECO: clock spread and port-register skew, before and after | a few ps at most | 38.8 and 23.2 ps at SS before and after (no change) | same top | f1b63c5 r39 |
 | Front-end ECO: netlist equal to the patched RTL | proved | EQUIVALENT, every unknown of the RTL matched | same top | f1b63c5 r39, 7fa3388 r45 |
 | Hand-off views read in timing by an integrator (own check) | agree with sign-off | PASS at all four levels (23 items each); the largest setup difference is 21.5 ps, on the change order's bank path, within its allowance of 32.6 ps | | 306a00d r43 |
-| Release 1.1 (`make release` from an empty build folder) | SIGNOFF PASS at every level, every own check, the hand-off check | all four levels SIGNOFF PASS in r40 (without the release bars, one level at a time); the release run r44 was still running | | 761de6f r40, 811a39f r44 |
+| Release 1.1 (`make release` from an empty build folder) | SIGNOFF PASS at every level, every own check, the hand-off check | SIGNOFF PASS with `--release` at all four levels (29, 31, 30 and 31 checks), every own check, the hand-off views and check, in 1 h 44 min | | 811a39f r44 |
 
 ## Status
 
-Release 1.1 is proposed as commit 811a39f. It changes from release 1.0
-(d401da9):
+Release 1.1 is commit 811a39f. It changes from release 1.0 (d401da9):
 
 * The front end's RTL, by `eco/front_end.patch` (the plan, Release 1.1):
   two bit arrays packed, the memory arbiter's queue reads kept within their
@@ -103,11 +102,12 @@ Release 1.1 is proposed as commit 811a39f. It changes from release 1.0
   13), and the four-state reset check reads the partitions' control inputs.
   The review of the patch is row 34 of the design review.
 
-In r40 all four levels said SIGNOFF PASS (30, 30, 29 and 28 checks), and
-every own check and the hand-off check passed. `make release` from a clean
-clone at 811a39f (r44) was still running when this was written; a first
-attempt at 9ecb94a stopped on a missing prerequisite of the ECO's timing
-reports.
+At 811a39f `make release` from a clean clone with an empty build folder
+(r44, 104 min) said SIGNOFF PASS with `--release` at the partition (29
+checks), the top of release 1.1 (31), the change order's partition (30) and
+its top (31), passed every own check, built the hand-off views and passed
+the hand-off check at all four levels. A first attempt at 9ecb94a stopped on
+a missing prerequisite of the ECO's timing reports, fixed in 811a39f.
 
 `signoff/pending` is empty. What is open or weaker:
 
