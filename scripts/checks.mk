@@ -70,19 +70,31 @@ check-scan-atacamite_tiu:
 	  --work $(CHECKS_DIR)/scan_atacamite_tiu
 
 # FLAT TIMING
-# One session for each mode and corner, one after the other.
+# One session for each revision, mode and corner, one after the other. Each
+# revision pairs a top's sign-off run with its partition's: base is release
+# 1.1's top with the released partition, eco the same top with the change
+# order's partition.
+FLAT_REVISIONS := base eco
+FLAT_TOP_RUN_base := $(FLAT_TOP_RUN)
+FLAT_PARTITION_RUN_base := tiu_lane_pair
+FLAT_TOP_RUN_eco := $(FLAT_TOP_RUN)_eco
+FLAT_PARTITION_RUN_eco := tiu_lane_pair_eco
 check-flat: THREADS = $(CHECK_THREADS)
 check-flat:
 	@mkdir -p $(CHECKS_DIR)/flat
 	@failed=0; \
-	for run in $(FLAT_RUNS); do \
-	  export FLAT_MODE=$${run%_*} FLAT_CORNER=$${run#*_} FLAT_SIGNOFF_DIR=$(SIGNOFF_DIR) \
-	         FLAT_TOP_NETLIST=$(SIGNOFF_DIR)/$(FLAT_TOP_RUN)/layout/final.v \
-	         FLAT_TOP_SPEF=$(SIGNOFF_DIR)/$(FLAT_TOP_RUN)/parasitics/$${run#*_}.spef \
-	         FLAT_REPORT=$(CHECKS_DIR)/flat/$$run.txt; \
-	  $(call layout,scripts/flat_timing.tcl,$(CHECKS_DIR)/flat/$$run.log) || failed=1; \
-	  grep -h '^FLAT\|^Error' $(CHECKS_DIR)/flat/$$run.log || { echo "FLAT $$run: no result"; failed=1; }; \
-	done; \
+	$(foreach revision,$(FLAT_REVISIONS),for run in $(FLAT_RUNS); do \
+	  corner=$${run#*_}; \
+	  export FLAT_MODE=$${run%_*} FLAT_CORNER=$$corner FLAT_SIGNOFF_DIR=$(SIGNOFF_DIR) \
+	         FLAT_TOP_NETLIST=$(SIGNOFF_DIR)/$(FLAT_TOP_RUN_$(revision))/layout/final.v \
+	         FLAT_TOP_SPEF=$(SIGNOFF_DIR)/$(FLAT_TOP_RUN_$(revision))/parasitics/$$corner.spef \
+	         FLAT_PARTITION_NETLIST=$(SIGNOFF_DIR)/$(FLAT_PARTITION_RUN_$(revision))/layout/final.v \
+	         FLAT_PARTITION_SPEF=$(SIGNOFF_DIR)/$(FLAT_PARTITION_RUN_$(revision))/parasitics/$$corner.spef \
+	         FLAT_REPORT=$(CHECKS_DIR)/flat/$(revision)_$$run.txt; \
+	  echo "FLAT revision $(revision): $$run"; \
+	  $(call layout,scripts/flat_timing.tcl,$(CHECKS_DIR)/flat/$(revision)_$$run.log) || failed=1; \
+	  grep -h '^FLAT\|^Error' $(CHECKS_DIR)/flat/$(revision)_$$run.log || { echo "FLAT $(revision) $$run: no result"; failed=1; }; \
+	done; ) \
 	exit $$failed
 
 # SELF TESTS
