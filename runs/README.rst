@@ -328,3 +328,7 @@ Records
   four levels with ``--record``, drc over further seeds at both levels, the
   hand-off views and their check, ``make release`` from a clean clone, and
   CI.
+* ``r46_r50_drc_coverage_and_release_1_0.rst``: the top's drc over seeds 9
+  to 13 (three quarters of its windows read), release 1.0's four levels
+  signed off again by ``make signoff-1.0``, the flat timing check on both
+  partition revisions, the partition's drc over further seeds, and CI.

@@ -13,7 +13,7 @@ r38 ``make layout`` and ``make change-order`` in an empty build folder:   2d263e
     release 1.0's layouts again
 r39 the front-end ECO: trials of the queue read and of the register       f1b63c5
     match, the ECO, its timing before and after, its proof
-r40 the whole sign-off of the four levels of release 1.1 with            761de6f
+r40 the whole sign-off of the four levels of release 1.1 with             761de6f
     ``--record``, and ``make checks``
 r41 the top's drc on further seeds (``--only drc --seed N``)               761de6f
 r42 the partition's drc on further seeds                                  9ecb94a
@@ -289,15 +289,15 @@ slack with sign-off's report on the same DEF. The top of the change order was
 first compared with a timing-only sign-off run of its own, since r40's run
 of that level had not ended; the figures below are the same.
 
-======================== ====== ====================== ===============
-Level                    Items  Setup, func SS, here   Result
-                                against sign-off
-======================== ====== ====================== ===============
-``tiu_lane_pair``        23     +28.2 against +36.2    PASS
-``tiu_lane_pair_eco``    23     +14.7 against +36.2    PASS
-``atacamite_tiu_1_1``    23     +23.3 against +30.1    PASS
-``atacamite_tiu_1_1_eco`` 23    +23.3 against +30.1    PASS
-======================== ====== ====================== ===============
+========================= ====== ====================== ===============
+Level                     Items  Setup, func SS, here   Result
+                                 against sign-off
+========================= ====== ====================== ===============
+``tiu_lane_pair``         23     +28.2 against +36.2    PASS
+``tiu_lane_pair_eco``     23     +14.7 against +36.2    PASS
+``atacamite_tiu_1_1``     23     +23.3 against +30.1    PASS
+``atacamite_tiu_1_1_eco`` 23     +23.3 against +30.1    PASS
+========================= ====== ====================== ===============
 
 The allowance is 4% of the worst path's delay plus 3 ps, and the offsets of
 the constraints' reference pin (see the integration notes). The largest
@@ -380,8 +380,9 @@ instead of release 1.0's.
 What was not checked
 --------------------
 
-* The top's drc has not read three quarters of its windows (r41), and 21 of
-  the partition's 192 windows were never drawn (r42).
+* The top's drc has not read three quarters of its windows (r41), and 20 of
+  the partition's 192 windows were never drawn (r42). Both were read further
+  afterwards (r46 and r49).
 * Synthesis's warning that from power-up the cells give unknowns where the
   RTL has a value stays after the patch. Which 35 registers besides
   ``group_q`` it names was not found out; the four-state reset check covers

@@ -39,6 +39,7 @@ both from the final layouts.
 
 The table is kept true to the latest measured run; `runs/README.rst` has
 every run and its record (`runs/r38_r45_release_1_1.rst` for release 1.1,
+`runs/r46_r50_drc_coverage_and_release_1_0.rst` for the runs after it,
 `runs/r31_r37_clean_release.rst` for release 1.0 and the records before it).
 The partitions' layouts are r16's, rebuilt byte for byte; the top is release
 1.0's routed top with the front-end ECO. The figures are those of the
@@ -57,9 +58,9 @@ give one figure, one is written.
 | Top outline | at most 186,541 um2 | 678.672 x 274.86 um, 186,540 um2 | same | 761de6f r40 |
 | Setup and hold, partition, every mode and corner, extracted | met at 909 ps | setup +36.25 ps, hold +7.83 ps | setup +36.19 ps, hold +7.83 ps | 761de6f r40 |
 | Setup and hold, top, every mode and corner, extracted | met at 909 ps | setup +30.10 ps, hold +7.03 ps (release 1.0: the same) | setup +30.10 ps, hold +7.03 ps | 761de6f r40 |
-| Flat timing across the levels (own check) | met | SS setup +30.1 ps, hold +24.1 ps; FF setup +204.0 ps, hold +7.0 ps | not run | 761de6f r40 |
+| Flat timing across the levels (own check) | met | SS setup +30.1 ps, hold +24.1 ps; FF setup +204.0 ps, hold +7.0 ps | SS setup +28.6 ps, hold +24.1 ps; FF setup +204.0 ps, hold +7.0 ps | 761de6f r40; 3f1d1fe r48 (both revisions, on r40's sign-off runs) |
 | Static IR drop | 0.7% partition, 2.3% top | 0.427% VDD, 0.367% VSS partition; 1.99% VDD, 2.03% VSS top | the same | 761de6f r40 |
-| DRC and LVS | clean | clean at every level; drc reads sampled windows (see Status) | clean | 761de6f r40, r41, r42 |
+| DRC and LVS | clean | clean at every level; drc reads sampled windows: the top 1,460 of 1,904 (76.7%) over 13 seeds, the partition 179 of 192 over 47 seeds | clean | 761de6f r40, r41, r42; ca8c2fb r46, r49 |
 | Power at TT, workload run | none set | 50.02 mW a partition; 410.61 mW for the block | 50.01 mW a partition; 410.57 mW for the block | 761de6f r40 |
 | Coverage, lines and branches | at least 90% | 100% and 100% at both levels | 100% and 100% | 761de6f r40 |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | partition 26 and 18; top 28 and 18 | partition 26 and 19 | 761de6f r40 |
@@ -67,7 +68,7 @@ give one figure, one is written.
 | SLVT share of cells | at most 28% a level | 2.1% partition, 21.6% top (own check) | | 761de6f r40 |
 | Scan chains | at most about 1,500 flops, one clock domain | 1,346 to 1,347 partition, 83 to 1,275 top; shifted through all 8 and 73 chains (own check) | | 761de6f r40 |
 | No partition wire on the top's M6 bands | none | none | none | 761de6f r40 (own check) |
-| CI run time | well inside 180 min, aim 30 | 28 min 43 s from a clean clone with an empty HOME, beside a sign-off run and two drc runs | | 7fa3388 r45 |
+| CI run time | well inside 180 min, aim 30 | 21 min 9 s from a clean clone with an empty HOME, beside four drc runs | | 3f1d1fe r50 |
 | Change order: cells added or moved | at most 250 a partition | | 23 added, 0 moved (12 removed, 4 resized) | 761de6f r40 |
 | Front-end ECO: cells added or moved | at most 250 | 1 added, 0 moved, none removed or resized; frozen 6 of 6 | the same; frozen 6 of 6 | 761de6f r40 |
 | Front-end ECO: clock spread and port-register skew, before and after | a few ps at most | 38.8 and 23.2 ps at SS before and after (no change) | same top | f1b63c5 r39 |
@@ -107,15 +108,19 @@ At 811a39f `make release` from a clean clone with an empty build folder
 checks), the top of release 1.1 (31), the change order's partition (30) and
 its top (31), passed every own check, built the hand-off views and passed
 the hand-off check at all four levels. A first attempt at 9ecb94a stopped on
-a missing prerequisite of the ECO's timing reports, fixed in 811a39f.
+a missing prerequisite of the ECO's timing reports, fixed in 811a39f. In the
+same clone `make signoff-1.0` then signed off release 1.0's four levels
+again (r47, 90 min): SIGNOFF PASS at all four, with release 1.0's figures.
+The flat timing check now runs on both partition revisions (3f1d1fe, r48);
+that commit was not given a `make release` of its own.
 
 `signoff/pending` is empty. What is open or weaker:
 
-* drc reads sampled windows. Over eight seeds the top's drc has read
-  1,198 of its 1,904 windows (63%), short of the three quarters asked for;
-  the draw favours the spine, whose four rows are read whole, and rarely
-  falls on the die's edges (r41). The partition: 172 of 192 over
-  32 seeds (r42). Every run was clean.
+* drc reads sampled windows. Over thirteen seeds the top's drc has read
+  1,460 of its 1,904 windows (76.7%, three quarters asked); 444 were never
+  read, 151 of them on the die's outer ring, which the draw seldom reaches
+  (r41, r46). The partition: 179 of 192 over 47 seeds, the last
+  15 seeds adding 7 (r42, r49). Every run was clean.
 * Synthesis still warns (from power-up, on drawn inputs) that the cells give
   unknowns where the RTL has a value, naming the broadcast group although it
   is now reset (see `tools/README.rst`). The four-state reset check finds
@@ -133,7 +138,6 @@ a missing prerequisite of the ECO's timing reports, fixed in 811a39f.
   reads entry 0 for an unknown pointer, so RTL runs would hide a reset fault
   on it; `record_valid_q` and `record_seq_q` are packed words written bit by
   bit from many processes.
-* The flat timing check runs on the base partition only.
 * `u_mem_arbiter.credit_in_q` is not held at the west edge (22.5 ps at SS).
 * The SRAMs are black boxes in drc and lvs, with typical timing views only.
 * The locked cell limits (72,000 and 60,000) are twice the statement's
