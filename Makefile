@@ -292,3 +292,4 @@ include flow/change_order.mk
 include flow/front_end_eco.mk
 include flow/handoff.mk
 include flow/pictures.mk
+include flow/grade.mk

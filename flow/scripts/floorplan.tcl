@@ -3,7 +3,7 @@ source $::env(FLOW_DIR)/scripts/scan.tcl
 read_sdc $::env(SDC_FILE)
 
 # OUTLINE, MACROS, PINS AND BLOCKAGES
-source $::env(FLOW_DIR)/$::env(DESIGN_NAME)/floorplan.tcl
+source $::env(LEVEL_DIR)/floorplan.tcl
 
 # TAPS
 tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
@@ -13,7 +13,7 @@ tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env
 swap_scan_flops
 
 # POWER
-source $::env(FLOW_DIR)/$::env(DESIGN_NAME)/pdn.tcl
+source $::env(LEVEL_DIR)/pdn.tcl
 
 write_db $::env(RESULTS_DIR)/floorplan.odb
 write_def $::env(RESULTS_DIR)/floorplan.def

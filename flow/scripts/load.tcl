@@ -37,7 +37,12 @@ if {[info exists load_stage]} {
 
 source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
-source $::env(FLOW_DIR)/$::env(DESIGN_NAME)/config.tcl
+# A level's own scripts and settings: flow/<design> unless LEVEL_DIR names
+# another folder, as for a speed grade of the same design.
+if {![info exists ::env(LEVEL_DIR)] || $::env(LEVEL_DIR) eq ""} {
+  set ::env(LEVEL_DIR) $::env(FLOW_DIR)/$::env(DESIGN_NAME)
+}
+source $::env(LEVEL_DIR)/config.tcl
 
 # Settings of the layout tool's own, which stay with the rest of what names it.
 if {[info exists ::env(LAYOUT_TOOL_SETTINGS)] && $::env(LAYOUT_TOOL_SETTINGS) ne ""} {
