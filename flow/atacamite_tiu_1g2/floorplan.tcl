@@ -201,6 +201,27 @@ place_edge_ports $east_ports $die_width $spine_centre $pin_layers $pin_track_ste
 # The registers that meet a data port through buffers and inverters alone
 # are held to the spine's end beside that port's edge, where the plan puts
 # the intake, memory-port and register-port registers.
+proc single_register_load {gate} {
+  foreach output [$gate getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] == 1} {
+      set load [lindex $loads 0]
+      if {[regexp {^DFFHQN} [[[$load getInst] getMaster] getName]] && [[$load getMTerm] getName] eq "D"} {
+        return [$load getInst]
+      }
+    }
+  }
+  return ""
+}
+
 proc port_registers {bterm} {
   set found {}
   set nets [list [$bterm getNet]]
@@ -223,6 +244,14 @@ proc port_registers {bterm} {
           if {[[$other getMTerm] getSigType] ni {POWER GROUND}} {
             lappend nets [$other getNet]
           }
+        }
+      } elseif {[$iterm isInputSignal]} {
+        # A synchronous reset puts one gate between a port and its register
+        # (u_mem_arbiter.credit_in_q). Such a gate is followed when it feeds
+        # that one register alone.
+        set flop [single_register_load $inst]
+        if {$flop ne ""} {
+          lappend found $flop
         }
       }
     }
