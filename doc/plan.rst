@@ -114,6 +114,7 @@ both      shift  10 ns    25 ps             8 ps
 Setup is met at SS (0.63 V, 100 C) and hold at SS and FF, with a 5% derate
 early and late on cells and nets. ``reg_clk`` clocks ``tiu_reg_port`` and the
 ``reg_`` ports only. Everything else, partitions included, runs on ``clk``.
+The speed grade runs ``clk`` at 0.833 ns (see Speed grade).
 
 **Crossing.** The two clocks are asynchronous. Three levels cross, each through
 a ``tiu_sync``: the request from ``tiu_reg_port`` into the core, and the
@@ -828,6 +829,179 @@ together with the broadcast's valid bit, which has always been reset. The
 packed arrays and the sum tree keep every register's name and function. The
 whole change is therefore one gate in front of ``group_q``, and no register is
 added or replaced.
+
+Speed grade
+-----------
+
+Release 2.0 is a speed grade of the block at 1.2 GHz, with ``clk`` at
+0.833 ns at SS (0.63 V, 100 C). Its levels are ``tiu_lane_pair_1g2`` and
+``atacamite_tiu_1g2``. They keep the outlines of release 1.1 and are built
+from release 1.1's front end with the change order's bank priority in every
+partition. No other target changes. The uncertainties, the register-port and
+shift clocks, the port budgets in absolute time, the SLVT share, the drop
+shares, the layers, the throughput and the 48 SRAMs stand as above.
+
+A register-to-register path has 833 - 25 = 808 ps. We keep about 36 ps of it
+for the scan flop's setup and 35 ps for skew and derate on the clock branches
+that the two registers do not share (34.5 ps on the worst lane FMA path of
+r51). That leaves **737 ps from the launching register's clock pin to D**,
+where 909 ps left 813 ps. A path into an SRAM pays the macro's 50 ps of setup
+instead and has 723 ps. The port budgets are absolute, so each port loses the
+whole 76 ps inside the block. The intake keeps 833 - 365 - 25 = 443 ps (519 ps
+at 909 ps) and the memory port 353 ps (429 ps).
+
+The first grade run (r51) met 833 ps with no RTL change. Synthesis mapped the
+same RTL again for 833 ps and kept every register (10,773 in a partition,
+10,279 in the top). Its estimate had 8 ps to spare in the partition and 2 ps
+in the top, against 18 ps (9 ps with the change order) and 4 ps at 909 ps.
+After routing the partition has +36.5 ps at SS by sign-off's timing and the
+top +9.0 ps by the flow's. The top has not been signed off yet, so its figures
+come from timing the routed top with the flow's extraction, which agrees with
+the flow's own report within 2 ps. Hold is met at both corners, by +7.8 ps in
+the partition and +5.2 ps in the top at FF.
+
+In the table every slack is the worst setup slack of the class at SS.
+Clock to D is the data arrival less the launching register's clock arrival,
+and skew is the capture clock less the launch clock after pessimism removal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 17 19 13 17 21
+
+   * - Class
+     - r40 at 909 ps
+     - r51 at 833 ps
+     - Budget at 833 ps
+     - How it is met
+     - Fallback and its cost
+   * - Lane FMA stages (``tiu_fma``)
+     - +36.3 ps, ``s5_round`` to ``s6_data``. ``s1_op`` to
+       ``s2_alu_result`` +38.5 ps.
+     - +36.5 ps, ``s1_y`` to ``s2_sum`` (700 ps clock to D, setup 36 ps,
+       skew -35 ps). ``s1_op`` to ``s2_alu_result`` +84.3 ps, ``s5_round``
+       to ``s6_data`` +157.3 ps.
+     - 737 ps clock to D in each of the six stages
+     - Synthesis at 833 ps, SLVT 2.1% to 14.2% of the partition
+     - A seventh stage splitting the multiplier tree, about 200 flops a lane
+       (estimate). The result comes one cycle later, which the 32-thread
+       issue hides. The bank write then comes 9 cycles after issue, so the
+       write-back wait bound drops from 18 to 17 cycles (worst seen 16).
+   * - Scalar FMA (``u_scalar.u_fma``)
+     - +30.1 ps, ``s1_y`` to ``s2_sum``
+     - +10.3 ps, ``s1_x`` to ``s2_sum`` (741 ps clock to D, skew -17 ps)
+     - 737 ps
+     - Synthesis. The path is 4 ps over the budget and met by its small skew.
+     - The same seventh stage, about 200 flops. The result comes 8 edges
+       after the operand register instead of 7, with one more scoreboard
+       entry, so a dependent uniform instruction waits one more cycle.
+       Independent ones still issue every cycle.
+   * - Uniform register file read (``u_uniformity.head_q`` to
+       ``u_scalar.operand_*_q``)
+     - +32.9 ps
+     - +11.1 ps (758 ps clock to D, setup 24 ps, skew -15 ps)
+     - 737 ps
+     - Synthesis. The path is 21 ps over the budget and met by short setup
+       and skew.
+     - Decode the read selects a stage earlier. Paths into ``decoded_q``
+       have 180 ps to spare in r51, so decode writes one-hot selects that
+       the issue-queue entries carry. About 290 flops (estimate), no cycle.
+   * - SRAM reads into the collector and the instruction buffer's head
+     - +477.0 ps, bank to ``c_q``. Instruction buffer +549.8 ps.
+     - +405.4 ps with the 240 ps derated read, the macros' clock being
+       13.6 ps after the registers'. Instruction buffer +462.3 ps.
+     - 240 ps read, then 497 ps to D (estimate, typical-only views)
+     - No change
+     - None needed
+   * - Bank arbiters (into the SRAM address and enable pins, and the
+       arbiters' registers)
+     - +80.4 ps, ``want_bank1_q`` to the address. With the change order's
+       ECO, +36.2 ps on that path and +42.5 ps into ``queue_count_q``.
+     - +62.2 ps on the same path (694 ps clock to pin). Arbiters'
+       registers +103.0 ps.
+     - 723 ps clock to the SRAM pin
+     - The change order's priority synthesized with the rest, not patched in
+     - SLVT and sizing on the select and address logic in the channel
+       mouth's region. No cycle.
+   * - Spine hop to the partitions
+     - +128.6 ps, return bus ``bus_data_q`` to ``u_pair7`` (518 um at
+       0.78 ps/um). Broadcast to ``u_pair0`` +168.4 ps
+     - +12.0 ps, ``spine_instr_q`` to ``u_pair0`` with 194 ps of hold
+       buffers on it. Return bus to ``u_pair3`` +13.2 ps with 115 ps.
+     - 808 ps a hop. The partition keeps its 0.40 ns of outside delay and
+       uses 211 of its 408 ps. The top's route stays at about 0.8 ps/um
+       with no hold buffer on a far partition's path.
+     - The partitions' unused input time. The top's part takes 574 ps.
+     - Hold repair off the far paths, and the return bus register moved to
+       the centre as planned (it sits near x = 44 um, at the west edge). No
+       cycle. Then a repeater flop (see below).
+   * - Intake and memory port
+     - ``in_valid`` +128.0 ps. ``mem_rsp_valid`` +58.8 ps. ``rst_n``
+       +119.7 ps.
+     - ``in_valid`` +28.0 ps, ``mem_rsp_valid`` +13.6 ps, ``rst_n``
+       +52.7 ps. Outputs +165.5 ps or more.
+     - 443 ps inside the intake, 353 ps inside the memory port
+     - No change
+     - Port registers' clock back to the mean. They sit 21.3 ps early on
+       average with a spread of 52.4 ps, against 4.0 and 23.2 ps in
+       release 1.1. No cycle.
+   * - Register port and scan
+     - ``reg_`` +2,291.8 ps, crossings +625.5 ps. Scan ports in ``func``
+       +148.7 ps (partition), +182.0 ps (top). Shift +5.74 ns (partition).
+     - ``reg_`` +2,360.0 ps, crossings +581.7 ps. Scan ports +106.7 and
+       +68.0 ps. Shift +5.77 ns (partition), +6.8 ns at the top's scan
+       ports.
+     - 2.25 ns on ``reg_clk``, crossings one core period (833 ps), 10 ns
+       shift
+     - No change
+     - None needed
+   * - Front end's control (steering, broadcast gate, memory arbiter,
+       skew tracker)
+     - +63.5 ps, ``head_q`` to the broadcast clock gate. Steering
+       +73.5 ps, arbiter +70.3 ps, tracker +124.8 ps.
+     - +9.0 ps, ``decoded_q`` to ``entry_q`` (724 ps clock to D, skew
+       -51 ps). Broadcast gate +9.7 ps, arbiter +9.9 ps, tracker +37.4 ps.
+     - 737 ps
+     - Synthesis. The steering path is within the budget and loses its
+       margin to the top's skew.
+     - The tag lookup moves into the decode stage, with a bypass from the
+       steering stage's tag write to the instruction behind it. No cycle.
+   * - Clock insertion and spread
+     - Partition 207.7 ps mean at SS, spread 31.3 ps. Top 540.8 ps,
+       spread 38.8 ps, port registers 23.2 ps.
+     - Partition 220.9 ps, spread 30.0 ps. Top 584.6 ps, spread 90.7 ps,
+       port registers 52.4 ps.
+     - Partition about 250 ps and 30 ps. Top spread 40 ps, port registers
+       within 25 ps.
+     - The partition meets it. The top does not, and its tight paths pay
+       for it.
+     - The top's tree rebuilt to release 1.1's spread. That tree needed
+       2,611 hold buffers, against 4,410 in r51. No cycle.
+
+What the grade costs, and the one fallback that costs cycles:
+
+* **Cells.** A partition synthesizes to 35,492 cells and places 42,779
+  (35,116 and 42,456 for the change order's partition in r40). The top
+  synthesizes to 29,235 and places 43,509 (29,043 and 41,105). SLVT is 14.2%
+  of the partition's cells (2.1% in r40) and 22.0% of the top's (21.6%), so
+  the top has about 2,600 cells of SLVT left under its 28%.
+* **Power and drop.** The workload run takes 52.76 mW a partition at TT
+  against 50.01 mW, and 256.9 nJ against 264.5 nJ because the same work ends
+  sooner. The partition's static drop is 0.448% (0.427% in r40). The top's
+  power and drop are not measured yet.
+* **Cycle counts.** The bench measures 16.000 thread-operations and 1.000
+  uniform instructions a cycle, and 0.938 in the mixed window, as at 909 ps.
+  The workload takes 5,838 cycles against 5,812, because the register port
+  stays at 200 MHz and each access takes more core cycles.
+* **Spine repeater.** A repeater flop for the far partitions adds one edge to
+  every path that crosses it. A start then comes at least 6 edges after the
+  broadcast register, and the uniform copy is written 4 edges after the scalar
+  result register, which is the specification's limit and still two edges
+  before a lane can read it. A hold is seen 6 edges after a start and released
+  after 8. The window needs no change, because a lane starts at most once in
+  32 cycles and still sees its hold first. The request credit loop grows from
+  6 to 8 cycles, so each partition's queue in the memory arbiter needs 8
+  entries instead of 6 to keep one partition at a request a cycle. Returns
+  reach the lanes one cycle later.
 
 RTL freeze
 ----------

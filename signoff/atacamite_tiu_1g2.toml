@@ -30,6 +30,7 @@ model = ["rtl/sim/fakeram7_128x64.sv"]
 [[macro]]
 name = "tiu_lane_pair"
 lef = "build/tiu_lane_pair_1g2/abstract/tiu_lane_pair.lef"
+report = "build/signoff/tiu_lane_pair_1g2/report.json"
 gds = "build/tiu_lane_pair_1g2/final.gds"
 lib = { slow = "build/tiu_lane_pair_1g2/abstract/tiu_lane_pair_SS.lib", typical = "build/tiu_lane_pair_1g2/abstract/tiu_lane_pair_TT.lib", fast = "build/tiu_lane_pair_1g2/abstract/tiu_lane_pair_FF.lib" }
 
