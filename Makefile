@@ -1,6 +1,5 @@
 include tools/flow.mk
 include flow/platform.mk
-include scripts/checks.mk
 include model/murphi/model.mk
 
 .DEFAULT_GOAL := all
@@ -158,14 +157,26 @@ $(ABSTRACT_FILES) &: $(PARTITION_DIR)/abstract.sha
 FORCE:
 
 # CONTINUOUS INTEGRATION
-# Sign-off's source checks (lock, design, bench and mutants) on the partition
-# and on the top of release 1.1, the flow at full size to GDS, sign-off's early
-# check on each placed layout, the floorplan and scan targets, the equivalence
-# of each level's last netlist, and both ECOs with their proofs. Each sign-off
-# run has its own output folder.
+# The speed grade: sign-off's source checks (lock, design, bench, mutants,
+# coverage) on both levels, the whole flow of both levels at full size to GDS,
+# sign-off's early check on each placed layout, the gate on the final reports,
+# the floorplan and scan targets, the reserved bands, the equivalence proofs,
+# and the own checks, with flat timing on the flow's own extraction, since CI
+# makes no sign-off run. Each sign-off run has its own output folder.
+#
+# Releases 1.0 and 1.1 are frozen, and 'make signoff-1.0' and 'make
+# signoff-1.1' rebuild and sign them off. CI no longer builds their layouts,
+# the change order or the front-end ECO: those took 21 minutes of each CI run,
+# and beside the grade's flow they would double the layout work. The grade is
+# built from the same RTL, patches and flow scripts, so a landing that breaks
+# one of those fails here. Of the old releases CI keeps sign-off's lock,
+# design and bench checks on their six configurations.
 SIGNOFF ?= signoff
 CI_DIR := $(BUILD)/ci
 CI_SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage
+CI_RELEASED_ONLY ?= lock,design,bench
+CI_RELEASED_CONFIGS := tiu_lane_pair atacamite_tiu tiu_lane_pair_eco atacamite_tiu_eco \
+                       atacamite_tiu_1_1 atacamite_tiu_1_1_eco
 CI_JOBS ?= 6
 
 # The source checks need no layout, so they run beside the flow: six jobs
@@ -175,33 +186,21 @@ ci_step = start=$$(date +%s); $(MAKE) --no-print-directory $(1) > $(CI_DIR)/$(1)
           echo "ci step $(1): $$(( $$(date +%s) - start )) s, exit $$status"; \
           [ $$status -eq 0 ] || tail -n 40 $(CI_DIR)/$(1).log; exit $$status
 
-.PHONY: ci ci-source ci-flow ci-early ci-targets ci-selftest ci-equiv ci-gate ci-checks-after-flow ci-change-order \
-        ci-front-end-eco
+.PHONY: ci ci-designs ci-source ci-flow ci-early ci-targets ci-selftest ci-equiv ci-gate ci-checks \
+        ci-checks-after-flow
 ci:
 	@mkdir -p $(CI_DIR)
 	@( $(call ci_step,ci-selftest) )
+	@( $(call ci_step,ci-designs) )
 	@( $(call ci_step,ci-source) ) & source=$$!; \
 	  ( $(call ci_step,ci-flow) ) && ( $(call ci_step,ci-checks-after-flow) ); flow=$$?; \
 	  wait $$source; source=$$?; \
 	  grep -h '^ci step' $(CI_DIR)/ci-checks-after-flow.log 2>/dev/null | sed 's/^/  /'; \
 	  [ $$flow -eq 0 ] && [ $$source -eq 0 ]
 
-# Gate, targets and equivalence read only the finished layouts; the two
-# early checks, the change order's ECO on the finished partition and then the
-# front-end ECO on the finished top, each with its proof, run beside them.
-ci-checks-after-flow:
-	@( $(call ci_step,ci-early) ) & early=$$!; \
-	  ( ( $(call ci_step,ci-change-order) ) && ( $(call ci_step,ci-front-end-eco) ) ) & change=$$!; \
-	  ( $(call ci_step,ci-gate) ) && ( $(call ci_step,ci-targets) ) && ( $(call ci_step,ci-equiv) ); rest=$$?; \
-	  wait $$early; early=$$?; wait $$change; change=$$?; \
-	  [ $$rest -eq 0 ] && [ $$early -eq 0 ] && [ $$change -eq 0 ]
-
-ci-change-order: ci-flow
-	$(MAKE) change-order THREADS=4 EQUIV_THREADS=2
-
-ci-front-end-eco: ci-change-order
-	$(MAKE) front-end-eco-layout front-end-eco-equiv front-end-eco-frozen front-end-eco-change-order \
-	  THREADS=4 EQUIV_THREADS=2
+# The patched RTL copies and sign-off's design files are made before the
+# source checks and the flow fork, so that the two never write them at once.
+ci-designs: grade-designs change-order-designs front-end-eco-designs
 
 ci-selftest:
 	$(PYTHON) scripts/check_targets.py --selftest
@@ -211,30 +210,43 @@ ci-selftest:
 	$(MAKE) check-selftest
 	$(MAKE) handoff-selftest
 
-ci-source: front-end-eco-designs
-	$(SIGNOFF) run signoff/tiu_lane_pair.toml --only $(CI_SIGNOFF_ONLY) -j $(CI_JOBS) --out $(CI_DIR)/source_tiu_lane_pair
-	$(SIGNOFF) run signoff/atacamite_tiu_1_1.toml --only $(CI_SIGNOFF_ONLY) -j $(CI_JOBS) \
-	  --out $(CI_DIR)/source_atacamite_tiu_1_1
+ci-source: ci-designs
+	$(SIGNOFF) run signoff/$(GRADE_PARTITION).toml --only $(CI_SIGNOFF_ONLY) -j $(CI_JOBS) \
+	  --out $(CI_DIR)/source_$(GRADE_PARTITION)
+	$(SIGNOFF) run signoff/$(GRADE_TOP).toml --only $(CI_SIGNOFF_ONLY) -j $(CI_JOBS) \
+	  --out $(CI_DIR)/source_$(GRADE_TOP)
+	$(foreach config,$(CI_RELEASED_CONFIGS),$(SIGNOFF) run signoff/$(config).toml --only $(CI_RELEASED_ONLY) \
+	  -j $(CI_JOBS) --out $(CI_DIR)/source_$(config) &&) true
 
-ci-flow: layout
+ci-flow: grade
+
+# Gate, targets and equivalence read only the finished layouts; the two
+# early checks and the own checks run beside them.
+ci-checks-after-flow:
+	@( $(call ci_step,ci-early) ) & early=$$!; \
+	  ( $(call ci_step,ci-checks) ) & checks=$$!; \
+	  ( $(call ci_step,ci-gate) ) && ( $(call ci_step,ci-targets) ) && ( $(call ci_step,ci-equiv) ); rest=$$?; \
+	  wait $$early; early=$$?; wait $$checks; checks=$$?; \
+	  [ $$rest -eq 0 ] && [ $$early -eq 0 ] && [ $$checks -eq 0 ]
 
 # Router DRC, slack, wiring, supplies and macros of each level's last layout.
 ci-gate: ci-flow
-	$(PYTHON) scripts/check_flow.py tiu_lane_pair --build $(BUILD)
-	$(PYTHON) scripts/check_flow.py atacamite_tiu --build $(BUILD)
+	$(foreach level,$(GRADE_LEVELS),$(PYTHON) scripts/check_flow.py $(level) --build $(BUILD) &&) true
 
 ci-early: ci-flow
-	$(SIGNOFF) run signoff/tiu_lane_pair.toml --early $(BUILD)/tiu_lane_pair/place.def --out $(CI_DIR)/early_tiu_lane_pair
-	$(SIGNOFF) run signoff/atacamite_tiu.toml --early $(BUILD)/atacamite_tiu/place.def --out $(CI_DIR)/early_atacamite_tiu
+	$(foreach level,$(GRADE_LEVELS),$(SIGNOFF) run signoff/$(level).toml --early $(BUILD)/$(level)/place.def \
+	  --out $(CI_DIR)/early_$(level) &&) true
 
 ci-targets: ci-flow
-	$(PYTHON) scripts/check_targets.py tiu_lane_pair
-	$(PYTHON) scripts/check_targets.py atacamite_tiu
-	$(PYTHON) scripts/check_bands.py $(BUILD)/tiu_lane_pair/final.def
+	$(foreach level,$(GRADE_LEVELS),$(PYTHON) scripts/check_targets.py $(level) &&) true
+	$(PYTHON) scripts/check_bands.py $(BUILD)/$(GRADE_PARTITION)/final.def
 
-# The last netlist of the flow against the RTL, at each level.
+# The last netlist of the flow against the grade's RTL, at each level.
 ci-equiv: ci-flow
-	$(MAKE) equiv
+	$(MAKE) equiv-grade
+
+ci-checks: ci-flow
+	$(MAKE) check-reset-x check-reset-x-netlist check-vt check-util check-scan check-flat-flow
 
 # FEED POINTS
 # The static drop analysis of each level is fed where the plan says: the
@@ -248,22 +260,44 @@ power-sources: $(BUILD)/tiu_lane_pair/final.def $(BUILD)/atacamite_tiu/final.def
 	  --partition-out signoff/tiu_lane_pair.power.toml --top-out signoff/atacamite_tiu.power.toml
 
 # SIGN-OFF
-# The levels of release 1.1 from the RTL to GDS, each sign-off run after the
-# partition's that it rests on and one whole run at a time, the project's own
-# checks, and the hand-off views with their check. 'make release' is the same
-# with sign-off's release bars at every level: nothing may be open, and each
-# level's figures must match runs/signoff.csv.
+# The speed grade from the RTL to GDS: the partition's sign-off run, then the
+# top's, which rests on it and on release 1.1's top, whose outline, ports and
+# pin order it keeps. Then the own checks, the equivalence proofs, and the
+# hand-off views with their check, one after the other, so that no check runs
+# beside a sign-off run or reads its folder before it ends. 'make release' is
+# the same with sign-off's release bars at every level: nothing may be open,
+# and each level's figures must match runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff release signoff-tiu_lane_pair signoff-atacamite_tiu_1_1 signoff-tiu_lane_pair_eco \
-        signoff-atacamite_tiu_1_1_eco signoff-1.0 signoff-atacamite_tiu signoff-atacamite_tiu_eco
-signoff: signoff-tiu_lane_pair signoff-atacamite_tiu_1_1 signoff-tiu_lane_pair_eco signoff-atacamite_tiu_1_1_eco \
-         checks handoff
-	$(MAKE) handoff-check
+.PHONY: signoff release signoff-tiu_lane_pair_1g2 signoff-atacamite_tiu_1g2
+signoff: signoff-tiu_lane_pair_1g2 signoff-atacamite_tiu_1g2
+	$(MAKE) checks
+	$(MAKE) equiv-grade
+	$(MAKE) handoff-grade
+	$(MAKE) handoff-check-grade
 
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
+
+signoff-tiu_lane_pair_1g2: final-tiu_lane_pair_1g2 grade-designs
+	$(SIGNOFF) run signoff/tiu_lane_pair_1g2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-atacamite_tiu_1g2: final-atacamite_tiu_1g2 grade-designs front-end-eco-layout signoff-tiu_lane_pair_1g2
+	$(SIGNOFF) run signoff/atacamite_tiu_1g2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# RELEASE 1.1
+# The four levels of release 1.1 one after another (partition, top, change
+# order's partition, its top), each sign-off run after the partition's that it
+# rests on, its own checks, and its hand-off views with their check.
+.PHONY: signoff-1.1 release-1.1 signoff-tiu_lane_pair signoff-atacamite_tiu_1_1 signoff-tiu_lane_pair_eco \
+        signoff-atacamite_tiu_1_1_eco
+signoff-1.1: signoff-tiu_lane_pair signoff-atacamite_tiu_1_1 signoff-tiu_lane_pair_eco signoff-atacamite_tiu_1_1_eco \
+             checks-1.1 handoff
+	$(MAKE) handoff-check
+
+release-1.1:
+	$(MAKE) signoff-1.1 SIGNOFF_FLAGS=--release
 
 signoff-tiu_lane_pair: final-tiu_lane_pair
 	$(SIGNOFF) run signoff/tiu_lane_pair.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
@@ -279,6 +313,7 @@ signoff-atacamite_tiu_1_1_eco: front-end-eco signoff-tiu_lane_pair_eco
 
 # RELEASE 1.0
 # The tops of release 1.0, before the front-end ECO, are signed off on request.
+.PHONY: signoff-1.0 signoff-atacamite_tiu signoff-atacamite_tiu_eco
 signoff-1.0: signoff-tiu_lane_pair signoff-atacamite_tiu signoff-tiu_lane_pair_eco signoff-atacamite_tiu_eco
 
 signoff-atacamite_tiu: final-atacamite_tiu signoff-tiu_lane_pair
@@ -293,3 +328,4 @@ include flow/front_end_eco.mk
 include flow/handoff.mk
 include flow/pictures.mk
 include flow/grade.mk
+include scripts/checks.mk

@@ -36,7 +36,7 @@ PAIR_CHAINS = 8
 TOP_CHAINS = {"clk": range(64, 72), "reg_clk": range(72, 73)}
 EDGE_TOLERANCE = 0.005
 
-LEVELS = {
+DESIGNS = {
     "tiu_lane_pair": {
         "top_layer": "M6",
         "settings": {"core_utilization": 0.62, "core_aspect_ratio": ASPECT, "outline_step": HEIGHT_STEP,
@@ -46,6 +46,15 @@ LEVELS = {
         "top_layer": "M7",
         "settings": {},
     },
+}
+
+# Each level builds one design in build/LEVEL from flow/LEVEL, and a top is
+# laid out against the abstract of its own partition level.
+LEVELS = {
+    "tiu_lane_pair": {"design": PARTITION},
+    "atacamite_tiu": {"design": "atacamite_tiu", "partition": "tiu_lane_pair"},
+    "tiu_lane_pair_1g2": {"design": PARTITION},
+    "atacamite_tiu_1g2": {"design": "atacamite_tiu", "partition": "tiu_lane_pair_1g2"},
 }
 
 
@@ -708,7 +717,7 @@ def layer_number(name):
 
 
 def check_settings(settings, report, level):
-    wanted = LEVELS[level]["settings"]
+    wanted = DESIGNS[level]["settings"]
     for name, value in wanted.items():
         given = settings.get(name)
         if given is None:
@@ -716,7 +725,7 @@ def check_settings(settings, report, level):
             continue
         same = given == value if isinstance(value, str) else abs(float(given) - value) < 1e-9
         report.item(f"settings/{name}", same, f"{given}, target {value}")
-    top = layer_number(LEVELS[level]["top_layer"])
+    top = layer_number(DESIGNS[level]["top_layer"])
     for name in ("signal_layers", "clock_layers"):
         given = settings.get(name)
         span = [layer_number(part) for part in (given or "").split("-")]
@@ -736,6 +745,7 @@ def check_settings(settings, report, level):
 
 
 def run(level, def_path, lef_paths, settings_path, chain_limit=CHAIN_LIMIT):
+    design_name = LEVELS[level]["design"]
     report = Report()
     for label, path in (("def", def_path), ("settings", settings_path)):
         if not Path(path).is_file():
@@ -745,21 +755,21 @@ def run(level, def_path, lef_paths, settings_path, chain_limit=CHAIN_LIMIT):
     if report.failed():
         return report
     settings = read_settings(settings_path)
-    check_settings(settings, report, level)
+    check_settings(settings, report, design_name)
     masters, sites = read_lefs(lefs)
     design = read_def(def_path)
-    core = check_placement(design, masters, sites, report, level)
+    core = check_placement(design, masters, sites, report, design_name)
     if core is None:
         return report
-    if level == PARTITION:
+    if design_name == PARTITION:
         check_outline(design, report)
         check_partition_macros(design, masters, core, report)
-        check_partition_pins(design, report, LEVELS[level]["settings"]["pin_layer"])
+        check_partition_pins(design, report, DESIGNS[design_name]["settings"]["pin_layer"])
         check_bands(design, report, RESERVED_TRACKS, RESERVED_PERIOD)
     else:
         check_top_partitions(design, masters, report)
         check_top_pins(design, report)
-    check_scan(design, masters, report, level, chain_limit)
+    check_scan(design, masters, report, design_name, chain_limit)
     return report
 
 
@@ -784,6 +794,12 @@ def selftest():
             ("partition, chain limit of 1", PARTITION, CASES / "partition_good.def", partition_settings, 1, ["scan/length"]),
             ("top, good", "atacamite_tiu", top_good, top_settings, CHAIN_LIMIT, []),
             ("top, bad", "atacamite_tiu", top_bad, top_settings, CHAIN_LIMIT,
+             ["partitions/orientation", "partitions/channels", "pins/edge", "scan/partitions", "scan/domain"]),
+            ("speed grade's partition, bad", "tiu_lane_pair_1g2", CASES / "partition_bad.def",
+             str(CASES / "partition_settings_bad.tcl"), CHAIN_LIMIT,
+             ["settings/signal_layers", "settings/scan_chain_limit", "outline/height", "banks/flush", "banks/orientation", "ibufs/side", "pins/edge", "pins/middle",
+              "bands/reserved", "scan/connected", "scan/domain", "scan/unchained", "scan/plain_flops"]),
+            ("speed grade's top, bad", "atacamite_tiu_1g2", top_bad, top_settings, CHAIN_LIMIT,
              ["partitions/orientation", "partitions/channels", "pins/edge", "scan/partitions", "scan/domain"]),
         ]
         for label, level, def_path, settings, limit, wanted in cases:
@@ -814,8 +830,9 @@ def main():
     def_path = args.def_path or str(ROOT / "build" / args.level / "place.def")
     settings = args.settings or str(ROOT / "flow" / args.level / "config.tcl")
     lefs = args.lef or sorted(glob.glob(str(PLATFORM_LEF / "*.lef")))
-    if not args.lef and args.level != PARTITION:
-        lefs.append(str(ROOT / "build" / PARTITION / "abstract" / f"{PARTITION}.lef"))
+    partition_level = LEVELS[args.level].get("partition")
+    if not args.lef and partition_level:
+        lefs.append(str(ROOT / "build" / partition_level / "abstract" / f"{PARTITION}.lef"))
     report = run(args.level, def_path, lefs, settings)
     report.show()
     return 1 if report.failed() else 0

@@ -1,61 +1,171 @@
 # PROJECT CHECKS
-# The targets that sign-off does not measure. The simulator command comes from
-# SIMULATE and the layout session from the layout macro, both set in tools/.
+# The targets that sign-off does not measure, on the speed grade and on release
+# 1.1. The simulator command comes from SIMULATE and the layout session from
+# the layout macro, both set in tools/. This file is read after flow/grade.mk,
+# whose level names it takes.
 
 PYTHON ?= python3
 CHECKS_DIR = $(BUILD)/checks
 SIGNOFF_DIR = $(BUILD)/signoff
 CHECK_THREADS ?= 2
-CHECK_LEVELS := tiu_lane_pair atacamite_tiu
 PAIR_SCAN_OFFSETS := 0 8 16 24 32 40 48 56
 FLAT_RUNS := func_SS func_FF shift_SS shift_FF
-FLAT_TOP_RUN := atacamite_tiu_1_1
 
 # The newest layout of a level: its final DEF once the flow writes one, else
 # the placed DEF. With neither, the final DEF is named and the check fails.
 level_def = $(firstword $(wildcard $(BUILD)/$(1)/final.def $(BUILD)/$(1)/place.def) $(BUILD)/$(1)/final.def)
 
-# Release 1.1 hands over the top after the front-end ECO, and its RTL.
+# FLAT TIMING
+# $(call flat_revision,name,runs,top run,partition run,top constraints,partition
+# constraints) times one revision in one session for each mode and corner, one
+# after the other, on the netlists and parasitics of the two levels' runs in
+# the folder runs, laid out as sign-off lays out its own. It sets failed=1 on a
+# miss or on a session that gives no result.
+define flat_revision
+for run in $(FLAT_RUNS); do \
+  corner=$${run#*_}; mode=$${run%_*}; \
+  export FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SIGNOFF_DIR=$(2) \
+         FLAT_TOP_NETLIST=$(2)/$(3)/layout/final.v \
+         FLAT_TOP_SPEF=$(2)/$(3)/parasitics/$$corner.spef \
+         FLAT_PARTITION_NETLIST=$(2)/$(4)/layout/final.v \
+         FLAT_PARTITION_SPEF=$(2)/$(4)/parasitics/$$corner.spef \
+         FLAT_SDC=$(5)/$$mode.sdc FLAT_PARTITION_SDC=$(6)/common.sdc \
+         FLAT_REPORT=$(CHECKS_DIR)/flat/$(1)_$$run.txt; \
+  echo "FLAT revision $(1): $$run"; \
+  $(call layout,scripts/flat_timing.tcl,$(CHECKS_DIR)/flat/$(1)_$$run.log) || failed=1; \
+  grep -h '^FLAT\|^Error' $(CHECKS_DIR)/flat/$(1)_$$run.log || { echo "FLAT $(1) $$run: no result"; failed=1; }; \
+done;
+endef
+
+# SPEED GRADE
+# The grade's levels, from their own build folders, the grade's copy of the
+# RTL and the grade's constraints.
+
+.PHONY: checks check-reset-x check-reset-x-netlist check-vt check-util check-scan check-flat check-bands \
+        $(addprefix check-vt-,$(GRADE_LEVELS)) $(addprefix check-util-,$(GRADE_LEVELS)) \
+        $(addprefix check-scan-,$(GRADE_LEVELS))
+
+checks: check-reset-x check-reset-x-netlist check-vt check-util check-scan check-flat check-bands
+
+# Four-state reset
+check-reset-x: $(GRADE_RTL_LIST)
+	$(PYTHON) scripts/reset_x_check.py --work $(CHECKS_DIR)/reset_x_grade \
+	  --rtl $$(sed -e 's/[#].*//' -e 's|//.*||' $(GRADE_RTL_LIST)) rtl/sim/*.sv
+
+check-reset-x-netlist:
+	$(PYTHON) scripts/reset_x_check.py --work $(CHECKS_DIR)/reset_x_netlist_grade \
+	  --netlist $(call level_def,$(GRADE_TOP)) $(call level_def,$(GRADE_PARTITION))
+
+# Vt mix
+check-vt: $(addprefix check-vt-,$(GRADE_LEVELS))
+
+$(addprefix check-vt-,$(GRADE_LEVELS)): check-vt-%:
+	$(PYTHON) scripts/vt_mix.py $(call level_def,$*) --report $(CHECKS_DIR)/vt_mix_$*.txt
+
+# Utilization
+UTIL_ARGS_$(GRADE_PARTITION) := --settings flow/$(GRADE_PARTITION)/config.tcl
+UTIL_ARGS_$(GRADE_TOP) = --lef $(BUILD)/$(GRADE_PARTITION)/abstract/tiu_lane_pair.lef
+
+check-util: $(addprefix check-util-,$(GRADE_LEVELS))
+
+$(addprefix check-util-,$(GRADE_LEVELS)): check-util-%:
+	$(PYTHON) scripts/utilization.py $(call level_def,$*) --lef $(SC_LEF) $(MACRO_LEFS) $(UTIL_ARGS_$*) \
+	  --report $(CHECKS_DIR)/utilization_$*.txt
+
+# Scan shift
+check-scan: $(addprefix check-scan-,$(GRADE_LEVELS))
+
+check-scan-$(GRADE_PARTITION):
+	$(PYTHON) scripts/scan_shift.py $(call level_def,$(GRADE_PARTITION)) \
+	  --chains $(BUILD)/$(GRADE_PARTITION)/reports/scan_chains.txt \
+	  --work $(CHECKS_DIR)/scan_$(GRADE_PARTITION)
+
+check-scan-$(GRADE_TOP):
+	$(PYTHON) scripts/scan_shift.py $(call level_def,$(GRADE_TOP)) \
+	  --extra $(call level_def,$(GRADE_PARTITION)) \
+	  --chains $(BUILD)/$(GRADE_TOP)/reports/scan_chains.txt \
+	  $(foreach offset,$(PAIR_SCAN_OFFSETS),--chains $(BUILD)/$(GRADE_PARTITION)/reports/scan_chains.txt@$(offset)) \
+	  --work $(CHECKS_DIR)/scan_$(GRADE_TOP)
+
+# Flat timing
+GRADE_TOP_CONSTRAINTS := constraints/$(GRADE_TOP)
+GRADE_PARTITION_CONSTRAINTS := constraints/$(GRADE_PARTITION)
+check-flat: THREADS = $(CHECK_THREADS)
+check-flat:
+	@mkdir -p $(CHECKS_DIR)/flat
+	@failed=0; \
+	$(call flat_revision,grade,$(SIGNOFF_DIR),$(GRADE_TOP),$(GRADE_PARTITION),$(GRADE_TOP_CONSTRAINTS),$(GRADE_PARTITION_CONSTRAINTS)) \
+	exit $$failed
+
+# The same on the flow's final netlists and parasitics, for CI, which makes no
+# sign-off run. The flow extracts with the kit's one set of rules, so both
+# corners read that one SPEF, and the figures are not sign-off's.
+FLOW_VIEWS = $(CHECKS_DIR)/flow_views
+.PHONY: check-flat-flow
+check-flat-flow: THREADS = $(CHECK_THREADS)
+check-flat-flow:
+	@for level in $(GRADE_LEVELS); do \
+	  mkdir -p $(FLOW_VIEWS)/$$level/layout $(FLOW_VIEWS)/$$level/parasitics; \
+	  ln -sf $(CURDIR)/$(BUILD)/$$level/final.v $(FLOW_VIEWS)/$$level/layout/final.v; \
+	  for corner in SS FF; do \
+	    ln -sf $(CURDIR)/$(BUILD)/$$level/final.spef $(FLOW_VIEWS)/$$level/parasitics/$$corner.spef; \
+	  done; \
+	done
+	@mkdir -p $(CHECKS_DIR)/flat
+	@failed=0; \
+	$(call flat_revision,grade_flow,$(FLOW_VIEWS),$(GRADE_TOP),$(GRADE_PARTITION),$(GRADE_TOP_CONSTRAINTS),$(GRADE_PARTITION_CONSTRAINTS)) \
+	exit $$failed
+
+# Reserved bands
+check-bands:
+	$(PYTHON) scripts/check_bands.py $(BUILD)/$(GRADE_PARTITION)/final.def
+
+# RELEASE 1.1
+# The partition in both revisions, and the top after the front-end ECO with
+# its patched RTL.
+CHECK_LEVELS := tiu_lane_pair atacamite_tiu
+FLAT_TOP_RUN := atacamite_tiu_1_1
 TOP_DEF = $(BUILD)/front_end_eco/atacamite_tiu/final.def
 TOP_RTL_LIST = $(BUILD)/front_end_eco/rtl/files.f
 check_def = $(if $(filter atacamite_tiu,$(1)),$(TOP_DEF),$(call level_def,$(1)))
 
-.PHONY: check-bands checks check-reset-x check-reset-x-netlist check-vt check-util check-scan check-flat check-selftest \
-        $(addprefix check-vt-,$(CHECK_LEVELS)) $(addprefix check-util-,$(CHECK_LEVELS)) \
-        $(addprefix check-scan-,$(CHECK_LEVELS))
+.PHONY: checks-1.1 check-reset-x-1.1 check-reset-x-netlist-1.1 check-vt-1.1 check-util-1.1 check-scan-1.1 \
+        check-flat-1.1 check-bands-1.1 $(addprefix check-vt-,$(CHECK_LEVELS)) \
+        $(addprefix check-util-,$(CHECK_LEVELS)) $(addprefix check-scan-,$(CHECK_LEVELS))
 
-checks: check-reset-x check-reset-x-netlist check-vt check-util check-scan check-flat check-bands
+checks-1.1: check-reset-x-1.1 check-reset-x-netlist-1.1 check-vt-1.1 check-util-1.1 check-scan-1.1 check-flat-1.1 \
+            check-bands-1.1
 
-# FOUR-STATE RESET
+# Four-state reset
 # The RTL of both releases, and the netlist of release 1.1.
-check-reset-x:
+check-reset-x-1.1:
 	$(PYTHON) scripts/reset_x_check.py --work $(CHECKS_DIR)/reset_x
 	$(MAKE) --no-print-directory $(TOP_RTL_LIST)
 	$(PYTHON) scripts/reset_x_check.py --work $(CHECKS_DIR)/reset_x_1_1 \
 	  --rtl $$(sed -e 's/[#].*//' -e 's|//.*||' $(TOP_RTL_LIST)) rtl/sim/*.sv
 
-check-reset-x-netlist:
+check-reset-x-netlist-1.1:
 	$(PYTHON) scripts/reset_x_check.py --work $(CHECKS_DIR)/reset_x_netlist \
 	  --netlist $(TOP_DEF) $(call level_def,tiu_lane_pair)
 
-# VT MIX
-check-vt: $(addprefix check-vt-,$(CHECK_LEVELS))
+# Vt mix
+check-vt-1.1: $(addprefix check-vt-,$(CHECK_LEVELS))
 
 $(addprefix check-vt-,$(CHECK_LEVELS)): check-vt-%:
 	$(PYTHON) scripts/vt_mix.py $(call check_def,$*) --report $(CHECKS_DIR)/vt_mix_$*.txt
 
-# UTILIZATION
+# Utilization
 UTIL_ARGS_tiu_lane_pair := --settings flow/tiu_lane_pair/config.tcl
 UTIL_ARGS_atacamite_tiu = --lef $(BUILD)/tiu_lane_pair/abstract/tiu_lane_pair.lef
 
-check-util: $(addprefix check-util-,$(CHECK_LEVELS))
+check-util-1.1: $(addprefix check-util-,$(CHECK_LEVELS))
 
 $(addprefix check-util-,$(CHECK_LEVELS)): check-util-%:
 	$(PYTHON) scripts/utilization.py $(call check_def,$*) --lef $(SC_LEF) $(MACRO_LEFS) $(UTIL_ARGS_$*) \
 	  --report $(CHECKS_DIR)/utilization_$*.txt
 
-# SCAN SHIFT
-check-scan: $(addprefix check-scan-,$(CHECK_LEVELS))
+# Scan shift
+check-scan-1.1: $(addprefix check-scan-,$(CHECK_LEVELS))
 
 check-scan-tiu_lane_pair:
 	$(PYTHON) scripts/scan_shift.py $(call level_def,tiu_lane_pair) \
@@ -69,33 +179,25 @@ check-scan-atacamite_tiu:
 	  $(foreach offset,$(PAIR_SCAN_OFFSETS),--chains $(BUILD)/tiu_lane_pair/reports/scan_chains.txt@$(offset)) \
 	  --work $(CHECKS_DIR)/scan_atacamite_tiu
 
-# FLAT TIMING
-# One session for each revision, mode and corner, one after the other. Each
-# revision pairs a top's sign-off run with its partition's: base is release
-# 1.1's top with the released partition, eco the same top with the change
-# order's partition.
-FLAT_REVISIONS := base eco
-FLAT_TOP_RUN_base := $(FLAT_TOP_RUN)
-FLAT_PARTITION_RUN_base := tiu_lane_pair
-FLAT_TOP_RUN_eco := $(FLAT_TOP_RUN)_eco
-FLAT_PARTITION_RUN_eco := tiu_lane_pair_eco
-check-flat: THREADS = $(CHECK_THREADS)
-check-flat:
+# Flat timing
+# Each revision pairs a top's sign-off run with its partition's: base is
+# release 1.1's top with the released partition, eco the same top with the
+# change order's partition.
+check-flat-1.1: THREADS = $(CHECK_THREADS)
+check-flat-1.1:
 	@mkdir -p $(CHECKS_DIR)/flat
 	@failed=0; \
-	$(foreach revision,$(FLAT_REVISIONS),for run in $(FLAT_RUNS); do \
-	  corner=$${run#*_}; \
-	  export FLAT_MODE=$${run%_*} FLAT_CORNER=$$corner FLAT_SIGNOFF_DIR=$(SIGNOFF_DIR) \
-	         FLAT_TOP_NETLIST=$(SIGNOFF_DIR)/$(FLAT_TOP_RUN_$(revision))/layout/final.v \
-	         FLAT_TOP_SPEF=$(SIGNOFF_DIR)/$(FLAT_TOP_RUN_$(revision))/parasitics/$$corner.spef \
-	         FLAT_PARTITION_NETLIST=$(SIGNOFF_DIR)/$(FLAT_PARTITION_RUN_$(revision))/layout/final.v \
-	         FLAT_PARTITION_SPEF=$(SIGNOFF_DIR)/$(FLAT_PARTITION_RUN_$(revision))/parasitics/$$corner.spef \
-	         FLAT_REPORT=$(CHECKS_DIR)/flat/$(revision)_$$run.txt; \
-	  echo "FLAT revision $(revision): $$run"; \
-	  $(call layout,scripts/flat_timing.tcl,$(CHECKS_DIR)/flat/$(revision)_$$run.log) || failed=1; \
-	  grep -h '^FLAT\|^Error' $(CHECKS_DIR)/flat/$(revision)_$$run.log || { echo "FLAT $(revision) $$run: no result"; failed=1; }; \
-	done; ) \
+	$(call flat_revision,base,$(SIGNOFF_DIR),$(FLAT_TOP_RUN),tiu_lane_pair,constraints/atacamite_tiu,constraints/tiu_lane_pair) \
+	$(call flat_revision,eco,$(SIGNOFF_DIR),$(FLAT_TOP_RUN)_eco,tiu_lane_pair_eco,constraints/atacamite_tiu,constraints/tiu_lane_pair) \
 	exit $$failed
+
+# Reserved bands
+# No wire, via or pin of the routed partition on the top's M6 bands, in both
+# revisions: the change order's partition is routed again by its ECO. Without
+# the change order's layout the second line fails on the missing DEF.
+check-bands-1.1:
+	$(PYTHON) scripts/check_bands.py $(BUILD)/tiu_lane_pair/final.def
+	$(PYTHON) scripts/check_bands.py $(BUILD)/change_order/tiu_lane_pair/final.def
 
 # SELF TESTS
 # Each check is shown to fail on a small bad input under tests/cases/checks.
@@ -126,11 +228,3 @@ check-selftest:
 	# register of the top.
 	$(call flat_case,good.sdc,pair_late.spef,late_partition,pair_late.v)
 	grep -E '^FLAT reference clk: (launch|capture)/CLK$$' $(FLAT_SELFTEST_DIR)/late_partition.log
-
-# RESERVED BANDS
-# No wire, via or pin of the routed partition on the top's M6 bands, in both
-# revisions: the change order's partition is routed again by its ECO. Without
-# the change order's layout the second line fails on the missing DEF.
-check-bands:
-	$(PYTHON) scripts/check_bands.py $(BUILD)/tiu_lane_pair/final.def
-	$(PYTHON) scripts/check_bands.py $(BUILD)/change_order/tiu_lane_pair/final.def

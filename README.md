@@ -154,24 +154,38 @@ and the patches in `eco/`.
 ## Using it
 
 `make ci` is the test command, and `.ci/run` calls it from a clean checkout.
-It runs the own checks' self-tests; sign-off's source checks (lock, design
-JSON, testbench, mutants, coverage) on the partition and on the top of
-release 1.1 beside the whole flow of both levels at full size through
-detailed routing, the ECO stage and GDS; then, side by side, a gate on each
-level's final reports (router DRC, slack at both corners, unrouted nets,
-supplies, macros, against `signoff/pending`), sign-off's early check on each
-placed layout, the floorplan and scan target check, the reserved-band check,
-the equivalence of each level's last netlist with the RTL, the change
-order's ECO with its own checks, and then the front-end ECO on the finished
-top with its equivalence proof. Each step prints its time.
+It runs the own checks' self-tests, then sign-off's source checks (lock,
+design JSON, testbench, mutants, coverage) on the speed grade's partition and
+top beside the grade's whole flow of both levels at full size through
+detailed routing, the ECO stage and GDS. On the finished layouts it then runs,
+side by side, a gate on each level's final reports (router DRC, slack at both
+corners, unrouted nets, supplies, macros, against `signoff/pending`),
+sign-off's early check on each placed layout, the floorplan and scan target
+check, the reserved-band check, the equivalence of each level's last netlist
+with the grade's RTL, and the grade's own checks. Flat timing reads the
+flow's own extraction there, for both corners, since CI makes no sign-off
+run. Each step prints its time.
+
+CI no longer builds releases 1.0 and 1.1. Their flow, the change order's ECO
+and the front-end ECO with its proofs took 21 minutes of each CI run, and
+beside the grade's flow they would double the layout work of a run. Both
+releases are frozen, and the grade is built from the same RTL, patches and
+flow scripts, so most landings that would break them fail in CI as well. Of
+the old releases CI keeps sign-off's lock, design and testbench checks on
+their six configurations. A change to what only they use (the settings in
+`flow/tiu_lane_pair`, `flow/atacamite_tiu` and their constraints, the ECO
+scripts, the hand-off of release 1.1) needs `make signoff-1.1` by hand.
 
 Other targets:
 
-* `make layout`: both levels to GDS; `make <stage>-tiu_lane_pair` and
-  `make <stage>-atacamite_tiu` for the stages `synth`, `floorplan`, `place`,
-  `cts`, `route`, `eco` and `final`, and `make abstract-tiu_lane_pair` for the
-  partition's LEF and timing views. A stage runs again only when the content
-  of its inputs changes.
+* `make grade`: the speed grade's two levels to GDS, from a patched copy of
+  the RTL in `build/grade/rtl`; `make <stage>-tiu_lane_pair_1g2` and `make
+  <stage>-atacamite_tiu_1g2` for each stage.
+* `make layout`: release 1.0's levels to GDS; `make <stage>-tiu_lane_pair`
+  and `make <stage>-atacamite_tiu` for the stages `synth`, `floorplan`,
+  `place`, `cts`, `route`, `eco` and `final`, and `make
+  abstract-tiu_lane_pair` for the partition's LEF and timing views. A stage
+  runs again only when the content of its inputs changes.
 * `make change-order`: the change order's revision: the patched RTL, its
   synthesis, the ECO on the routed partition, its views, the bank-pin slack
   before and after, the supply-wiring check and the equivalence proof;
@@ -180,20 +194,29 @@ Other targets:
   the ECO on release 1.0's routed top, timing and clock figures before and
   after (`reports/eco_timing.txt`), the supply-wiring check, the equivalence
   proof, and the same top with the change order's partitions.
-* `make signoff`: the layouts, the whole sign-off of the four levels of
-  release 1.1 one after another (partition, top, change order's partition,
-  its top), the own checks, the hand-off views and the hand-off check.
-  `make release` is the same with sign-off's release bars. `make
-  signoff-1.0` signs off release 1.0's tops.
-* `make checks`: the project's own checks (reset X on RTL and netlist, Vt
-  mix, utilization and channel density, scan shift through every chain, flat
-  timing, reserved bands); `make check-selftest` shows each failing on a bad
-  input.
+* `make signoff`: the grade's layouts, the whole sign-off of its partition
+  and then of its top, whose `[frozen]` table starts from release 1.1's top,
+  so that top is built too. Then the own checks and equivalence proofs on the
+  grade, and its hand-off views and hand-off check. `make release` is the
+  same with sign-off's release bars.
+* `make signoff-1.1`: the four levels of release 1.1 one after another
+  (partition, top, change order's partition, its top), release 1.1's own
+  checks, its hand-off views and the hand-off check; `make release-1.1` is
+  the same with the release bars. `make signoff-1.0` signs off release 1.0's
+  tops.
+* `make checks`: the project's own checks on the grade (reset X on RTL and
+  netlist, Vt mix, utilization and channel density, scan shift through every
+  chain, flat timing on sign-off's parasitics, reserved bands); `make
+  checks-1.1` the same on release 1.1; `make check-selftest` shows each
+  failing on a bad input.
+* `make equiv-grade`: the grade's final netlists proved equal to its RTL;
+  `make equiv` does the same for release 1.0's levels.
 * `make handoff`: the hand-off views of the four levels of release 1.1 (GDS,
   LEF, netlist, Liberty and SPEF at SS, TT and FF, stand-alone SDC for each
   mode, pin order) under `build/handoff/<level>`; `make handoff-check` reads
   them in timing as an integrator would and compares them with sign-off's
-  reports; see `doc/integration.rst`.
+  reports; see `doc/integration.rst`. `make handoff-grade` and `make
+  handoff-check-grade` do the same for the grade.
 * `make pictures`: the layout pictures of both levels into `build/pictures`
   (`make pictures-doc` copies them to `doc/images`).
 * `make power-sources`: the feed points of both drop analyses, written from
