@@ -145,8 +145,12 @@ detailed_placement
 # on the thin layers, and coupling in the crowded spine, were what moved the
 # routed latencies away from the estimates. The rules go on before the trim,
 # which measures the estimates that they change.
+# The rule doubles the spacing only. A doubled width on M4 to M7 has no legal
+# width on M6 and no via that the clock nets can use, so the router wrote
+# those wires at the least width and spacing, beside the spine's buses, and
+# the coupling moved the routed latencies by column (28.3 ps of spread at SS).
 # Each layer is named, since a rule given as one factor covers M1 alone.
-create_ndr -name clock_trunk -width {M1:M3 *1 M4:M7 *2} -spacing {M1:M3 *1 M4:M7 *2}
+create_ndr -name clock_trunk -spacing {M1:M3 *1 M4:M7 *2}
 
 proc net_span {net} {
   set xs {}
