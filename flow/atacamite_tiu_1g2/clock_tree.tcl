@@ -211,7 +211,9 @@ puts "Clock tree: [llength $clock_trunk_nets] trunk nets on $clock_trunk_layers,
 # The top's flops must see the partitions' clock pins plus the insertion delay
 # in the partitions' view. Both are measured on placement estimates, and
 # whichever side is early gets delay buffers: every column alike, or the
-# front end's root.
+# front end's root. The routed front end comes out faster than its estimate,
+# and the routed trunk slower, so the front end is aimed clock_trim_offset
+# after the partitions.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -269,7 +271,7 @@ set front_end [mean_latency $sample]
 set column_stages 0
 set front_end_stages 0
 while {$column_stages + $front_end_stages < $clock_trim_limit} {
-  if {$partitions < $front_end - $clock_trim_tolerance} {
+  if {$partitions + $clock_trim_offset < $front_end - $clock_trim_tolerance} {
     foreach net $column_nets {
       set loads {}
       foreach iterm [$net getITerms] {
@@ -281,7 +283,7 @@ while {$column_stages + $front_end_stages < $clock_trim_limit} {
       lappend clock_trunk_nets [[[$input getInst] findITerm Y] getNet]
     }
     incr column_stages
-  } elseif {$partitions > $front_end + $clock_trim_tolerance} {
+  } elseif {$partitions + $clock_trim_offset > $front_end + $clock_trim_tolerance} {
     set input [delay_loads $front_end_roots clkbuf_front_end_delay$front_end_stages]
     lappend clock_trunk_nets [[[$input getInst] findITerm Y] getNet]
     set front_end_roots [list $input]

@@ -57,6 +57,7 @@ set clock_tree_cells {BUFx12f_ASAP7_75t_L}
 set clock_delay_cell BUFx12f_ASAP7_75t_L
 set clock_trim_samples 64       ;# front-end registers sampled for their latency
 set clock_trim_tolerance 7.0    ;# ps, about half a delay stage
+set clock_trim_offset 20.0       ;# ps, front end after the partitions at the estimate
 set clock_trim_limit 20         ;# delay stages at most
 set clock_trunk_layers M6-M7
 set clock_branch_layers M6-M7
