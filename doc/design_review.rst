@@ -10,7 +10,9 @@ cases in rows 27 to 31, and the plan carries those fixes too. The change
 order was reviewed on the same terms before design work on it, with the
 requirements and the changed plan; its findings are rows 32 and 33. The
 front-end patch of release 1.1 was reviewed on the same terms, with the
-requirements, the plan and the patch; its finding is row 34.
+requirements, the plan and the patch; its finding is row 34. The speed grade's
+plan and its RTL were reviewed on the same terms, and its findings are rows 35
+to 37.
 
 A case is serious where it loses data, hangs the block or misses a target, and
 minor otherwise. The last column names the bench run or check that covers
@@ -305,6 +307,50 @@ architecture gets the same review, and its findings are added here.
        four-state runs, and its readers also need the valid bit.
      - the four-state reset check on the RTL and the netlist of release 1.1,
        and ``resets`` cases 10 to 13
+   * - 35
+     - Speed grade: the spine repeater's fallback says that each partition's
+       queue in the memory arbiter needs 8 entries instead of 6. The queue's
+       head choice of release 1.1 reads entries 2 and 3 for the pointer codes
+       6 and 7, so with the queue depth set to 8 the seventh and eighth
+       requests of every eight repeat older ones. With that depth on the
+       grade's RTL, one partition loading alone at full rate never let its
+       group go idle, and the bench's ``memory``, ``banks`` and ``workload``
+       runs failed.
+     - serious
+     - The fallback must also read the queue head by the whole pointer, which
+       drops the shortcut of release 1.1 and its note in the Interface. With
+       that choice and a repeater flop on every path of ``u_pair3`` and
+       ``u_pair7``, one far partition alone sends 1.000 requests a cycle,
+       against 0.750 with six entries, and every bench run passes.
+     - the review's directed case of one partition alone on the port, on
+       scratch copies of the grade's RTL; no bench run, since the fallback is
+       not built
+   * - 36
+     - Speed grade and Paths and cycle counts: the hold release is given as
+       6 edges after the slowest lane's start, and as 8 with the repeater.
+       The window thresholds are registers of their own between the
+       slowest-position register and the hold register, so in the grade's RTL
+       the release comes 7 edges after the start, counted as the hold set's 4
+       edges are. With a repeater flop on ``u_pair3``, a lane there held by a
+       lane of ``u_pair0`` was released after 8 edges and one held by the
+       other lane of ``u_pair3`` after 9.
+     - minor
+     - The table names the threshold register and gives 7 edges, and the
+       fallback gives 8 or 9 (9 where both lanes sit behind a repeater). A
+       later release only holds a lane longer, so no rule changes.
+     - the review's window case of two lanes alone in a group, on the grade's
+       RTL and on a scratch copy with the repeater, with every lane's starts
+       and holds logged
+   * - 37
+     - Speed grade: the Interface, Clocks and resets, gives ``clk`` only as
+       0.909 ns and does not mention release 2.0, whose sign-off
+       configuration and bench run at 0.833 ns. A test written from the
+       Interface would clock release 2.0 9% slow, and the workload's cycle
+       count differs with the period (5,812 cycles at 0.909 ns, 5,838 at
+       0.833 ns) because the register port stays at 200 MHz.
+     - minor
+     - The Interface gives each release's core period.
+     - the grade's bench at 0.833 ns, all twelve runs
 
 The review of the front-end patch worked these cases through it, each in
 lockstep runs of the RTL before and after the patch and of the ECO netlist
@@ -336,3 +382,57 @@ It also noted three weaknesses that it could not show as faults:
   with a 30 ps shift of ``reg_clk``, so it comes from the register port's
   clock crossing and not from the patch.
 
+The review of the speed grade worked these cases with no other fault. Each
+ran in the bench at 0.833 ns on the grade's RTL or on a scratch copy of it
+carrying one fallback, with a log of every lane's starts, holds, instruction
+buffer writes and uniform copy writes.
+
+* A dependent instruction behind its producer with a seventh FMA stage. All
+  twelve bench runs pass, the workload still gives 16.000, 1.000 and 0.938 in
+  5,838 cycles, and no read meets a queued write of its word. The shortest gap
+  from a result's push to the next read of its word falls from 19 to 18 cycles
+  (``banks`` case 2) and the longest wait stays 15, so the bound of 17 cycles
+  in the Speed grade section holds. Writes that wait at all rise from 2,190
+  to 8,147 in ``banks`` case 1.
+* A broadcast to ``u_pair3`` and ``u_pair7`` at the window's limit. Every
+  lane, the far ones included, sees its hold 4 edges after its start (6
+  behind a repeater), long before its next start 32 cycles later. The
+  instruction buffer is written 3 edges after the broadcast register (4
+  behind a repeater), and a lane latches a uniform value at least 4 edges
+  after that write. The uniform copy is written 3 edges after the scalar
+  result register (4 behind a repeater, the specification's limit), so the
+  ordering rule keeps its margin.
+* Loads with the request credits at zero, as ``memory`` case 5 withholds
+  them, on the grade's RTL and behind a repeater. Both pass. The return
+  credits count a return at the port register, so the repeater does not
+  lengthen their loop and eight still suffice.
+* A reset of each clock domain in mid-traffic (``resets``, 13 cases) on the
+  grade's RTL and on the repeater copy, whose flops with a valid bit take the
+  centre's reset.
+* The budgets of the Speed grade section. The figures of 808, 737 and 723 ps,
+  443 and 353 ps inside the intake and memory port, 408 ps for a partition's
+  part of a hop and 232 ps for 290 um at 0.8 ps/um all follow. The
+  partition's worst path (+36.5 ps, 700 ps clock to D, 36 ps setup, 35 ps
+  skew) matches sign-off's setup report, and the top's +9.0 ps and +5.2 ps
+  match the flow's last timing report. The cell counts, SLVT shares (14.2%
+  and 22.0% of the routed cells), hold buffers (4,410 against 2,611), clock
+  figures, power, energy and drop match their reports.
+
+We also noted weaknesses that we could not show as faults:
+
+* The top's class figures come from a timing run whose report is not among
+  the reports named. The flow's report differs by up to 1.8 ps
+  (``mem_rsp_valid`` +11.8 ps against +13.6 ps) and puts the worst return bus
+  hop at ``u_pair7`` (+12.6 ps), where the table names ``u_pair3``.
+* Figures below the worst path of each level are not in the named reports,
+  which list the five or twenty worst paths. Among them are the partition's
+  bank arbiter (+62.2 ps), SRAM read (+405.4 ps) and second FMA paths, and
+  the top's tracker, ``in_valid``, ``rst_n`` and output figures. We did not
+  check them.
+* The lane and the scalar path use one FMA module, so the lane's seventh
+  stage also delays a dependent uniform instruction by a cycle unless the
+  stage is made a parameter. The lane's row does not say so, and we did not
+  measure it.
+* The repeater flop must take the core reset on its valid bits. A repeater
+  without one would carry a request or a start across the shortest core
+  reset. The plan does not say so, and we did not simulate that form.

@@ -23,6 +23,11 @@ clk       0.909 ns     everything except the register-port interface
 reg_clk   5.0 ns       register-port interface (``reg_*``)
 ========= ============ ================================================
 
+``clk`` runs at 0.909 ns in releases 1.0 and 1.1 and at 0.833 ns in the speed
+grade of release 2.0. ``reg_clk`` is 5.0 ns in every release, so a register
+access takes more core cycles at 0.833 ns (the workload run takes 5,812
+cycles at 0.909 ns and 5,838 at 0.833 ns).
+
 The clocks are asynchronous. In scan shift both run at 10 ns and
 ``scan_en`` is 1.
 

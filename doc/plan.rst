@@ -194,9 +194,10 @@ Counts are rising edges of the path's clock, from the first register named.
        register, partition ``trk_hold`` register
      - hold seen 4 edges after the start
    * - Hold release
-     - as above, with the position counter and the slowest-position register
-       between the input and hold registers
-     - 6 edges after the slowest lane's start
+     - as above, with the position counter, the slowest-position register
+       and the window threshold register between the input and hold
+       registers
+     - 7 edges after the slowest lane's start
    * - Memory request
      - lane request queue, partition ``mq_`` register, arbiter queue (centre),
        request register (centre), port register (west)
@@ -997,11 +998,15 @@ What the grade costs, and the one fallback that costs cycles:
   broadcast register, and the uniform copy is written 4 edges after the scalar
   result register, which is the specification's limit and still two edges
   before a lane can read it. A hold is seen 6 edges after a start and released
-  after 8. The window needs no change, because a lane starts at most once in
+  after 8, or 9 where the held lane and the slowest lane both sit behind a
+  repeater. The window needs no change, because a lane starts at most once in
   32 cycles and still sees its hold first. The request credit loop grows from
   6 to 8 cycles, so each partition's queue in the memory arbiter needs 8
-  entries instead of 6 to keep one partition at a request a cycle. Returns
-  reach the lanes one cycle later.
+  entries instead of 6 to keep one partition at a request a cycle. The queue's
+  head must then be read by the whole pointer, since release 1.1's choice
+  reads entries 2 and 3 for the codes 6 and 7 (design review, row 35). The
+  repeater's valid bits take the core reset. Returns reach the lanes one cycle
+  later.
 
 RTL freeze
 ----------
