@@ -17,6 +17,9 @@ GRADE_PERIOD_NS := 0.833
 DESIGN_$(GRADE_PARTITION) := tiu_lane_pair
 DESIGN_$(GRADE_TOP) := atacamite_tiu
 GRADE_PARTITION_DIR := $(BUILD)/$(GRADE_PARTITION)
+# The layout tool's timer settings for the final report on sign-off's
+# extraction.
+GRADE_FINAL_TIMING_SETTINGS := tools/final_timing_settings.tcl
 
 SDC_$(GRADE_PARTITION) ?= constraints/$(GRADE_PARTITION)/flow.sdc
 SDC_$(GRADE_TOP) ?= constraints/$(GRADE_TOP)/flow.sdc
@@ -79,6 +82,7 @@ $(GRADE_DIR)/%.json: $(GRADE_DIR)/%.json.sha
 # grade's RTL and the level's own folder of settings.
 define grade_level_rules
 $(1)_ENV := DESIGN_NAME=$(DESIGN_$(1)) LEVEL_DIR=$(CURDIR)/flow/$(1) \
+            FINAL_TIMING_TOOL_SETTINGS=$(GRADE_FINAL_TIMING_SETTINGS) \
             RESULTS_DIR=$(BUILD)/$(1) REPORTS_DIR=$(BUILD)/$(1)/reports \
             SDC_FILE=$$(SDC_$(1)) RTL_LIST=$(GRADE_RTL_LIST) \
             SYNTH_BLACKBOXES="$$(BLACKBOXES_$(1))" CORNER=SS \
@@ -145,7 +149,8 @@ $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.sha
 
 $(BUILD)/$(1)/final.sha: $(BUILD)/$(1)/eco.odb FORCE
 	@$$(STAMP) $$@ $$($(1)_LAYOUT_FILES) $$(BLOCK_VIEWS_$(1)) $(BUILD)/$(1)/eco.odb \
-	  flow/scripts/final.tcl flow/scripts/final_checks.tcl
+	  flow/scripts/final.tcl flow/scripts/final_checks.tcl flow/scripts/signoff_parasitics.tcl \
+	  $(GRADE_FINAL_TIMING_SETTINGS)
 
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef &: \
     $(BUILD)/$(1)/final.sha

@@ -12,6 +12,14 @@ HANDOFF_TOPS := atacamite_tiu_1_1 atacamite_tiu_1_1_eco
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 
+# The speed grade's two levels have views of the same kinds, built by
+# handoff-grade and checked by handoff-check-grade. Their folders are named
+# after their levels. The grade's rules come later in the Makefile, so its
+# folders are spelled out here.
+HANDOFF_GRADE_LEVELS := tiu_lane_pair_1g2 atacamite_tiu_1g2
+HANDOFF_GRADE_PARTITIONS := tiu_lane_pair_1g2
+HANDOFF_GRADE_TOPS := atacamite_tiu_1g2
+
 # LAYOUTS
 # For each level: the design, the folder of its final database, netlist and
 # parasitics, its DEF and GDS, and for a top the partition level whose views
@@ -42,12 +50,38 @@ HANDOFF_DEF_atacamite_tiu_1_1_eco := $(FRONT_END_CO_TOP_DIR)/final.def
 HANDOFF_GDS_atacamite_tiu_1_1_eco := $(FRONT_END_CO_TOP_DIR)/final.gds
 HANDOFF_PARTITION_atacamite_tiu_1_1_eco := tiu_lane_pair_eco
 
+HANDOFF_DESIGN_tiu_lane_pair_1g2 := $(PARTITION)
+HANDOFF_LAYOUT_tiu_lane_pair_1g2 := $(BUILD)/tiu_lane_pair_1g2
+HANDOFF_DEF_tiu_lane_pair_1g2 := $(BUILD)/tiu_lane_pair_1g2/final.def
+HANDOFF_GDS_tiu_lane_pair_1g2 := $(BUILD)/tiu_lane_pair_1g2/final.gds
+HANDOFF_ENV_tiu_lane_pair_1g2 = $(tiu_lane_pair_1g2_ENV)
+
+HANDOFF_DESIGN_atacamite_tiu_1g2 := atacamite_tiu
+HANDOFF_LAYOUT_atacamite_tiu_1g2 := $(BUILD)/atacamite_tiu_1g2
+HANDOFF_DEF_atacamite_tiu_1g2 := $(BUILD)/atacamite_tiu_1g2/final.def
+HANDOFF_GDS_atacamite_tiu_1g2 := $(BUILD)/atacamite_tiu_1g2/final.gds
+HANDOFF_PARTITION_atacamite_tiu_1g2 := tiu_lane_pair_1g2
+
+# Constraints and layout settings: by design in release 1.1, by level in the
+# grade.
+$(foreach level,$(HANDOFF_LEVELS), \
+  $(eval HANDOFF_CONSTRAINTS_$(level) := constraints/$(HANDOFF_DESIGN_$(level))) \
+  $(eval HANDOFF_LAYOUT_FILES_$(level) = $$($(HANDOFF_DESIGN_$(level))_LAYOUT_FILES)))
+$(foreach level,$(HANDOFF_GRADE_LEVELS), \
+  $(eval HANDOFF_CONSTRAINTS_$(level) := constraints/$(level)) \
+  $(eval HANDOFF_LAYOUT_FILES_$(level) = $$($(level)_LAYOUT_FILES)))
+
 # A top is timed with its partition level's handed-off LEF and Liberty.
 handoff_block_lef = $(HANDOFF_DIR)/$(HANDOFF_PARTITION_$(1))/$(PARTITION).lef
 handoff_block_lib = $(HANDOFF_DIR)/$(HANDOFF_PARTITION_$(1))/$(PARTITION)_$(2).lib
 # $(call handoff_blocks,level,corner) is empty at a partition.
 handoff_blocks = $(if $(HANDOFF_PARTITION_$(1)),$(call handoff_block_lef,$(1)) $(call handoff_block_lib,$(1),$(2)))
 $(foreach top,$(HANDOFF_TOPS),$(eval HANDOFF_ENV_$(top) = $$(FRONT_END_ENV) \
+  BLOCK_LEFS="$$(call handoff_block_lef,$(top))" \
+  BLOCK_LIBS_SS="$$(call handoff_block_lib,$(top),SS)" \
+  BLOCK_LIBS_TT="$$(call handoff_block_lib,$(top),TT)" \
+  BLOCK_LIBS_FF="$$(call handoff_block_lib,$(top),FF)"))
+$(foreach top,$(HANDOFF_GRADE_TOPS),$(eval HANDOFF_ENV_$(top) = $$($(top)_ENV) \
   BLOCK_LEFS="$$(call handoff_block_lef,$(top))" \
   BLOCK_LIBS_SS="$$(call handoff_block_lib,$(top),SS)" \
   BLOCK_LIBS_TT="$$(call handoff_block_lib,$(top),TT)" \
@@ -61,12 +95,14 @@ handoff_views = $(addprefix $(HANDOFF_DIR)/$(1)/, \
                     $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)) \
                   pins.csv pins_summary.txt)
 
-.PHONY: handoff handoff-check handoff-selftest $(addprefix handoff-,$(HANDOFF_LEVELS)) \
-        $(addprefix handoff-check-,$(HANDOFF_LEVELS))
+.PHONY: handoff handoff-check handoff-selftest handoff-grade handoff-check-grade \
+        $(addprefix handoff-,$(HANDOFF_LEVELS) $(HANDOFF_GRADE_LEVELS)) \
+        $(addprefix handoff-check-,$(HANDOFF_LEVELS) $(HANDOFF_GRADE_LEVELS))
 handoff: $(addprefix handoff-,$(HANDOFF_LEVELS))
+handoff-grade: $(addprefix handoff-,$(HANDOFF_GRADE_LEVELS))
 
-$(foreach level,$(HANDOFF_LEVELS),$(eval handoff-$(level): $$(call handoff_views,$(level))))
-$(addprefix handoff-,$(HANDOFF_LEVELS)):
+$(foreach level,$(HANDOFF_LEVELS) $(HANDOFF_GRADE_LEVELS),$(eval handoff-$(level): $$(call handoff_views,$(level))))
+$(addprefix handoff-,$(HANDOFF_LEVELS) $(HANDOFF_GRADE_LEVELS)):
 	@failed=0; \
 	for view in $^; do \
 	  if [ -s $$view ]; then ls -l $$view; else echo "handoff: missing or empty $$view"; failed=1; fi; \
@@ -85,8 +121,9 @@ $(HANDOFF_DIR)/$(1)/$(2): $(HANDOFF_WORK)/$(1)/$(2).sha
 endef
 
 # The GDS and netlist are the layout's own. The flow extracts the final
-# layout with the kit's one set of rules, so every corner gets that SPEF.
-$(foreach level,$(HANDOFF_LEVELS), \
+# layout with the kit's one set of rules, so every corner gets that SPEF. At
+# the grade's levels that extraction is sign-off's own.
+$(foreach level,$(HANDOFF_LEVELS) $(HANDOFF_GRADE_LEVELS), \
   $(eval $(call handoff_copy,$(level),$(HANDOFF_DESIGN_$(level)).gds,$(HANDOFF_GDS_$(level)))) \
   $(eval $(call handoff_copy,$(level),$(HANDOFF_DESIGN_$(level)).v,$(HANDOFF_LAYOUT_$(level))/final.v)) \
   $(foreach corner,$(HANDOFF_CORNERS), \
@@ -94,7 +131,7 @@ $(foreach level,$(HANDOFF_LEVELS), \
 
 # A partition hands over its abstract, the LEF and the Liberty of each
 # corner, which the top's sign-off of the same revision reads.
-$(foreach level,$(HANDOFF_PARTITIONS), \
+$(foreach level,$(HANDOFF_PARTITIONS) $(HANDOFF_GRADE_PARTITIONS), \
   $(eval $(call handoff_copy,$(level),$(PARTITION).lef,$(HANDOFF_LAYOUT_$(level))/abstract/$(PARTITION).lef)) \
   $(foreach corner,$(HANDOFF_CORNERS), \
     $(eval $(call handoff_copy,$(level),$(PARTITION)_$(corner).lib,$(HANDOFF_LAYOUT_$(level))/abstract/$(PARTITION)_$(corner).lib))))
@@ -116,6 +153,19 @@ $(TOP_LEF): $(HANDOFF_WORK)/atacamite_tiu_1_1/lef.sha
 
 $(eval $(call handoff_copy,atacamite_tiu_1_1_eco,atacamite_tiu.lef,$(TOP_LEF)))
 
+# The grade's top has a layout of its own, and so a LEF of its own.
+GRADE_TOP_LEF := $(HANDOFF_DIR)/atacamite_tiu_1g2/atacamite_tiu.lef
+
+$(HANDOFF_WORK)/atacamite_tiu_1g2/lef.sha: $(HANDOFF_LAYOUT_atacamite_tiu_1g2)/final.odb \
+    $(call handoff_block_lef,atacamite_tiu_1g2) FORCE
+	@$(STAMP) $@ $(HANDOFF_LAYOUT_atacamite_tiu_1g2)/final.odb $(call handoff_block_lef,atacamite_tiu_1g2) \
+	  flow/scripts/handoff_lef.tcl $(HANDOFF_LAYOUT_FILES_atacamite_tiu_1g2)
+
+$(GRADE_TOP_LEF): $(HANDOFF_WORK)/atacamite_tiu_1g2/lef.sha
+	@mkdir -p $(@D) $(HANDOFF_WORK)/atacamite_tiu_1g2
+	$(HANDOFF_ENV_atacamite_tiu_1g2) HANDOFF_LEF_OUT=$@ \
+	  $(call layout,flow/scripts/handoff_lef.tcl,$(HANDOFF_WORK)/atacamite_tiu_1g2/lef.log)
+
 # TOP LIBERTY
 # One session a corner, on the flow's constraints and the handed-off SPEF.
 # $(call handoff_liberty,level,corner)
@@ -124,13 +174,13 @@ $(HANDOFF_WORK)/$(1)/lib_$(2).sha: $(HANDOFF_LAYOUT_$(1))/final.odb \
     $(HANDOFF_DIR)/$(1)/atacamite_tiu_$(2).spef $(call handoff_blocks,$(1),$(2)) FORCE
 	@$$(STAMP) $$@ $(HANDOFF_LAYOUT_$(1))/final.odb $(HANDOFF_DIR)/$(1)/atacamite_tiu_$(2).spef \
 	  $(call handoff_blocks,$(1),$(2)) \
-	  flow/scripts/handoff_liberty.tcl $$(atacamite_tiu_LAYOUT_FILES)
+	  flow/scripts/handoff_liberty.tcl $$(HANDOFF_LAYOUT_FILES_$(1))
 
 $(HANDOFF_DIR)/$(1)/atacamite_tiu_$(2).lib: $(HANDOFF_WORK)/$(1)/lib_$(2).sha
 	$$(HANDOFF_ENV_$(1)) CORNER=$(2) HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/atacamite_tiu_$(2).spef \
 	  HANDOFF_LIB_OUT=$$@ $$(call layout,flow/scripts/handoff_liberty.tcl,$(HANDOFF_WORK)/$(1)/lib_$(2).log)
 endef
-$(foreach level,$(HANDOFF_TOPS),$(foreach corner,$(HANDOFF_CORNERS), \
+$(foreach level,$(HANDOFF_TOPS) $(HANDOFF_GRADE_TOPS),$(foreach corner,$(HANDOFF_CORNERS), \
   $(eval $(call handoff_liberty,$(level),$(corner)))))
 
 # CONSTRAINTS
@@ -153,16 +203,16 @@ $(HANDOFF_WORK)/$(1)/sdc_$(2).sha: $(HANDOFF_LAYOUT_$(1))/final.odb \
     $(HANDOFF_DIR)/$(1)/$(HANDOFF_DESIGN_$(1))_SS.spef $(call handoff_blocks,$(1),SS) FORCE
 	@$$(STAMP) $$@ $(HANDOFF_LAYOUT_$(1))/final.odb $(HANDOFF_DIR)/$(1)/$(HANDOFF_DESIGN_$(1))_SS.spef \
 	  $(call handoff_blocks,$(1),SS) \
-	  constraints/$(HANDOFF_DESIGN_$(1))/$(2).sdc flow/scripts/handoff_sdc.tcl $$($(HANDOFF_DESIGN_$(1))_LAYOUT_FILES)
+	  $(HANDOFF_CONSTRAINTS_$(1))/$(2).sdc flow/scripts/handoff_sdc.tcl $$(HANDOFF_LAYOUT_FILES_$(1))
 
 $(HANDOFF_DIR)/$(1)/$(HANDOFF_DESIGN_$(1))_$(2).sdc: $(HANDOFF_WORK)/$(1)/sdc_$(2).sha
 	$$(HANDOFF_ENV_$(1)) CORNER=SS HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(HANDOFF_DESIGN_$(1))_SS.spef \
-	  HANDOFF_MODE_SDC=constraints/$(HANDOFF_DESIGN_$(1))/$(2).sdc HANDOFF_SDC_OUT=$$@.new \
+	  HANDOFF_MODE_SDC=$(HANDOFF_CONSTRAINTS_$(1))/$(2).sdc HANDOFF_SDC_OUT=$$@.new \
 	  $$(call layout,flow/scripts/handoff_sdc.tcl,$(HANDOFF_WORK)/$(1)/sdc_$(2).log)
 	@$$(call standalone_sdc,$$@.new,$(HANDOFF_CLOCKS_$(HANDOFF_DESIGN_$(1))))
 	mv $$@.new $$@
 endef
-$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES), \
+$(foreach level,$(HANDOFF_LEVELS) $(HANDOFF_GRADE_LEVELS),$(foreach mode,$(HANDOFF_MODES), \
   $(eval $(call handoff_sdc,$(level),$(mode)))))
 
 # PIN ORDER
@@ -175,7 +225,7 @@ $(HANDOFF_DIR)/$(1)/pins.csv $(HANDOFF_DIR)/$(1)/pins_summary.txt &: $(HANDOFF_W
 	$$(PYTHON) scripts/pin_order.py $(HANDOFF_DEF_$(1)) --csv $(HANDOFF_DIR)/$(1)/pins.csv \
 	  --summary $(HANDOFF_DIR)/$(1)/pins_summary.txt > /dev/null
 endef
-$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_pins,$(level))))
+$(foreach level,$(HANDOFF_LEVELS) $(HANDOFF_GRADE_LEVELS),$(eval $(call handoff_pins,$(level))))
 
 # HAND-OFF CHECK
 # Each level's views read as an integrator reads them: the handed-off
@@ -185,8 +235,20 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_pins,$(level))))
 # holds the worst slacks to sign-off's report of the same layout, the LEF's
 # pins to the final DEF's, and the pin order to the LEF.
 HANDOFF_SIGNOFF_DIR ?= $(BUILD)/signoff
-$(foreach level,$(HANDOFF_LEVELS),$(eval HANDOFF_REPORT_$(level) ?= $(HANDOFF_SIGNOFF_DIR)/$(level)/report.json))
+$(foreach level,$(HANDOFF_LEVELS) $(HANDOFF_GRADE_LEVELS), \
+  $(eval HANDOFF_REPORT_$(level) ?= $(HANDOFF_SIGNOFF_DIR)/$(level)/report.json))
 HANDOFF_CHECK_THREADS ?= 4
+
+# The grade's SPEF is sign-off's own extraction, so only the two timers
+# differ. On the grade's partition the worst paths agreed within 0.1 ps for
+# hold and 3.8 ps for setup at SS. The setup gap comes from gates with two
+# inputs on one net, which the layout tool times as switching together and
+# sign-off's timer one input at a time. Over the 991 register ends within
+# 150 ps of the worst at SS it reached 14.3 ps, on a path of 614 ps (2.3%),
+# and with each input timed alone every one agreed within 0.3 ps. So the
+# grade is held to 2% of the path and 3 ps, 15.9 ps on the partition's worst
+# path, in place of release 1.1's 4% and 3 ps (28.9 ps there).
+$(foreach level,$(HANDOFF_GRADE_LEVELS),$(eval HANDOFF_AGREEMENT_$(level) := --share 0.02 --floor-ps 3))
 
 handoff_corner_libs = $(if $(filter SS,$(1)),$(SLOW_LIB_FILES),$(if $(filter TT,$(1)),$(TYPICAL_LIB_FILES),$(FAST_LIB_FILES)))
 handoff_timing_results = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
@@ -211,8 +273,9 @@ $(HANDOFF_WORK)/$(1)/timing_$(2)_$(3).txt: $(HANDOFF_WORK)/$(1)/timing_$(2)_$(3)
 	  HANDOFF_LIBERTY="$$(call handoff_corner_libs,$(3)) $(if $(HANDOFF_PARTITION_$(1)),$(call handoff_block_lib,$(1),$(3)))" \
 	  $$(call layout,scripts/handoff_timing.tcl,$(HANDOFF_WORK)/$(1)/timing_$(2)_$(3).log)
 endef
-$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
-  $(eval $(call handoff_timing,$(level),$(mode),$(corner))))))
+$(foreach level,$(HANDOFF_LEVELS) $(HANDOFF_GRADE_LEVELS), \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+    $(eval $(call handoff_timing,$(level),$(mode),$(corner))))))
 
 # Every level is checked, and the check fails if any level fails. A session
 # that fails leaves its result missing, which the script reports.
@@ -223,12 +286,19 @@ handoff-check:
 	done; \
 	exit $$failed
 
-$(addprefix handoff-check-,$(HANDOFF_LEVELS)): handoff-check-%:
+handoff-check-grade:
+	@failed=0; \
+	for level in $(HANDOFF_GRADE_LEVELS); do \
+	  $(MAKE) --no-print-directory handoff-check-$$level || failed=1; \
+	done; \
+	exit $$failed
+
+$(addprefix handoff-check-,$(HANDOFF_LEVELS) $(HANDOFF_GRADE_LEVELS)): handoff-check-%:
 	@$(MAKE) --no-print-directory -k THREADS=$(HANDOFF_CHECK_THREADS) $(call handoff_timing_results,$*); \
 	  sessions=$$?; \
 	  $(PYTHON) scripts/check_handoff.py $* --design $(HANDOFF_DESIGN_$*) --views $(HANDOFF_DIR)/$* \
 	    --def $(HANDOFF_DEF_$*) --report $(HANDOFF_REPORT_$*) --timing $(HANDOFF_WORK)/$* \
-	    --summary $(HANDOFF_WORK)/$*/check.txt; \
+	    $(HANDOFF_AGREEMENT_$*) --summary $(HANDOFF_WORK)/$*/check.txt; \
 	  checked=$$?; \
 	  [ $$sessions -eq 0 ] && [ $$checked -eq 0 ]
 

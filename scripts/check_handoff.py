@@ -18,14 +18,17 @@ MODES = ("func", "shift")
 CORNERS = ("SS", "TT", "FF")
 
 # AGREEMENT WITH SIGN-OFF
-# The hand-off SPEF is the layout tool's own extraction, and sign-off extracts
-# the layout again with its own via resistances (10% less wire capacitance on
-# the partition of r34). The two timers' delay calculations differ as well.
+# Release 1.1's hand-off SPEF is the layout tool's own extraction, which also
+# couples the wires to the cells' own M1 and M2 pins and obstructions, while
+# sign-off's extractor sees only the routed metal (10% less wire capacitance
+# on the partition of r34). The two timers' delay calculations differ as well.
 # Both differences grow with a path's length: the worst path of the change
 # order's partition at SS, 712 ps from startpoint to endpoint, comes out
 # 21.5 ps lower here, 13.9 ps from the extraction and 7.6 ps from the timer.
 # So each worst slack may differ from sign-off's by 4% of its path's delay,
 # and by 3 ps more for the clock skew that even the shortest path sees.
+# Levels whose SPEF is sign-off's own extraction are held closer, by --share
+# and --floor-ps.
 AGREEMENT_FLOOR_NS = 0.003
 AGREEMENT_SHARE = 0.04
 
@@ -430,7 +433,7 @@ def figure(report, name):
     return float(value)
 
 
-def check_timing(results, report, timing_dir):
+def check_timing(results, report, timing_dir, share, floor):
     for mode in MODES:
         for corner in CORNERS:
             run = f"{mode} {corner}"
@@ -448,7 +451,7 @@ def check_timing(results, report, timing_dir):
                 for side in ("setup", "hold"):
                     theirs = figure(report, f"{side}_slack_{mode}_{corner}_ns")
                     slack, kind, delay, start, end = ours[side]
-                    allowance = AGREEMENT_FLOOR_NS + AGREEMENT_SHARE * delay
+                    allowance = floor + share * delay
                     low = theirs - allowance - offset - (window if kind == "output" else 0.0)
                     high = theirs + allowance + offset
                     results.item(low <= slack <= high, f"{side} {run}",
@@ -461,7 +464,8 @@ def check_timing(results, report, timing_dir):
 
 
 # LEVEL
-def check_level(level, design, views, def_file, report_file, timing_dir):
+def check_level(level, design, views, def_file, report_file, timing_dir,
+                share=AGREEMENT_SHARE, floor=AGREEMENT_FLOOR_NS):
     results = Results()
     views = Path(views)
     check_views(results, views, design)
@@ -474,7 +478,7 @@ def check_level(level, design, views, def_file, report_file, timing_dir):
         same = actual == digest
         results.item(same, "same layout", f"sign-off judged {def_file} at sha256 {digest[:12]}, "
                      f"the file is {actual[:12]}")
-        check_timing(results, report, timing_dir)
+        check_timing(results, report, timing_dir, share, floor)
     except Unreadable as error:
         results.fail("sign-off report", str(error))
 
@@ -595,6 +599,8 @@ def main():
     parser.add_argument("--report")
     parser.add_argument("--timing")
     parser.add_argument("--summary")
+    parser.add_argument("--share", type=float, default=AGREEMENT_SHARE)
+    parser.add_argument("--floor-ps", type=float, default=AGREEMENT_FLOOR_NS * 1000)
     parser.add_argument("--selftest", action="store_true")
     parser.add_argument("--cases")
     parser.add_argument("--unannotated")
@@ -607,7 +613,8 @@ def main():
     for name in ("level", "design", "views", "def_file", "report", "timing"):
         if not getattr(args, name):
             parser.error(f"name the {name.replace('_file', '')}")
-    results = check_level(args.level, args.design, args.views, args.def_file, args.report, args.timing)
+    results = check_level(args.level, args.design, args.views, args.def_file, args.report, args.timing,
+                          args.share, args.floor_ps / 1000)
     text = "\n".join(results.lines) + "\n"
     print(text, end="")
     if args.summary:

@@ -74,3 +74,8 @@ set route_top_layer M7
 # route detoured them to 2.7 times their distance, which the detailed router
 # then followed, although it fits them at 0.15 without a violation.
 set global_route_adjustment 0.15
+
+# FINAL PARASITICS
+# The final layout is extracted as sign-off extracts it, so that the views
+# and the handed-off SPEF agree with sign-off's timing.
+set signoff_parasitics 1

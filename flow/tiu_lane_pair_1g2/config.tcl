@@ -45,3 +45,8 @@ set hold_margin 5.0             ;# ps
 # ROUTING
 set route_top_layer M6
 set global_route_adjustment 0.3
+
+# FINAL PARASITICS
+# The final layout is extracted as sign-off extracts it, so that the views
+# and the handed-off SPEF agree with sign-off's timing.
+set signoff_parasitics 1
