@@ -85,6 +85,22 @@ tiu_lane_pair,setup_slack_ns,0.03625
 tiu_lane_pair,synth_cells,34815
 tiu_lane_pair,timed_endpoints,44496
 tiu_lane_pair,wire_length_um,283972
+tiu_lane_pair_1g2,bench_combined_thread_ops_per_cycle,16
+tiu_lane_pair_1g2,bench_combined_uniform_ops_per_cycle,0.938
+tiu_lane_pair_1g2,bench_thread_ops_per_cycle,16
+tiu_lane_pair_1g2,bench_uniform_ops_per_cycle,1
+tiu_lane_pair_1g2,cell_area_um2,7362.62
+tiu_lane_pair_1g2,core_area_um2,17662.1
+tiu_lane_pair_1g2,die_area_um2,17662.1
+tiu_lane_pair_1g2,excepted_endpoints,0
+tiu_lane_pair_1g2,exceptions,2
+tiu_lane_pair_1g2,hold_slack_ns,0.007799
+tiu_lane_pair_1g2,period_ns,0.833
+tiu_lane_pair_1g2,power_mw,52.7588
+tiu_lane_pair_1g2,setup_slack_ns,0.036498
+tiu_lane_pair_1g2,synth_cells,35492
+tiu_lane_pair_1g2,timed_endpoints,44496
+tiu_lane_pair_1g2,wire_length_um,291963
 tiu_lane_pair_eco,bench_combined_thread_ops_per_cycle,16
 tiu_lane_pair_eco,bench_combined_uniform_ops_per_cycle,0.938
 tiu_lane_pair_eco,bench_thread_ops_per_cycle,16
