@@ -52,6 +52,23 @@ atacamite_tiu_1_1_eco,setup_slack_ns,0.030097
 atacamite_tiu_1_1_eco,synth_cells,29035
 atacamite_tiu_1_1_eco,timed_endpoints,45952
 atacamite_tiu_1_1_eco,wire_length_um,734024
+atacamite_tiu_1g2,bench_combined_thread_ops_per_cycle,16
+atacamite_tiu_1g2,bench_combined_uniform_ops_per_cycle,0.938
+atacamite_tiu_1g2,bench_thread_ops_per_cycle,16
+atacamite_tiu_1g2,bench_uniform_ops_per_cycle,1
+atacamite_tiu_1g2,cell_area_um2,7178.58
+atacamite_tiu_1g2,core_area_um2,20156.6
+atacamite_tiu_1g2,die_area_um2,186540
+atacamite_tiu_1g2,excepted_endpoints,304
+atacamite_tiu_1g2,exceptions,6
+atacamite_tiu_1g2,hold_slack_ns,0.011392
+atacamite_tiu_1g2,max_delays_ns,0.833
+atacamite_tiu_1g2,period_ns,0.833
+atacamite_tiu_1g2,power_mw,433.58
+atacamite_tiu_1g2,setup_slack_ns,0.00997
+atacamite_tiu_1g2,synth_cells,29227
+atacamite_tiu_1g2,timed_endpoints,45952
+atacamite_tiu_1g2,wire_length_um,766430
 atacamite_tiu_eco,bench_combined_thread_ops_per_cycle,16
 atacamite_tiu_eco,bench_combined_uniform_ops_per_cycle,0.938
 atacamite_tiu_eco,bench_thread_ops_per_cycle,16
