@@ -449,6 +449,28 @@ change order's partition Liberty views have the same 409 pins and 813 timing
 arcs as the base revision's at every corner, and the pin tables
 (``pins.csv``) of both levels are the same file in both revisions.
 
+Speed grade (release 2.0)
+-------------------------
+
+Release 2.0 runs ``clk`` at 0.833 ns at SS and is a drop-in for release 1.1:
+the top's outline, ports, pins and pin order are release 1.1's, which the
+top's sign-off proves against release 1.1's DEF. Its partition carries the
+change order's priority, and its top release 1.1's front end. Everything
+else in these notes holds, with these differences:
+
+* The clock pin of the top sees the partitions' clock pins at 308.8 to
+  331.6 ps at SS and 205.7 to 226.3 ps at FF, and the front end's flops next
+  to the partitions at -9.4 to +22.3 ps (SS) and -28.1 to -0.8 ps (FF) from
+  the partitions' pins plus their insertion delay (``reports/clock_route.txt``
+  of the layout of record).
+* ``make handoff-grade`` builds the views of both levels under
+  ``build/handoff/tiu_lane_pair_1g2`` and ``build/handoff/atacamite_tiu_1g2``,
+  with the file names and kinds given above. Their SPEF is sign-off's own
+  extraction of the final DEF, so an integrator's timing and sign-off's agree
+  on the wires. ``make handoff-check-grade`` allows 2% of a path plus 3 ps.
+* The budgets in absolute time are unchanged, so each port keeps 76 ps less
+  of the cycle inside the block (plan, Speed grade).
+
 Size parameter
 --------------
 

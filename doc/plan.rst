@@ -978,6 +978,14 @@ and skew is the capture clock less the launch clock after pessimism removal.
      - The top's tree rebuilt to release 1.1's spread. That tree needed
        2,611 hold buffers, against 4,410 in r51. No cycle.
 
+The signed-off layouts (r56 and r57) keep the partition's r51 layout and
+give the top a new one, with the port registers behind a synchronous reset
+held at their edge, the clock trunk's spacing rule kept by the router and the
+final extraction as sign-off's. Sign-off reads +36.5 ps in the partition and
++10.0 ps in the top (the front end's control, ``head_q`` into the broadcast
+clock gate's enable), and hold +7.8 and +11.4 ps. The run record gives each
+class's worst path after these changes.
+
 What the grade costs, and the one fallback that costs cycles:
 
 * **Cells.** A partition synthesizes to 35,492 cells and places 42,779

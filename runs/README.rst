@@ -289,6 +289,56 @@ registers after routing (the last line of ``reports/clock_route.txt``).
      - 41,031
      - 7,083
      - 0.25
+   * - r51
+     - 7b6c9bf
+     - tiu_lane_pair_1g2
+     - sign-off (0.833 ns)
+     - +36.5
+     - 0
+     - +7.8 (FF)
+     - 
+     - 0
+     - 42,779
+     - 
+     - 0.39
+   * - r51
+     - 7b6c9bf
+     - atacamite_tiu_1g2
+     - routing (0.833 ns)
+     - +9.0
+     - 0
+     - +5.2 (FF)
+     - 
+     - 0
+     - 43,509
+     - 
+     - 0.43
+   * - r56
+     - d433354
+     - tiu_lane_pair_1g2
+     - sign-off (0.833 ns)
+     - +36.5
+     - 0
+     - +7.8 (FF)
+     - 
+     - 0
+     - 42,779
+     - 10,894
+     - 0.39
+   * - r57
+     - cc01aac
+     - atacamite_tiu_1g2
+     - sign-off (0.833 ns)
+     - +10.0
+     - 0
+     - +11.4
+     - 
+     - 0
+     - 41,471
+     - 7,179
+     - 0.20
+
+The speed grade's rows (r51 onwards) give setup at 0.833 ns.
 
 The overflow and DRC columns are empty until the flow routes; overflow is
 the number of congestion markers of the global route before detailed
@@ -332,3 +382,8 @@ Records
   to 13 (three quarters of its windows read), release 1.0's four levels
   signed off again by ``make signoff-1.0``, the flat timing check on both
   partition revisions, the partition's drc over further seeds, and CI.
+* ``r51_r60_speed_grade.rst``: release 2.0, the speed grade at 1.2 GHz: the
+  first flow of both levels at 0.833 ns, release 1.1 rebuilt byte for byte
+  and partly signed off again, the port registers, the top's clock trunk,
+  the final extraction as sign-off's, the whole sign-off of both grade levels
+  with ``--record``, CI and ``make release`` from a clean clone.

@@ -334,8 +334,8 @@ r41 for its first 40 minutes) and ended without error after 104 min 24 s:
            rebuilt, levels, faults
    SIGNOFF PASS atacamite_tiu_1_1_eco: 31 passed; not applicable: antenna,
            rebuilt, faults
-   equivalence of atacamite_tiu: eqcheck exit 0 after 9 s
-   equivalence of tiu_lane_pair: eqcheck exit 0 after 10 s
+   equivalence of atacamite_tiu: equivalence checker exit 0 after 9 s
+   equivalence of tiu_lane_pair: equivalence checker exit 0 after 10 s
    HANDOFF tiu_lane_pair: PASS, 23 items, 0 failed
    HANDOFF tiu_lane_pair_eco: PASS, 23 items, 0 failed
    HANDOFF atacamite_tiu_1_1: PASS, 23 items, 0 failed

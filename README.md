@@ -24,18 +24,61 @@ memory arbiter's queue reads within their six entries, resets the broadcast
 group, and writes the start count as a sum tree. The ECO adds one cell. The
 top of release 1.1 is delivered with either revision of the partition.
 
-![Top level after routing](doc/images/atacamite_tiu_final.png)
+Release 2.0 is a speed grade at 1.2 GHz (0.833 ns at the slow corner) for
+the chip's top bin: a new implementation of both levels, `tiu_lane_pair_1g2`
+and `atacamite_tiu_1g2`, in release 1.1's outline and with its top-level
+pins, on release 1.1's front end with the change order's bank priority in
+every partition. The RTL is unchanged (both patches); synthesis, placement,
+the clock tree and the final extraction were redone for the grade (plan,
+Speed grade).
 
-The routed top level (commit 2a607c5, run r16; release 1.1's ECO adds one
-cell to it): eight partitions in two
-rows, the north row R0 and the south row MX, each with its register banks,
-instruction buffers (blue) and bank channels (orange), and its signal pins
-(red) on the edge that faces the 30.24 um spine. The spine holds the front
-end. Cells are drawn as a density map, wires are not drawn. The routed
-partition is in `doc/images/tiu_lane_pair_final.png`. `make pictures` draws
-both from the final layouts.
+![Top level of the speed grade after routing](doc/images/atacamite_tiu_1g2_final.png)
+
+The routed top level of the speed grade (commit cc01aac, the layout of run
+r57): eight partitions in two rows, the north row R0 and the south row MX,
+each with its register banks, instruction buffers (blue) and bank channels
+(orange), and its signal pins (red) on the edge that faces the 30.24 um
+spine. The spine holds the front end. Cells are drawn as a density map,
+wires are not drawn. The routed partition is in
+`doc/images/tiu_lane_pair_1g2_final.png`, and the layouts of release 1.1 in
+`doc/images/atacamite_tiu_final.png` and `tiu_lane_pair_final.png`. `make
+pictures` draws them from the final layouts.
 
 ## Targets and results
+
+### Release 2.0, speed grade at 1.2 GHz
+
+The grade's figures are those of the whole sign-off runs r56 (partition)
+and r57 (top) on the layouts that `make grade` builds from cc01aac (the
+partition's DEF is unchanged since 7b6c9bf); flow figures come from the same
+layouts' reports. Release 1.1's figures beside them are those of r40
+(761de6f), with the change order's partition, whose function the grade
+carries. The grade's record is `runs/r51_r60_speed_grade.rst`.
+
+| Target | Specification | Release 2.0 (1.2 GHz, 0.833 ns) | Release 1.1 (1.1 GHz, 0.909 ns), change order's partition | Commit, run |
+|---|---|---|---|---|
+| Lane thread-operations and uniform instructions a cycle | 16 and 1 | 16.000 and 1.000 (workload run, 5,838 cycles) | 16.000 and 1.000 (5,812 cycles) | r56, r57 |
+| Setup and hold, partition, every mode and corner, extracted | met at the period | setup +36.5 ps, hold +7.8 ps | setup +36.2 ps, hold +7.8 ps | r56 |
+| Setup and hold, top, every mode and corner, extracted | met at the period | setup +10.0 ps, hold +11.4 ps | setup +30.1 ps, hold +7.0 ps | r57 |
+| Flow's final setup at SS against sign-off's, worst path | within a few ps | partition +36.4 against +36.5 ps, top +9.9 against +10.0 ps (the routing and ECO stages read 5 to 11 ps less, on the router's own extraction) | partition +25.3 against +36.2 ps | cc01aac (flow), r56, r57 |
+| Partition cells | 36,000 planned | 35,492 synthesized, 42,779 placed | 35,116 synthesized, 42,456 placed | r56 |
+| Top cells | 30,000 planned | 29,227 synthesized, 41,471 placed | 29,035 synthesized, 41,105 placed | r57 |
+| Block cells | about 318,000 | 313,033 logic cells, 383,703 placed | 309,833 logic cells, 380,753 placed | r56, r57 |
+| SLVT share of cells (own check) | at most 28% a level | 14.2% partition, 24.9% top | 2.1% partition, 21.6% top | cc01aac r58 |
+| Outline | partition 1.4:1 within 17,663 um2; top at most 186,541 um2 | 157.248 x 112.320 um (17,662 um2, 62.2%); 678.672 x 274.86 um (186,540 um2), ports, pins and pin order as release 1.1 (frozen check) | the same | r56, r57 |
+| Static IR drop | 0.7% partition, 2.3% top | 0.448% partition, 2.14% top | 0.427% and 0.367%, 1.99% and 2.03% | r56, r57 |
+| Power at TT, workload run at the period | none set | 52.76 mW a partition, 433.58 mW for the block | 50.01 mW, 410.57 mW | r56, r57 |
+| Clock spread at the partitions' clock pins (own report, routed) | about 10 ps | 22.7 ps at SS, 20.6 ps at FF | 40.6 ps at SS | cc01aac |
+| Front end's flops next to each partition against its pin plus insertion | about 10 ps | -9.4 to +22.3 ps at SS, -28.1 to -0.8 ps at FF | up to 47.6 ps (SS) and 55.3 ps (FF) early | cc01aac |
+| Hold buffers a register | | 0.39 partition (4,176), 0.20 top (2,092) | top 2,611 | cc01aac |
+| DRC and LVS | clean | clean at both levels (drc on its default windows) | clean | r56, r57 |
+| Coverage, lines and branches | at least 90% | 100% and 100% at both levels | 100% and 100% | r56, r57 |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | partition 26 and 19, top 28 and 18 | partition 26 and 19 | r56, r57 |
+| Netlist equal to the grade's RTL (equivalence checker) | proved | EQUIVALENT at both levels | | cc01aac r58 (CI) |
+| Flat timing across the levels (own check, flow's extraction) | met | SS setup +9.7 ps, hold +26.5 ps; FF setup +173.6 ps, hold +7.8 ps | | cc01aac r58 |
+| CI run time | well inside 180 min, aim 30 | 24 min 36 s, beside two sign-off runs | 21 min 9 s | cc01aac r58 |
+
+### Release 1.1
 
 The table is kept true to the latest measured run; `runs/README.rst` has
 every run and its record (`runs/r38_r45_release_1_1.rst` for release 1.1,
@@ -78,6 +121,58 @@ give one figure, one is written.
 
 ## Status
 
+Release 2.0, the speed grade, is built and signed off by `make signoff` (and
+`make release`) at the head of this history. Both levels passed their whole
+sign-off with `--record` (r56, r57), and CI passed at cc01aac (r58); the
+release run from a clean clone (r59) has not finished. It changes from
+release 1.1:
+
+* Both levels are laid out anew at 0.833 ns (`flow/grade.mk`, settings in
+  `flow/tiu_lane_pair_1g2` and `flow/atacamite_tiu_1g2`, constraints in
+  `constraints/*_1g2`), from a patched copy of the RTL with both patches. No
+  RTL change was needed: synthesis at the shorter clock met every class of
+  the plan's budget (plan, Speed grade), and the design review's rows 35 to
+  37 are on the plan's fallbacks and cycle counts.
+* The top's port registers behind a synchronous reset are held at their
+  edge, so `u_mem_arbiter.credit_in_q` sits 38 um from the west edge (375 um
+  in release 1.1).
+* The top's clock trunk keeps its doubled spacing after routing (the doubled
+  width had been dropped by the router), and the trim aims the front end 20
+  ps after the partitions: the pins spread 22.7 ps at SS against 40.6 ps,
+  and hold buffers fell to 2,092 from 4,410 in the grade's first run.
+* The final layout of each grade level is extracted as sign-off extracts it,
+  so the handed-off SPEF and the partition's views agree with sign-off; the
+  hand-off check's allowance for the grade is 2% of the path plus 3 ps.
+* The top's sign-off configuration freezes its ports, pins, pin order and
+  outline against release 1.1's top, which the frozen check proves.
+
+What is open or weaker in release 2.0:
+
+* The clock aims of about 10 ps are not met. The pins spread 22.7 ps at SS
+  and 20.6 ps at FF, because the trunk's west half jogs through M7 in the
+  crowded west end of the spine. The front end's flops next to the
+  partitions sit -9.4 to +22.3 ps from them at SS and -28.1 to -0.8 ps at
+  FF: the trunk's 80 ps or so of wire delay does not shrink at FF while the
+  front end's tree is cells, so no one trim centres both corners. A trunk
+  with lanes of its own closed the within-side gaps to about 1 ps but did not
+  route (runs record).
+* The routing and ECO stages still time on the router's own extraction, 5 to
+  11 ps more pessimistic than sign-off; only the final report and the views
+  use sign-off's extraction.
+* drc at the grade's levels read only its default windows (39 of 192 in the
+  partition).
+* The plan's class table gives the top's figures of the first grade run
+  (r51); the signed-off top (r57) differs, as the table above shows.
+* The return bus register sits at the west edge, not at the centre as the
+  plan's cycle table says; its longest hop is about 500 um.
+* Of release 1.1, `make signoff-1.1` was run in part after the grade's
+  changes to shared scripts: its layouts came out byte for byte r44's (r53),
+  and the partition and the top signed off again (r55), but the change
+  order's two levels were not signed off again, and `make signoff-1.0` was
+  not run. CI no longer builds releases 1.0 and 1.1.
+* Synthesis still warns about unknowns from power-up behind the broadcast
+  group on the grade's top, as on release 1.1 (see `tools/README.rst`).
+
 Release 1.1 is commit 811a39f. It changes from release 1.0 (d401da9):
 
 * The front end's RTL, by `eco/front_end.patch` (the plan, Release 1.1):
@@ -93,8 +188,8 @@ Release 1.1 is commit 811a39f. It changes from release 1.0 (d401da9):
   `[[retimed]]` entry: the register match proves all 10,279 registers and
   2,160 partition inputs. The equivalence checker proves the ECO netlist
   equal to the patched RTL with every unknown of the RTL matched.
-* `make signoff` signs off the four levels of release 1.1, runs the own
-  checks on the new top, builds the hand-off views of every level and runs
+* `make signoff-1.1` (`make signoff` at 811a39f) signs off the four levels
+  of release 1.1, runs the own checks on the new top, builds the hand-off views of every level and runs
   the hand-off check; the tops of release 1.0 are signed off by `make
   signoff-1.0`. The rules of the change order, the front-end ECO and the
   hand-off are keyed on content.
