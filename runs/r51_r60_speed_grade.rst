@@ -215,7 +215,33 @@ r59: make release
 -----------------
 
 ``make release SIGNOFF_JOBS=10 THREADS=6`` in a fresh clone of 02eca88 with an
-empty build folder; not finished when this record was written.
+empty build folder, 69 min, exit 0. The top's record (d4277ef, which changes
+only ``runs/signoff.csv``) was pulled into the clone while the partition was
+being signed off, before the top's sign-off read it. The partition's
+sign-off started at 12:35, five minutes before r57 ended, so two whole runs
+overlapped for that long.
+
+.. code-block:: text
+
+   SIGNOFF PASS tiu_lane_pair_1g2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS atacamite_tiu_1g2: 31 passed; not applicable: antenna, rebuilt, faults
+   SLVT share 14.2%, limit 28%: PASS
+   SLVT share 24.9%, limit 28%: PASS
+   SCAN_SHIFT PASS: 8 chains, longest 1347
+   SCAN_SHIFT PASS: 73 chains, longest 1347
+   FLAT func SS setup 9.7 ps hold 26.5 ps: PASS
+   FLAT func FF setup 173.6 ps hold 7.8 ps: PASS
+   equivalence of tiu_lane_pair_1g2: EQUIVALENT
+   equivalence of atacamite_tiu_1g2: EQUIVALENT
+   PASS setup func SS: +32.7 ps here, +36.5 ps at sign-off, difference -3.8 ps within -16.0 to +16.0
+   PASS setup func SS: +9.7 ps here, +10.0 ps at sign-off, difference -0.3 ps within -11.9 to +11.9
+   HANDOFF tiu_lane_pair_1g2: PASS, 23 items, 0 failed
+   HANDOFF atacamite_tiu_1g2: PASS, 23 items, 0 failed
+
+The reset X check passed on the grade's RTL and both netlists, utilization
+and channel density passed, and the bands check found no partition wire on
+the top's M6 bands. The final DEFs are those of r56 and r57 (md5 506d88e7
+partition, 460b917f top).
 
 What was not run
 ----------------

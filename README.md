@@ -77,6 +77,8 @@ carries. The grade's record is `runs/r51_r60_speed_grade.rst`.
 | Netlist equal to the grade's RTL (equivalence checker) | proved | EQUIVALENT at both levels | | cc01aac r58 (CI) |
 | Flat timing across the levels (own check, flow's extraction) | met | SS setup +9.7 ps, hold +26.5 ps; FF setup +173.6 ps, hold +7.8 ps | | cc01aac r58 |
 | CI run time | well inside 180 min, aim 30 | 24 min 36 s, beside two sign-off runs | 21 min 9 s | cc01aac r58 |
+| Hand-off views read in timing by an integrator (own check) | agree with sign-off | PASS at both levels (23 items each); partition setup 3.8 ps from sign-off's within 16.0 ps, top 0.3 ps within 11.9 ps | largest 21.5 ps within 32.6 ps | r59 |
+| Release (`make release` from an empty build folder) | SIGNOFF PASS at every level, every own check, the hand-off check | SIGNOFF PASS with `--release` at both levels (29 and 31 checks), every own check, both proofs, hand-off views and check, in 69 min | release 1.1: 811a39f r44 | 02eca88 and d4277ef r59 |
 
 ### Release 1.1
 
@@ -123,8 +125,14 @@ give one figure, one is written.
 
 Release 2.0, the speed grade, is built and signed off by `make signoff` (and
 `make release`) at the head of this history. Both levels passed their whole
-sign-off with `--record` (r56, r57), and CI passed at cc01aac (r58); the
-release run from a clean clone (r59) has not finished. It changes from
+sign-off with `--record` (r56, r57), and CI passed at cc01aac (r58). `make
+release` in a fresh clone with an empty build folder (r59, 69 min, started at
+02eca88, with d4277ef's record of the top pulled in before the top's
+sign-off) said SIGNOFF PASS with `--release` at `tiu_lane_pair_1g2` (29
+checks) and `atacamite_tiu_1g2` (31), passed every own check and both
+equivalence proofs, built the grade's hand-off views and passed the hand-off
+check at both levels (23 items each, largest setup difference 3.8 ps within
+16.0 ps), with the final DEFs of the layout of record. It changes from
 release 1.1:
 
 * Both levels are laid out anew at 0.833 ns (`flow/grade.mk`, settings in
