@@ -856,7 +856,7 @@ same RTL again for 833 ps and kept every register (10,773 in a partition,
 10,279 in the top). Its estimate had 8 ps to spare in the partition and 2 ps
 in the top, against 18 ps (9 ps with the change order) and 4 ps at 909 ps.
 After routing the partition has +36.5 ps at SS by sign-off's timing and the
-top +9.0 ps by the flow's. The top has not been signed off yet, so its figures
+top +9.0 ps by the flow's. The top of r51 was not signed off, so its figures
 come from timing the routed top with the flow's extraction, which agrees with
 the flow's own report within 2 ps. Hold is met at both corners, by +7.8 ps in
 the partition and +5.2 ps in the top at FF.
@@ -995,8 +995,10 @@ What the grade costs, and the one fallback that costs cycles:
   the top has about 2,600 cells of SLVT left under its 28%.
 * **Power and drop.** The workload run takes 52.76 mW a partition at TT
   against 50.01 mW, and 256.9 nJ against 264.5 nJ because the same work ends
-  sooner. The partition's static drop is 0.448% (0.427% in r40). The top's
-  power and drop are not measured yet.
+  sooner. The partition's static drop is 0.448% (0.427% in r40). The
+  signed-off top (r57) takes 433.58 mW for the block against 410.57 mW, with
+  a drop of 2.14% against the 2.3% limit, so the grid on M8 and M9 needs no
+  change.
 * **Cycle counts.** The bench measures 16.000 thread-operations and 1.000
   uniform instructions a cycle, and 0.938 in the mixed window, as at 909 ps.
   The workload takes 5,838 cycles against 5,812, because the register port
