@@ -18,6 +18,7 @@ r56 the grade partition's whole sign-off with ``--record``                    d4
 r57 the grade top's whole sign-off with ``--record``                          cc01aac
 r58 CI from a clean clone with an empty HOME                                  cc01aac
 r59 ``make release`` from a clean clone with an empty build folder             02eca88
+r60 release 1.1's change-order partition signed off again in r53's clone      7b6c9bf
 === ========================================================================= ========
 
 r51: first flow at 0.833 ns
@@ -247,8 +248,11 @@ What was not run
 ----------------
 
 * ``make signoff-1.1`` as one command after the grade's changes to shared
-  scripts: r53 rebuilt its layouts byte for byte and r55 signed off its
-  partition (29 checks) and top (31 checks) again; the change order's two
-  levels were not signed off again. ``make signoff-1.0`` was not run.
+  scripts: r53 rebuilt its layouts byte for byte, r55 signed off its
+  partition (29 checks) and top (31 checks) again, and r60 (``make
+  signoff-tiu_lane_pair_eco`` at 7b6c9bf) the change order's partition (30
+  checks); the change order's top was not signed off again. ``make
+  signoff-1.0`` was not run. The final-stage script changed after 7b6c9bf,
+  behind a setting that only the grade's levels set.
 * drc at the grade's levels read its default windows only.
 * The plan's fallbacks were worked only in the review's scratch copies.

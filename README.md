@@ -175,9 +175,12 @@ What is open or weaker in release 2.0:
   plan's cycle table says; its longest hop is about 500 um.
 * Of release 1.1, `make signoff-1.1` was run in part after the grade's
   changes to shared scripts: its layouts came out byte for byte r44's (r53),
-  and the partition and the top signed off again (r55), but the change
-  order's two levels were not signed off again, and `make signoff-1.0` was
-  not run. CI no longer builds releases 1.0 and 1.1.
+  and the partition, the top (r55) and the change order's partition (r60)
+  signed off again, but the change order's top was not, and `make
+  signoff-1.0` was not run. CI no longer builds releases 1.0 and 1.1.
+* `make release` ran from an empty build folder but not at one commit: the
+  top's record (d4277ef, `runs/signoff.csv` only) came into the clone while
+  the partition was being signed off (r59).
 * Synthesis still warns about unknowns from power-up behind the broadcast
   group on the grade's top, as on release 1.1 (see `tools/README.rst`).
 
