@@ -157,26 +157,31 @@ $(ABSTRACT_FILES) &: $(PARTITION_DIR)/abstract.sha
 FORCE:
 
 # CONTINUOUS INTEGRATION
-# The speed grade: sign-off's source checks (lock, design, bench, mutants,
-# coverage) on both levels, the whole flow of both levels at full size to GDS,
-# sign-off's early check on each placed layout, the gate on the final reports,
-# the floorplan and scan targets, the reserved bands, the equivalence proofs,
-# and the own checks, with flat timing on the flow's own extraction, since CI
-# makes no sign-off run. Each sign-off run has its own output folder.
+# Release 2.1: sign-off's source checks (lock, design, bench, mutants,
+# coverage) on the grade's partition and on the ECO top, the whole flow of
+# both grade levels at full size to GDS and the register-port ECO on the top,
+# sign-off's early check on each placed layout, the gate on the final reports
+# (of the ECO at the top), the floorplan and scan targets, the reserved bands,
+# the equivalence proofs, the register port's unit bench, and the own checks,
+# with flat timing on the flow's own extraction, since CI makes no sign-off
+# run. Each sign-off run has its own output folder.
 #
-# Releases 1.0 and 1.1 are frozen, and 'make signoff-1.0' and 'make
-# signoff-1.1' rebuild and sign them off. CI no longer builds their layouts,
-# the change order or the front-end ECO: those took 21 minutes of each CI run,
-# and beside the grade's flow they would double the layout work. The grade is
-# built from the same RTL, patches and flow scripts, so a landing that breaks
-# one of those fails here. Of the old releases CI keeps sign-off's lock,
-# design and bench checks on their six configurations.
+# Releases 1.0, 1.1, 1.2 and 2.0 are frozen, and 'make signoff-1.0', 'make
+# signoff-1.1' and 'make signoff-1.2' rebuild and sign them off. CI does not
+# build their layouts, the change order or the front-end ECO: those took 21
+# minutes of each CI run, and beside the grade's flow they would double the
+# layout work. The grade and its ECO are built from the same RTL, patches and
+# flow scripts, so a landing that breaks one of those fails here. Of the
+# other releases CI keeps sign-off's lock, design and bench checks on their
+# nine configurations.
 SIGNOFF ?= signoff
 CI_DIR := $(BUILD)/ci
 CI_SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage
 CI_RELEASED_ONLY ?= lock,design,bench
 CI_RELEASED_CONFIGS := tiu_lane_pair atacamite_tiu tiu_lane_pair_eco atacamite_tiu_eco \
-                       atacamite_tiu_1_1 atacamite_tiu_1_1_eco
+                       atacamite_tiu_1_1 atacamite_tiu_1_1_eco atacamite_tiu_1_2 atacamite_tiu_1_2_eco \
+                       atacamite_tiu_1g2
+CI_GRADE_TOP_CONFIG := atacamite_tiu_2_1
 CI_JOBS ?= 6
 
 # The source checks need no layout, so they run beside the flow: six jobs
@@ -200,7 +205,7 @@ ci:
 
 # The patched RTL copies and sign-off's design files are made before the
 # source checks and the flow fork, so that the two never write them at once.
-ci-designs: grade-designs change-order-designs front-end-eco-designs
+ci-designs: grade-designs change-order-designs front-end-eco-designs reg-port-eco-designs
 
 ci-selftest:
 	$(PYTHON) scripts/check_targets.py --selftest
@@ -209,16 +214,17 @@ ci-selftest:
 	$(PYTHON) scripts/check_frozen.py --selftest
 	$(MAKE) check-selftest
 	$(MAKE) handoff-selftest
+	$(MAKE) check-reg-port-selftest
 
 ci-source: ci-designs
 	$(SIGNOFF) run signoff/$(GRADE_PARTITION).toml --only $(CI_SIGNOFF_ONLY) -j $(CI_JOBS) \
 	  --out $(CI_DIR)/source_$(GRADE_PARTITION)
-	$(SIGNOFF) run signoff/$(GRADE_TOP).toml --only $(CI_SIGNOFF_ONLY) -j $(CI_JOBS) \
-	  --out $(CI_DIR)/source_$(GRADE_TOP)
+	$(SIGNOFF) run signoff/$(CI_GRADE_TOP_CONFIG).toml --only $(CI_SIGNOFF_ONLY) -j $(CI_JOBS) \
+	  --out $(CI_DIR)/source_$(CI_GRADE_TOP_CONFIG)
 	$(foreach config,$(CI_RELEASED_CONFIGS),$(SIGNOFF) run signoff/$(config).toml --only $(CI_RELEASED_ONLY) \
 	  -j $(CI_JOBS) --out $(CI_DIR)/source_$(config) &&) true
 
-ci-flow: grade
+ci-flow: grade reg-port-eco-2.1
 
 # Gate, targets and equivalence read only the finished layouts; the two
 # early checks and the own checks run beside them.
@@ -231,7 +237,8 @@ ci-checks-after-flow:
 
 # Router DRC, slack, wiring, supplies and macros of each level's last layout.
 ci-gate: ci-flow
-	$(foreach level,$(GRADE_LEVELS),$(PYTHON) scripts/check_flow.py $(level) --build $(BUILD) &&) true
+	$(PYTHON) scripts/check_flow.py $(GRADE_PARTITION) --build $(BUILD)
+	$(PYTHON) scripts/check_flow.py $(GRADE_TOP) --build $(REG_PORT_GRADE_DIR) --stage change_order
 
 ci-early: ci-flow
 	$(foreach level,$(GRADE_LEVELS),$(SIGNOFF) run signoff/$(level).toml --early $(BUILD)/$(level)/place.def \
@@ -241,12 +248,15 @@ ci-targets: ci-flow
 	$(foreach level,$(GRADE_LEVELS),$(PYTHON) scripts/check_targets.py $(level) &&) true
 	$(PYTHON) scripts/check_bands.py $(BUILD)/$(GRADE_PARTITION)/final.def
 
-# The last netlist of the flow against the grade's RTL, at each level.
+# The last netlist of the flow against its RTL, at each level: the grade's
+# partition, and the ECO top against the ECO's copy of the RTL.
 ci-equiv: ci-flow
-	$(MAKE) equiv-grade
+	$(MAKE) grade-rtl
+	$(MAKE) equiv-tiu_lane_pair_1g2
+	$(MAKE) reg-port-eco-equiv-2.1
 
 ci-checks: ci-flow
-	$(MAKE) check-reset-x check-reset-x-netlist check-vt check-util check-scan check-flat-flow
+	$(MAKE) check-reset-x check-reset-x-netlist check-vt check-util check-scan check-flat-flow check-reg-port
 
 # FEED POINTS
 # The static drop analysis of each level is fed where the plan says: the
@@ -260,20 +270,24 @@ power-sources: $(BUILD)/tiu_lane_pair/final.def $(BUILD)/atacamite_tiu/final.def
 	  --partition-out signoff/tiu_lane_pair.power.toml --top-out signoff/atacamite_tiu.power.toml
 
 # SIGN-OFF
-# The speed grade from the RTL to GDS: the partition's sign-off run, then the
-# top's, which rests on it and on release 1.1's top, whose outline, ports and
-# pin order it keeps. Then the own checks, the equivalence proofs, and the
-# hand-off views with their check, one after the other, so that no check runs
-# beside a sign-off run or reads its folder before it ends. 'make release' is
-# the same with sign-off's release bars at every level: nothing may be open,
-# and each level's figures must match runs/signoff.csv.
+# Release 2.1 from the RTL to GDS: the speed grade's partition, its top (release
+# 2.0) and the register-port ECO on that top. The partition's sign-off run
+# comes first, then the ECO top's, which rests on it and on release 2.0's top,
+# whose layout it keeps. Then the own checks, the equivalence proofs of the
+# partition and of the ECO top, and the hand-off views with their check, one
+# after the other, so that no check runs beside a sign-off run or reads its
+# folder before it ends. 'make release' is the same with sign-off's release
+# bars at every level: nothing may be open, and each level's figures must
+# match runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff release signoff-tiu_lane_pair_1g2 signoff-atacamite_tiu_1g2
-signoff: signoff-tiu_lane_pair_1g2 signoff-atacamite_tiu_1g2
+.PHONY: signoff release signoff-tiu_lane_pair_1g2 signoff-atacamite_tiu_2_1 signoff-atacamite_tiu_1g2
+signoff: signoff-tiu_lane_pair_1g2 signoff-atacamite_tiu_2_1
 	$(MAKE) checks
-	$(MAKE) equiv-grade
+	$(MAKE) grade-rtl
+	$(MAKE) equiv-tiu_lane_pair_1g2
+	$(MAKE) reg-port-eco-equiv-2.1
 	$(MAKE) handoff-grade
 	$(MAKE) handoff-check-grade
 
@@ -283,21 +297,36 @@ release:
 signoff-tiu_lane_pair_1g2: final-tiu_lane_pair_1g2 grade-designs
 	$(SIGNOFF) run signoff/tiu_lane_pair_1g2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
+signoff-atacamite_tiu_2_1: reg-port-eco-2.1 signoff-tiu_lane_pair_1g2
+	$(SIGNOFF) run signoff/atacamite_tiu_2_1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# Release 2.0's top, before the register-port ECO, on request.
 signoff-atacamite_tiu_1g2: final-atacamite_tiu_1g2 grade-designs front-end-eco-layout signoff-tiu_lane_pair_1g2
 	$(SIGNOFF) run signoff/atacamite_tiu_1g2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-# RELEASE 1.1
-# The four levels of release 1.1 one after another (partition, top, change
+# RELEASE 1.2
+# The four levels of release 1.2 one after another (partition, top, change
 # order's partition, its top), each sign-off run after the partition's that it
 # rests on, its own checks, and its hand-off views with their check.
-.PHONY: signoff-1.1 release-1.1 signoff-tiu_lane_pair signoff-atacamite_tiu_1_1 signoff-tiu_lane_pair_eco \
-        signoff-atacamite_tiu_1_1_eco
-signoff-1.1: signoff-tiu_lane_pair signoff-atacamite_tiu_1_1 signoff-tiu_lane_pair_eco signoff-atacamite_tiu_1_1_eco \
-             checks-1.1 handoff
+.PHONY: signoff-1.2 release-1.2 signoff-tiu_lane_pair signoff-atacamite_tiu_1_2 signoff-tiu_lane_pair_eco \
+        signoff-atacamite_tiu_1_2_eco
+signoff-1.2: signoff-tiu_lane_pair signoff-atacamite_tiu_1_2 signoff-tiu_lane_pair_eco signoff-atacamite_tiu_1_2_eco \
+             checks-1.2 handoff
 	$(MAKE) handoff-check
 
-release-1.1:
-	$(MAKE) signoff-1.1 SIGNOFF_FLAGS=--release
+release-1.2:
+	$(MAKE) signoff-1.2 SIGNOFF_FLAGS=--release
+
+signoff-atacamite_tiu_1_2: reg-port-eco-1.2 signoff-tiu_lane_pair
+	$(SIGNOFF) run signoff/atacamite_tiu_1_2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-atacamite_tiu_1_2_eco: reg-port-eco-1.2 signoff-tiu_lane_pair_eco
+	$(SIGNOFF) run signoff/atacamite_tiu_1_2_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# RELEASE 1.1
+# The tops of release 1.1, before the register-port ECO, on request.
+.PHONY: signoff-1.1 signoff-atacamite_tiu_1_1 signoff-atacamite_tiu_1_1_eco
+signoff-1.1: signoff-tiu_lane_pair signoff-atacamite_tiu_1_1 signoff-tiu_lane_pair_eco signoff-atacamite_tiu_1_1_eco
 
 signoff-tiu_lane_pair: final-tiu_lane_pair
 	$(SIGNOFF) run signoff/tiu_lane_pair.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
@@ -329,3 +358,4 @@ include flow/handoff.mk
 include flow/pictures.mk
 include flow/grade.mk
 include scripts/checks.mk
+include flow/reg_port_eco.mk

@@ -1,30 +1,35 @@
 # HAND-OFF VIEWS
-# Release 1.1 hands over four levels, each in a folder named after its
+# Release 1.2 hands over four levels, each in a folder named after its
 # sign-off configuration: the partition in both revisions, and the top after
-# the front-end ECO with the base or the change order's partitions. Every
+# the front-end and register-port ECOs with the base or the change order's
+# partitions. Every
 # view is keyed on the content of its inputs, as the layout stages are. Stamps,
 # logs and the check's results stay under work/, apart from the views.
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
-HANDOFF_LEVELS := tiu_lane_pair tiu_lane_pair_eco atacamite_tiu_1_1 atacamite_tiu_1_1_eco
+HANDOFF_LEVELS := tiu_lane_pair tiu_lane_pair_eco atacamite_tiu_1_2 atacamite_tiu_1_2_eco
 HANDOFF_PARTITIONS := tiu_lane_pair tiu_lane_pair_eco
-HANDOFF_TOPS := atacamite_tiu_1_1 atacamite_tiu_1_1_eco
+HANDOFF_TOPS := atacamite_tiu_1_2 atacamite_tiu_1_2_eco
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 
-# The speed grade's two levels have views of the same kinds, built by
-# handoff-grade and checked by handoff-check-grade. Their folders are named
-# after their levels. The grade's rules come later in the Makefile, so its
-# folders are spelled out here.
-HANDOFF_GRADE_LEVELS := tiu_lane_pair_1g2 atacamite_tiu_1g2
+# Release 2.1, the speed grade's partition and its top after the register-port
+# ECO, has views of the same kinds, built by handoff-grade and checked by
+# handoff-check-grade, in folders named after their sign-off configurations.
+# The grade's and the ECO's rules come later in the Makefile, so their folders
+# are spelled out here.
+HANDOFF_GRADE_LEVELS := tiu_lane_pair_1g2 atacamite_tiu_2_1
 HANDOFF_GRADE_PARTITIONS := tiu_lane_pair_1g2
-HANDOFF_GRADE_TOPS := atacamite_tiu_1g2
+HANDOFF_GRADE_TOPS := atacamite_tiu_2_1
+HANDOFF_FLOW_LEVEL_tiu_lane_pair_1g2 := tiu_lane_pair_1g2
+HANDOFF_FLOW_LEVEL_atacamite_tiu_2_1 := atacamite_tiu_1g2
+HANDOFF_ECO_DIR := $(BUILD)/reg_port_eco
 
 # LAYOUTS
 # For each level: the design, the folder of its final database, netlist and
 # parasitics, its DEF and GDS, and for a top the partition level whose views
 # it is timed with. The top with the change order's partitions is the same
-# layout as the top of release 1.1, so only its DEF copy, its merged GDS and
+# layout as the top of release 1.2, so only its DEF copy, its merged GDS and
 # its partition views differ.
 HANDOFF_DESIGN_tiu_lane_pair := $(PARTITION)
 HANDOFF_LAYOUT_tiu_lane_pair := $(PARTITION_DIR)
@@ -38,17 +43,17 @@ HANDOFF_DEF_tiu_lane_pair_eco := $(CHANGE_ORDER_PARTITION_DIR)/final.def
 HANDOFF_GDS_tiu_lane_pair_eco := $(CHANGE_ORDER_PARTITION_DIR)/final.gds
 HANDOFF_ENV_tiu_lane_pair_eco = $(CHANGE_ORDER_ENV)
 
-HANDOFF_DESIGN_atacamite_tiu_1_1 := atacamite_tiu
-HANDOFF_LAYOUT_atacamite_tiu_1_1 := $(FRONT_END_TOP_DIR)
-HANDOFF_DEF_atacamite_tiu_1_1 := $(FRONT_END_TOP_DIR)/final.def
-HANDOFF_GDS_atacamite_tiu_1_1 := $(FRONT_END_TOP_DIR)/final.gds
-HANDOFF_PARTITION_atacamite_tiu_1_1 := tiu_lane_pair
+HANDOFF_DESIGN_atacamite_tiu_1_2 := atacamite_tiu
+HANDOFF_LAYOUT_atacamite_tiu_1_2 := $(HANDOFF_ECO_DIR)/atacamite_tiu
+HANDOFF_DEF_atacamite_tiu_1_2 := $(HANDOFF_ECO_DIR)/atacamite_tiu/final.def
+HANDOFF_GDS_atacamite_tiu_1_2 := $(HANDOFF_ECO_DIR)/atacamite_tiu/final.gds
+HANDOFF_PARTITION_atacamite_tiu_1_2 := tiu_lane_pair
 
-HANDOFF_DESIGN_atacamite_tiu_1_1_eco := atacamite_tiu
-HANDOFF_LAYOUT_atacamite_tiu_1_1_eco := $(FRONT_END_TOP_DIR)
-HANDOFF_DEF_atacamite_tiu_1_1_eco := $(FRONT_END_CO_TOP_DIR)/final.def
-HANDOFF_GDS_atacamite_tiu_1_1_eco := $(FRONT_END_CO_TOP_DIR)/final.gds
-HANDOFF_PARTITION_atacamite_tiu_1_1_eco := tiu_lane_pair_eco
+HANDOFF_DESIGN_atacamite_tiu_1_2_eco := atacamite_tiu
+HANDOFF_LAYOUT_atacamite_tiu_1_2_eco := $(HANDOFF_ECO_DIR)/atacamite_tiu
+HANDOFF_DEF_atacamite_tiu_1_2_eco := $(HANDOFF_ECO_DIR)/change_order/atacamite_tiu/final.def
+HANDOFF_GDS_atacamite_tiu_1_2_eco := $(HANDOFF_ECO_DIR)/change_order/atacamite_tiu/final.gds
+HANDOFF_PARTITION_atacamite_tiu_1_2_eco := tiu_lane_pair_eco
 
 HANDOFF_DESIGN_tiu_lane_pair_1g2 := $(PARTITION)
 HANDOFF_LAYOUT_tiu_lane_pair_1g2 := $(BUILD)/tiu_lane_pair_1g2
@@ -56,32 +61,32 @@ HANDOFF_DEF_tiu_lane_pair_1g2 := $(BUILD)/tiu_lane_pair_1g2/final.def
 HANDOFF_GDS_tiu_lane_pair_1g2 := $(BUILD)/tiu_lane_pair_1g2/final.gds
 HANDOFF_ENV_tiu_lane_pair_1g2 = $(tiu_lane_pair_1g2_ENV)
 
-HANDOFF_DESIGN_atacamite_tiu_1g2 := atacamite_tiu
-HANDOFF_LAYOUT_atacamite_tiu_1g2 := $(BUILD)/atacamite_tiu_1g2
-HANDOFF_DEF_atacamite_tiu_1g2 := $(BUILD)/atacamite_tiu_1g2/final.def
-HANDOFF_GDS_atacamite_tiu_1g2 := $(BUILD)/atacamite_tiu_1g2/final.gds
-HANDOFF_PARTITION_atacamite_tiu_1g2 := tiu_lane_pair_1g2
+HANDOFF_DESIGN_atacamite_tiu_2_1 := atacamite_tiu
+HANDOFF_LAYOUT_atacamite_tiu_2_1 := $(HANDOFF_ECO_DIR)/grade/atacamite_tiu_1g2
+HANDOFF_DEF_atacamite_tiu_2_1 := $(HANDOFF_ECO_DIR)/grade/atacamite_tiu_1g2/final.def
+HANDOFF_GDS_atacamite_tiu_2_1 := $(HANDOFF_ECO_DIR)/grade/atacamite_tiu_1g2/final.gds
+HANDOFF_PARTITION_atacamite_tiu_2_1 := tiu_lane_pair_1g2
 
-# Constraints and layout settings: by design in release 1.1, by level in the
-# grade.
+# Constraints and layout settings: by design in release 1.2, by level of the
+# grade's flow in release 2.1.
 $(foreach level,$(HANDOFF_LEVELS), \
   $(eval HANDOFF_CONSTRAINTS_$(level) := constraints/$(HANDOFF_DESIGN_$(level))) \
   $(eval HANDOFF_LAYOUT_FILES_$(level) = $$($(HANDOFF_DESIGN_$(level))_LAYOUT_FILES)))
 $(foreach level,$(HANDOFF_GRADE_LEVELS), \
-  $(eval HANDOFF_CONSTRAINTS_$(level) := constraints/$(level)) \
-  $(eval HANDOFF_LAYOUT_FILES_$(level) = $$($(level)_LAYOUT_FILES)))
+  $(eval HANDOFF_CONSTRAINTS_$(level) := constraints/$(HANDOFF_FLOW_LEVEL_$(level))) \
+  $(eval HANDOFF_LAYOUT_FILES_$(level) = $$($(HANDOFF_FLOW_LEVEL_$(level))_LAYOUT_FILES)))
 
 # A top is timed with its partition level's handed-off LEF and Liberty.
 handoff_block_lef = $(HANDOFF_DIR)/$(HANDOFF_PARTITION_$(1))/$(PARTITION).lef
 handoff_block_lib = $(HANDOFF_DIR)/$(HANDOFF_PARTITION_$(1))/$(PARTITION)_$(2).lib
 # $(call handoff_blocks,level,corner) is empty at a partition.
 handoff_blocks = $(if $(HANDOFF_PARTITION_$(1)),$(call handoff_block_lef,$(1)) $(call handoff_block_lib,$(1),$(2)))
-$(foreach top,$(HANDOFF_TOPS),$(eval HANDOFF_ENV_$(top) = $$(FRONT_END_ENV) \
+$(foreach top,$(HANDOFF_TOPS),$(eval HANDOFF_ENV_$(top) = $$(REG_PORT_ENV) \
   BLOCK_LEFS="$$(call handoff_block_lef,$(top))" \
   BLOCK_LIBS_SS="$$(call handoff_block_lib,$(top),SS)" \
   BLOCK_LIBS_TT="$$(call handoff_block_lib,$(top),TT)" \
   BLOCK_LIBS_FF="$$(call handoff_block_lib,$(top),FF)"))
-$(foreach top,$(HANDOFF_GRADE_TOPS),$(eval HANDOFF_ENV_$(top) = $$($(top)_ENV) \
+$(foreach top,$(HANDOFF_GRADE_TOPS),$(eval HANDOFF_ENV_$(top) = $$(REG_PORT_GRADE_ENV) \
   BLOCK_LEFS="$$(call handoff_block_lef,$(top))" \
   BLOCK_LIBS_SS="$$(call handoff_block_lib,$(top),SS)" \
   BLOCK_LIBS_TT="$$(call handoff_block_lib,$(top),TT)" \
@@ -139,32 +144,32 @@ $(foreach level,$(HANDOFF_PARTITIONS) $(HANDOFF_GRADE_PARTITIONS), \
 # TOP LEF
 # Written from the final layout as the partition's abstract is, with no band.
 # The change order keeps the partition's LEF, so both tops share it.
-TOP_LEF := $(HANDOFF_DIR)/atacamite_tiu_1_1/atacamite_tiu.lef
+TOP_LEF := $(HANDOFF_DIR)/atacamite_tiu_1_2/atacamite_tiu.lef
 
-$(HANDOFF_WORK)/atacamite_tiu_1_1/lef.sha: $(FRONT_END_TOP_DIR)/final.odb \
-    $(call handoff_block_lef,atacamite_tiu_1_1) FORCE
-	@$(STAMP) $@ $(FRONT_END_TOP_DIR)/final.odb $(call handoff_block_lef,atacamite_tiu_1_1) \
+$(HANDOFF_WORK)/atacamite_tiu_1_2/lef.sha: $(HANDOFF_LAYOUT_atacamite_tiu_1_2)/final.odb \
+    $(call handoff_block_lef,atacamite_tiu_1_2) FORCE
+	@$(STAMP) $@ $(HANDOFF_LAYOUT_atacamite_tiu_1_2)/final.odb $(call handoff_block_lef,atacamite_tiu_1_2) \
 	  flow/scripts/handoff_lef.tcl $(atacamite_tiu_LAYOUT_FILES)
 
-$(TOP_LEF): $(HANDOFF_WORK)/atacamite_tiu_1_1/lef.sha
-	@mkdir -p $(@D) $(HANDOFF_WORK)/atacamite_tiu_1_1
-	$(HANDOFF_ENV_atacamite_tiu_1_1) HANDOFF_LEF_OUT=$@ \
-	  $(call layout,flow/scripts/handoff_lef.tcl,$(HANDOFF_WORK)/atacamite_tiu_1_1/lef.log)
+$(TOP_LEF): $(HANDOFF_WORK)/atacamite_tiu_1_2/lef.sha
+	@mkdir -p $(@D) $(HANDOFF_WORK)/atacamite_tiu_1_2
+	$(HANDOFF_ENV_atacamite_tiu_1_2) HANDOFF_LEF_OUT=$@ \
+	  $(call layout,flow/scripts/handoff_lef.tcl,$(HANDOFF_WORK)/atacamite_tiu_1_2/lef.log)
 
-$(eval $(call handoff_copy,atacamite_tiu_1_1_eco,atacamite_tiu.lef,$(TOP_LEF)))
+$(eval $(call handoff_copy,atacamite_tiu_1_2_eco,atacamite_tiu.lef,$(TOP_LEF)))
 
 # The grade's top has a layout of its own, and so a LEF of its own.
-GRADE_TOP_LEF := $(HANDOFF_DIR)/atacamite_tiu_1g2/atacamite_tiu.lef
+GRADE_TOP_LEF := $(HANDOFF_DIR)/atacamite_tiu_2_1/atacamite_tiu.lef
 
-$(HANDOFF_WORK)/atacamite_tiu_1g2/lef.sha: $(HANDOFF_LAYOUT_atacamite_tiu_1g2)/final.odb \
-    $(call handoff_block_lef,atacamite_tiu_1g2) FORCE
-	@$(STAMP) $@ $(HANDOFF_LAYOUT_atacamite_tiu_1g2)/final.odb $(call handoff_block_lef,atacamite_tiu_1g2) \
-	  flow/scripts/handoff_lef.tcl $(HANDOFF_LAYOUT_FILES_atacamite_tiu_1g2)
+$(HANDOFF_WORK)/atacamite_tiu_2_1/lef.sha: $(HANDOFF_LAYOUT_atacamite_tiu_2_1)/final.odb \
+    $(call handoff_block_lef,atacamite_tiu_2_1) FORCE
+	@$(STAMP) $@ $(HANDOFF_LAYOUT_atacamite_tiu_2_1)/final.odb $(call handoff_block_lef,atacamite_tiu_2_1) \
+	  flow/scripts/handoff_lef.tcl $(HANDOFF_LAYOUT_FILES_atacamite_tiu_2_1)
 
-$(GRADE_TOP_LEF): $(HANDOFF_WORK)/atacamite_tiu_1g2/lef.sha
-	@mkdir -p $(@D) $(HANDOFF_WORK)/atacamite_tiu_1g2
-	$(HANDOFF_ENV_atacamite_tiu_1g2) HANDOFF_LEF_OUT=$@ \
-	  $(call layout,flow/scripts/handoff_lef.tcl,$(HANDOFF_WORK)/atacamite_tiu_1g2/lef.log)
+$(GRADE_TOP_LEF): $(HANDOFF_WORK)/atacamite_tiu_2_1/lef.sha
+	@mkdir -p $(@D) $(HANDOFF_WORK)/atacamite_tiu_2_1
+	$(HANDOFF_ENV_atacamite_tiu_2_1) HANDOFF_LEF_OUT=$@ \
+	  $(call layout,flow/scripts/handoff_lef.tcl,$(HANDOFF_WORK)/atacamite_tiu_2_1/lef.log)
 
 # TOP LIBERTY
 # One session a corner, on the flow's constraints and the handed-off SPEF.
@@ -247,7 +252,7 @@ HANDOFF_CHECK_THREADS ?= 4
 # 150 ps of the worst at SS it reached 14.3 ps, on a path of 614 ps (2.3%),
 # and with each input timed alone every one agreed within 0.3 ps. So the
 # grade is held to 2% of the path and 3 ps, 15.9 ps on the partition's worst
-# path, in place of release 1.1's 4% and 3 ps (28.9 ps there).
+# path, in place of release 1.2's 4% and 3 ps (28.9 ps there).
 $(foreach level,$(HANDOFF_GRADE_LEVELS),$(eval HANDOFF_AGREEMENT_$(level) := --share 0.02 --floor-ps 3))
 
 handoff_corner_libs = $(if $(filter SS,$(1)),$(SLOW_LIB_FILES),$(if $(filter TT,$(1)),$(TYPICAL_LIB_FILES),$(FAST_LIB_FILES)))

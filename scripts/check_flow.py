@@ -102,15 +102,18 @@ def read_pending(path):
     return rows
 
 
-def check(level, reports, pending_file):
-    """Return the report lines and the exit code for one level."""
+def check(level, reports, pending_file, stage="eco"):
+    """Return the report lines and the exit code for one level. The stage
+    names the routing and timing reports of the level's last layout step:
+    eco for the flow's repair rounds, change_order for an ECO on a finished
+    layout."""
     reports = Path(reports)
     out = []
     failures = []
     try:
         pending = read_pending(pending_file)
-        drc = read_drc(reports / "eco_drc.rpt")
-        timing = read_timing(reports / "eco_timing.txt")
+        drc = read_drc(reports / f"{stage}_drc.rpt")
+        timing = read_timing(reports / f"{stage}_timing.txt")
         figures, names = read_final_checks(reports / "final_checks.txt")
     except Unreadable as error:
         out.append(f"FAIL {error}")
@@ -193,13 +196,14 @@ def main():
     parser.add_argument("level", nargs="?")
     parser.add_argument("--build", default="build")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--stage", choices=("eco", "change_order"), default="eco")
     parser.add_argument("--selftest", action="store_true")
     args = parser.parse_args()
     if args.selftest:
         return selftest()
     if not args.level:
         parser.error("a level is needed")
-    out, result = check(args.level, Path(args.build) / args.level / "reports", args.pending)
+    out, result = check(args.level, Path(args.build) / args.level / "reports", args.pending, args.stage)
     print("\n".join(out))
     return result
 

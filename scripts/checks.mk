@@ -1,6 +1,6 @@
 # PROJECT CHECKS
 # The targets that sign-off does not measure, on the speed grade and on release
-# 1.1. The simulator command comes from SIMULATE and the layout session from
+# 1.2. The simulator command comes from SIMULATE and the layout session from
 # the layout macro, both set in tools/. This file is read after flow/grade.mk,
 # whose level names it takes.
 
@@ -38,8 +38,13 @@ done;
 endef
 
 # SPEED GRADE
-# The grade's levels, from their own build folders, the grade's copy of the
-# RTL and the grade's constraints.
+# Release 2.1: the grade's partition from its own build folder, and the top
+# after the register-port ECO, with the ECO's copy of the RTL and the grade's
+# constraints. The ECO keeps the top's scan chains as the layout stitched them.
+GRADE_TOP_DIR = $(REG_PORT_GRADE_TOP_DIR)
+GRADE_TOP_RTL_LIST = $(REG_PORT_GRADE_RTL_LIST)
+GRADE_TOP_RUN := atacamite_tiu_2_1
+grade_def = $(if $(filter $(GRADE_TOP),$(1)),$(GRADE_TOP_DIR)/final.def,$(call level_def,$(1)))
 
 .PHONY: checks check-reset-x check-reset-x-netlist check-vt check-util check-scan check-flat check-bands \
         $(addprefix check-vt-,$(GRADE_LEVELS)) $(addprefix check-util-,$(GRADE_LEVELS)) \
@@ -48,19 +53,19 @@ endef
 checks: check-reset-x check-reset-x-netlist check-vt check-util check-scan check-flat check-bands
 
 # Four-state reset
-check-reset-x: $(GRADE_RTL_LIST)
+check-reset-x: $(GRADE_TOP_RTL_LIST)
 	$(PYTHON) scripts/reset_x_check.py --work $(CHECKS_DIR)/reset_x_grade \
-	  --rtl $$(sed -e 's/[#].*//' -e 's|//.*||' $(GRADE_RTL_LIST)) rtl/sim/*.sv
+	  --rtl $$(sed -e 's/[#].*//' -e 's|//.*||' $(GRADE_TOP_RTL_LIST)) rtl/sim/*.sv
 
 check-reset-x-netlist:
 	$(PYTHON) scripts/reset_x_check.py --work $(CHECKS_DIR)/reset_x_netlist_grade \
-	  --netlist $(call level_def,$(GRADE_TOP)) $(call level_def,$(GRADE_PARTITION))
+	  --netlist $(call grade_def,$(GRADE_TOP)) $(call level_def,$(GRADE_PARTITION))
 
 # Vt mix
 check-vt: $(addprefix check-vt-,$(GRADE_LEVELS))
 
 $(addprefix check-vt-,$(GRADE_LEVELS)): check-vt-%:
-	$(PYTHON) scripts/vt_mix.py $(call level_def,$*) --report $(CHECKS_DIR)/vt_mix_$*.txt
+	$(PYTHON) scripts/vt_mix.py $(call grade_def,$*) --report $(CHECKS_DIR)/vt_mix_$*.txt
 
 # Utilization
 UTIL_ARGS_$(GRADE_PARTITION) := --settings flow/$(GRADE_PARTITION)/config.tcl
@@ -69,7 +74,7 @@ UTIL_ARGS_$(GRADE_TOP) = --lef $(BUILD)/$(GRADE_PARTITION)/abstract/tiu_lane_pai
 check-util: $(addprefix check-util-,$(GRADE_LEVELS))
 
 $(addprefix check-util-,$(GRADE_LEVELS)): check-util-%:
-	$(PYTHON) scripts/utilization.py $(call level_def,$*) --lef $(SC_LEF) $(MACRO_LEFS) $(UTIL_ARGS_$*) \
+	$(PYTHON) scripts/utilization.py $(call grade_def,$*) --lef $(SC_LEF) $(MACRO_LEFS) $(UTIL_ARGS_$*) \
 	  --report $(CHECKS_DIR)/utilization_$*.txt
 
 # Scan shift
@@ -81,7 +86,7 @@ check-scan-$(GRADE_PARTITION):
 	  --work $(CHECKS_DIR)/scan_$(GRADE_PARTITION)
 
 check-scan-$(GRADE_TOP):
-	$(PYTHON) scripts/scan_shift.py $(call level_def,$(GRADE_TOP)) \
+	$(PYTHON) scripts/scan_shift.py $(call grade_def,$(GRADE_TOP)) \
 	  --extra $(call level_def,$(GRADE_PARTITION)) \
 	  --chains $(BUILD)/$(GRADE_TOP)/reports/scan_chains.txt \
 	  $(foreach offset,$(PAIR_SCAN_OFFSETS),--chains $(BUILD)/$(GRADE_PARTITION)/reports/scan_chains.txt@$(offset)) \
@@ -94,7 +99,7 @@ check-flat: THREADS = $(CHECK_THREADS)
 check-flat:
 	@mkdir -p $(CHECKS_DIR)/flat
 	@failed=0; \
-	$(call flat_revision,grade,$(SIGNOFF_DIR),$(GRADE_TOP),$(GRADE_PARTITION),$(GRADE_TOP_CONSTRAINTS),$(GRADE_PARTITION_CONSTRAINTS)) \
+	$(call flat_revision,grade,$(SIGNOFF_DIR),$(GRADE_TOP_RUN),$(GRADE_PARTITION),$(GRADE_TOP_CONSTRAINTS),$(GRADE_PARTITION_CONSTRAINTS)) \
 	exit $$failed
 
 # The same on the flow's final netlists and parasitics, for CI, which makes no
@@ -104,11 +109,12 @@ FLOW_VIEWS = $(CHECKS_DIR)/flow_views
 .PHONY: check-flat-flow
 check-flat-flow: THREADS = $(CHECK_THREADS)
 check-flat-flow:
-	@for level in $(GRADE_LEVELS); do \
-	  mkdir -p $(FLOW_VIEWS)/$$level/layout $(FLOW_VIEWS)/$$level/parasitics; \
-	  ln -sf $(CURDIR)/$(BUILD)/$$level/final.v $(FLOW_VIEWS)/$$level/layout/final.v; \
+	@for level in $(GRADE_PARTITION):$(GRADE_PARTITION_DIR) $(GRADE_TOP):$(GRADE_TOP_DIR); do \
+	  name=$${level%%:*}; folder=$${level#*:}; \
+	  mkdir -p $(FLOW_VIEWS)/$$name/layout $(FLOW_VIEWS)/$$name/parasitics; \
+	  ln -sf $(CURDIR)/$$folder/final.v $(FLOW_VIEWS)/$$name/layout/final.v; \
 	  for corner in SS FF; do \
-	    ln -sf $(CURDIR)/$(BUILD)/$$level/final.spef $(FLOW_VIEWS)/$$level/parasitics/$$corner.spef; \
+	    ln -sf $(CURDIR)/$$folder/final.spef $(FLOW_VIEWS)/$$name/parasitics/$$corner.spef; \
 	  done; \
 	done
 	@mkdir -p $(CHECKS_DIR)/flat
@@ -120,36 +126,36 @@ check-flat-flow:
 check-bands:
 	$(PYTHON) scripts/check_bands.py $(BUILD)/$(GRADE_PARTITION)/final.def
 
-# RELEASE 1.1
-# The partition in both revisions, and the top after the front-end ECO with
-# its patched RTL.
+# RELEASE 1.2
+# The partition in both revisions, and the top after the front-end and
+# register-port ECOs with its patched RTL.
 CHECK_LEVELS := tiu_lane_pair atacamite_tiu
-FLAT_TOP_RUN := atacamite_tiu_1_1
-TOP_DEF = $(BUILD)/front_end_eco/atacamite_tiu/final.def
-TOP_RTL_LIST = $(BUILD)/front_end_eco/rtl/files.f
+FLAT_TOP_RUN := atacamite_tiu_1_2
+TOP_DEF = $(REG_PORT_TOP_DIR)/final.def
+TOP_RTL_LIST = $(REG_PORT_RTL_LIST)
 check_def = $(if $(filter atacamite_tiu,$(1)),$(TOP_DEF),$(call level_def,$(1)))
 
-.PHONY: checks-1.1 check-reset-x-1.1 check-reset-x-netlist-1.1 check-vt-1.1 check-util-1.1 check-scan-1.1 \
-        check-flat-1.1 check-bands-1.1 $(addprefix check-vt-,$(CHECK_LEVELS)) \
+.PHONY: checks-1.2 check-reset-x-1.2 check-reset-x-netlist-1.2 check-vt-1.2 check-util-1.2 check-scan-1.2 \
+        check-flat-1.2 check-bands-1.2 $(addprefix check-vt-,$(CHECK_LEVELS)) \
         $(addprefix check-util-,$(CHECK_LEVELS)) $(addprefix check-scan-,$(CHECK_LEVELS))
 
-checks-1.1: check-reset-x-1.1 check-reset-x-netlist-1.1 check-vt-1.1 check-util-1.1 check-scan-1.1 check-flat-1.1 \
-            check-bands-1.1
+checks-1.2: check-reset-x-1.2 check-reset-x-netlist-1.2 check-vt-1.2 check-util-1.2 check-scan-1.2 check-flat-1.2 \
+            check-bands-1.2
 
 # Four-state reset
-# The RTL of both releases, and the netlist of release 1.1.
-check-reset-x-1.1:
+# The RTL of release 1.0 and of release 1.2, and the netlist of release 1.2.
+check-reset-x-1.2:
 	$(PYTHON) scripts/reset_x_check.py --work $(CHECKS_DIR)/reset_x
 	$(MAKE) --no-print-directory $(TOP_RTL_LIST)
-	$(PYTHON) scripts/reset_x_check.py --work $(CHECKS_DIR)/reset_x_1_1 \
+	$(PYTHON) scripts/reset_x_check.py --work $(CHECKS_DIR)/reset_x_1_2 \
 	  --rtl $$(sed -e 's/[#].*//' -e 's|//.*||' $(TOP_RTL_LIST)) rtl/sim/*.sv
 
-check-reset-x-netlist-1.1:
+check-reset-x-netlist-1.2:
 	$(PYTHON) scripts/reset_x_check.py --work $(CHECKS_DIR)/reset_x_netlist \
 	  --netlist $(TOP_DEF) $(call level_def,tiu_lane_pair)
 
 # Vt mix
-check-vt-1.1: $(addprefix check-vt-,$(CHECK_LEVELS))
+check-vt-1.2: $(addprefix check-vt-,$(CHECK_LEVELS))
 
 $(addprefix check-vt-,$(CHECK_LEVELS)): check-vt-%:
 	$(PYTHON) scripts/vt_mix.py $(call check_def,$*) --report $(CHECKS_DIR)/vt_mix_$*.txt
@@ -158,14 +164,14 @@ $(addprefix check-vt-,$(CHECK_LEVELS)): check-vt-%:
 UTIL_ARGS_tiu_lane_pair := --settings flow/tiu_lane_pair/config.tcl
 UTIL_ARGS_atacamite_tiu = --lef $(BUILD)/tiu_lane_pair/abstract/tiu_lane_pair.lef
 
-check-util-1.1: $(addprefix check-util-,$(CHECK_LEVELS))
+check-util-1.2: $(addprefix check-util-,$(CHECK_LEVELS))
 
 $(addprefix check-util-,$(CHECK_LEVELS)): check-util-%:
 	$(PYTHON) scripts/utilization.py $(call check_def,$*) --lef $(SC_LEF) $(MACRO_LEFS) $(UTIL_ARGS_$*) \
 	  --report $(CHECKS_DIR)/utilization_$*.txt
 
 # Scan shift
-check-scan-1.1: $(addprefix check-scan-,$(CHECK_LEVELS))
+check-scan-1.2: $(addprefix check-scan-,$(CHECK_LEVELS))
 
 check-scan-tiu_lane_pair:
 	$(PYTHON) scripts/scan_shift.py $(call level_def,tiu_lane_pair) \
@@ -181,10 +187,10 @@ check-scan-atacamite_tiu:
 
 # Flat timing
 # Each revision pairs a top's sign-off run with its partition's: base is
-# release 1.1's top with the released partition, eco the same top with the
+# release 1.2's top with the released partition, eco the same top with the
 # change order's partition.
-check-flat-1.1: THREADS = $(CHECK_THREADS)
-check-flat-1.1:
+check-flat-1.2: THREADS = $(CHECK_THREADS)
+check-flat-1.2:
 	@mkdir -p $(CHECKS_DIR)/flat
 	@failed=0; \
 	$(call flat_revision,base,$(SIGNOFF_DIR),$(FLAT_TOP_RUN),tiu_lane_pair,constraints/atacamite_tiu,constraints/tiu_lane_pair) \
@@ -195,7 +201,7 @@ check-flat-1.1:
 # No wire, via or pin of the routed partition on the top's M6 bands, in both
 # revisions: the change order's partition is routed again by its ECO. Without
 # the change order's layout the second line fails on the missing DEF.
-check-bands-1.1:
+check-bands-1.2:
 	$(PYTHON) scripts/check_bands.py $(BUILD)/tiu_lane_pair/final.def
 	$(PYTHON) scripts/check_bands.py $(BUILD)/change_order/tiu_lane_pair/final.def
 

@@ -177,6 +177,13 @@ report_corner_timing $::env(REPORTS_DIR)/change_order_patch_timing.txt $load_cor
 # REPAIR ON EXTRACTED WIRES
 # Each side is repaired only where it misses its margin. The last steps of
 # setup repair can change the clock tree, which is frozen, so they are left out.
+# An ECO on a signed-off top can set its own setup margin (ECO_SETUP_MARGIN, in
+# ps), so that the round mends only what the patch breaks. At the flow's
+# margin it would resize and move base cells on paths that sign-off passed.
+if {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne ""} {
+  set setup_margin $::env(ECO_SETUP_MARGIN)
+}
+puts $log "setup margin $setup_margin ps, hold margin $hold_margin ps"
 set repair_cells [cell_state $block $fill_masters]
 set repair_nets [net_state $block]
 puts $log [format "before repair: setup wns %.1f ps, hold wns %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
@@ -242,7 +249,21 @@ write_def $::env(RESULTS_DIR)/final.def
 write_verilog -remove_cells $fill_masters $::env(RESULTS_DIR)/final.v
 
 # PARASITICS AND REPORTS
-read_extracted_parasitics final
+# A level with signoff_parasitics set is extracted by sign-off's extractor, as
+# in its own final stage, and its final report is timed as there.
+if {[info exists signoff_parasitics] && $signoff_parasitics} {
+  set ::env(PARASITICS_DEF) $::env(RESULTS_DIR)/final.def
+  set ::env(PARASITICS_SPEF) $::env(RESULTS_DIR)/final.spef
+  set extractor [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
+  exec $extractor -exit -no_init -no_splash $::env(FLOW_DIR)/scripts/signoff_parasitics.tcl \
+    >& $::env(RESULTS_DIR)/logs/final_parasitics.log
+  if {[info exists ::env(FINAL_TIMING_TOOL_SETTINGS)] && $::env(FINAL_TIMING_TOOL_SETTINGS) ne ""} {
+    source $::env(FINAL_TIMING_TOOL_SETTINGS)
+  }
+  read_spef $::env(RESULTS_DIR)/final.spef
+} else {
+  read_extracted_parasitics final
+}
 report_corner_timing $::env(REPORTS_DIR)/change_order_timing.txt $load_corners 20
 report_clock_figures $::env(REPORTS_DIR)/clock_route.txt $load_corners
 report_cell_figures $::env(REPORTS_DIR)/route_cells.txt

@@ -48,7 +48,9 @@ proc trace_back {net target_port} {
     if {[llength $inputs] != 1} {
       error "shift path runs through [$inst getName] ($master), which is no buffer"
     }
-    if {[string match INV* $master]} {
+    # Setup repair on the grade's top also drives shift paths with the
+    # kit's clock inverters (CKINVDC).
+    if {[string match INV* $master] || [string match CKINV* $master]} {
       incr inversions
     }
     set net [[lindex $inputs 0] getNet]
