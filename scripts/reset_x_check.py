@@ -12,6 +12,13 @@ BENCH = ROOT / "tests" / "reset_x" / "tb_reset_x.sv"
 RTL_LIST = ROOT / "rtl" / "files.f"
 RTL_MODELS = sorted((ROOT / "rtl" / "sim").glob("*.sv"))
 
+# Runs of the bench: name, log, the plusarg that selects its resets, label
+RUNS = [
+    ("time_zero", "reset_x", None, "both resets from time zero"),
+    ("core_first", "reset_x_core_first", "+resets=core_first", "core first, then the register side"),
+    ("together", "reset_x_together", "+resets=together", "both together for one reg_clk cycle"),
+]
+
 
 def read_list(path):
     """Files of a list, each found from the repository root or else from the
@@ -68,25 +75,57 @@ def run(args):
         return 1
 
     print(f"reset_x: {source}, {len(design)} files")
-    status, output = simulate(template, design + [BENCH], "tb_reset_x", work / "reset_x.log", args.timeout)
-    for line in output.splitlines():
-        if "RESET_X" in line or line.startswith("UNKNOWN"):
-            print(line)
-    good = status == 0 and "RESET_X PASS" in output and "RESET_X FAIL" not in output
-    if good:
-        print("reset_x: PASS")
-    else:
-        print(f"reset_x: FAIL (simulator exit {status}, log {work / 'reset_x.log'})")
-    return 0 if good else 1
+    failed = []
+    runs = [run for run in RUNS if run[0] in args.runs]
+    for _, name, plusarg, label in runs:
+        log = work / f"{name}.log"
+        status, output = simulate(template, design + [BENCH] + ([plusarg] if plusarg else []), "tb_reset_x", log,
+                                  args.timeout)
+        for line in output.splitlines():
+            if "RESET_X" in line or line.startswith(("UNKNOWN", "REGISTER")):
+                print(line)
+        if status == 0 and "RESET_X PASS" in output and "RESET_X FAIL" not in output:
+            print(f"reset_x: {label}: pass")
+        else:
+            print(f"reset_x: {label}: FAIL (simulator exit {status}, log {log})")
+            failed.append(label)
+    if failed:
+        print(f"reset_x: FAIL ({len(failed)} of {len(runs)} runs: {', '.join(failed)})")
+        return 1
+    print(f"reset_x: PASS ({len(runs)} of {len(runs)} runs)")
+    return 0
 
 
 # SELF TEST
+def window_case(work):
+    """The RTL with WINDOW reset to 17, as sources for --rtl."""
+    work.mkdir(parents=True, exist_ok=True)
+    design = read_list(RTL_LIST) + RTL_MODELS
+    for index, path in enumerate(design):
+        if isinstance(path, Path) and path.name == "tiu_csr.sv":
+            text = path.read_text()
+            if text.count("window_q <= WINDOW_RESET;") != 1:
+                raise ValueError(f"{path}: no single reset of window_q")
+            changed = work / "tiu_csr.sv"
+            changed.write_text(text.replace("window_q <= WINDOW_RESET;", "window_q <= WINDOW_RESET + 7'd1;"))
+            design[index] = changed
+            return [str(path) for path in design]
+    raise ValueError("no tiu_csr.sv in the RTL list")
+
+
 def selftest(args):
     work = Path(args.work).resolve()
+    try:
+        window_sources = window_case(work / "window_case")
+    except (OSError, ValueError) as error:
+        print(f"reset_x: cannot make the WINDOW case: {error}")
+        return 1
     cases = [
-        ("RTL", [], 0, "RESET_X PASS"),
+        ("RTL, resets from time zero", ["--runs", "time_zero"], 0, "RESET_X PASS"),
         ("flops without reset", ["--rtl", str(CASES / "reset_x_unknown.sv")], 1,
          "UNKNOWN in_ready"),
+        ("WINDOW reset to 17", ["--runs", "time_zero", "--rtl"] + window_sources, 1,
+         "REGISTER 02 reads 00000011"),
         ("missing netlist", ["--netlist", str(CASES / "no_such.v")], 1, "no file"),
     ]
     extra = ["--simulator", args.simulator] if args.simulator else []
@@ -102,6 +141,8 @@ def parser():
                               "the kit's cell models and the SRAM models are added")
     options.add_argument("--rtl", nargs="+", action="extend", default=[],
                          help="sources to use in place of the RTL list")
+    options.add_argument("--runs", nargs="+", choices=[run[0] for run in RUNS], default=[run[0] for run in RUNS],
+                         help="runs of the bench, by their resets (default all)")
     options.add_argument("--work", default=str(ROOT / "build" / "checks" / "reset_x"), help="scratch folder")
     options.add_argument("--simulator", help="simulator command with {files} and {top}; default $SIMULATE")
     options.add_argument("--timeout", type=int, default=600, help="seconds for the simulation")

@@ -10,6 +10,9 @@ module tb_reset_x;
   localparam int SETTLE_CYCLES = 8;             // reset pipeline depth and the reset flops, with margin
   localparam int CHECK_CYCLES = 400;            // clk cycles checked after the release
   localparam int CREDIT_CYCLES = 48;            // request credits granted after the release
+  localparam int CORE_FIRST_GAP = 20;           // reg_clk cycles from rst_n high to reg_rst_n low
+  localparam int RESET_STAGES = 4;              // rst_n pin to the core's flops
+  localparam int REG_RESET_STAGES = 2;          // reg_rst_n pin to the register side's flops
 
   // OPERATIONS
   localparam logic [5:0] OP_BLOCK = 6'h01;
@@ -185,7 +188,8 @@ module tb_reset_x;
     in_instr <= '0;
   endtask
 
-  task automatic read_register(input logic [7:0] address);
+  task automatic read_register(input logic [7:0] address, output logic [31:0] value);
+    value = 'x;
     @(posedge reg_clk);
     reg_addr <= address;
     reg_write <= 1'b0;
@@ -194,7 +198,7 @@ module tb_reset_x;
       begin
         wait (reg_ack === 1'b1);
         @(posedge reg_clk);
-        identity = reg_rdata;
+        value = reg_rdata;
         reg_req <= 1'b0;
         wait (reg_ack === 1'b0);
       end
@@ -206,18 +210,86 @@ module tb_reset_x;
     reg_req <= 1'b0;
   endtask
 
-  initial begin
-    // Both resets low from time zero, with every input driven.
-    repeat (SETTLE_CYCLES) @(posedge clk);
-    core_checked = 1'b1;
-    repeat (2) @(posedge reg_clk);
-    reg_checked = 1'b1;
-    repeat (RESET_CYCLES - SETTLE_CYCLES) @(posedge clk);
+  // The identity, then the registers that a stray access could write, each
+  // known and at its reset value. Instructions run meanwhile, so only the
+  // write-one-to-clear bits of STATUS are compared.
+  localparam int REGISTER_COUNT = 4;
+  localparam logic [7:0] REGISTER_ADDRESSES [REGISTER_COUNT] = '{8'h02, 8'h03, 8'h04, 8'h08};
+  localparam logic [31:0] REGISTER_MASKS [REGISTER_COUNT] = '{32'h7F, 32'hFFFF, 32'h300, 32'hFFFF_FFFF};
+  localparam logic [31:0] REGISTER_RESETS [REGISTER_COUNT] = '{32'd16, 32'hFF00, 32'h0, 32'h0};
+  int register_errors = 0;
 
-    @(posedge reg_clk);
-    reg_rst_n <= 1'b1;
-    @(posedge clk);
-    rst_n <= 1'b1;
+  task automatic read_registers();
+    logic [31:0] value;
+    read_register(8'h00, identity);
+    for (int r = 0; r < REGISTER_COUNT; r++) begin
+      read_register(REGISTER_ADDRESSES[r], value);
+      if ((value & REGISTER_MASKS[r]) !== REGISTER_RESETS[r]) begin
+        register_errors++;
+        $display("REGISTER %h reads %h after reset, not %h (mask %h)", REGISTER_ADDRESSES[r], value,
+                 REGISTER_RESETS[r], REGISTER_MASKS[r]);
+      end
+    end
+  endtask
+
+  // RESETS
+  // By default both resets are low from time zero. +resets=core_first samples
+  // rst_n low at one clk edge and, 20 reg_clk cycles after it rises, reg_rst_n
+  // low at one reg_clk edge. +resets=together holds both low for one reg_clk
+  // cycle. In both, the pins are high from time zero, and each domain is
+  // checked from its own reset on.
+  string resets = "";
+
+  task automatic apply_resets();
+    if (resets == "core_first") begin
+      repeat (SETTLE_CYCLES) @(posedge clk);
+      rst_n <= 1'b0;
+      @(posedge clk);
+      rst_n <= 1'b1;
+      repeat (RESET_STAGES + 1) @(posedge clk);
+      core_checked = 1'b1;
+      repeat (CORE_FIRST_GAP) @(posedge reg_clk);
+      reg_rst_n <= 1'b0;
+      @(posedge reg_clk);
+      reg_rst_n <= 1'b1;
+      repeat (REG_RESET_STAGES + 1) @(posedge reg_clk);
+      reg_checked = 1'b1;
+    end else if (resets == "together") begin
+      repeat (SETTLE_CYCLES) @(posedge clk);
+      @(posedge reg_clk);
+      rst_n <= 1'b0;
+      reg_rst_n <= 1'b0;
+      @(posedge reg_clk);
+      rst_n <= 1'b1;
+      reg_rst_n <= 1'b1;
+      repeat (REG_RESET_STAGES + 1) @(posedge reg_clk);
+      core_checked = 1'b1;
+      reg_checked = 1'b1;
+    end else begin
+      repeat (SETTLE_CYCLES) @(posedge clk);
+      core_checked = 1'b1;
+      repeat (2) @(posedge reg_clk);
+      reg_checked = 1'b1;
+      repeat (RESET_CYCLES - SETTLE_CYCLES) @(posedge clk);
+      @(posedge reg_clk);
+      reg_rst_n <= 1'b1;
+      @(posedge clk);
+      rst_n <= 1'b1;
+    end
+  endtask
+
+  initial begin
+    // Every input driven from time zero
+    void'($value$plusargs("resets=%s", resets));
+    if (resets != "" && resets != "core_first" && resets != "together") begin
+      $error("RESET_X FAIL: no reset sequence %s", resets);
+      $finish;
+    end
+    if (resets != "") begin
+      rst_n = 1'b1;
+      reg_rst_n = 1'b1;
+    end
+    apply_resets();
 
     // A little traffic on every port, so that the lanes start instructions and
     // send requests. A lane instruction of group 1 meets the first in_ready,
@@ -240,19 +312,22 @@ module tb_reset_x;
         mem_req_credit <= 1'b0;
       end
       begin
-        read_register(8'h00);
+        read_registers();
       end
       begin
         repeat (CHECK_CYCLES) @(posedge clk);
       end
     join
 
-    $display("RESET_X samples %0d clk, %0d reg_clk; lane starts seen %0d, requests seen %0d, broadcasts seen %0d, ID read %h",
-             core_samples, reg_samples, starts_seen, requests_seen, broadcasts_seen, identity);
+    $display("RESET_X resets %s; samples %0d clk, %0d reg_clk; lane starts seen %0d, requests seen %0d, broadcasts seen %0d, ID read %h",
+             (resets == "") ? "from time zero" : resets, core_samples, reg_samples, starts_seen, requests_seen,
+             broadcasts_seen, identity);
     if (unknown_count > 0) begin
       $error("RESET_X FAIL: %0d unknown control outputs", unknown_count);
     end else if (broadcasts_seen < 2 || broadcast_errors > 0) begin
       $error("RESET_X FAIL: %0d of the first two broadcasts wrong, %0d seen", broadcast_errors, broadcasts_seen);
+    end else if (identity !== 32'h5449_0001 || register_errors > 0) begin
+      $error("RESET_X FAIL: ID read %h, %0d registers not at their reset value", identity, register_errors);
     end else begin
       $display("RESET_X PASS");
     end
