@@ -398,6 +398,25 @@ Front-end top, base partition                 pass
 Front-end top, change order's partition       pass
 ============================================= ==========================
 
+Two more runs start with every flop unknown and both pins high: in one,
+``rst_n`` is sampled low at one edge and ``reg_rst_n`` 20 ``reg_clk`` cycles
+later, and in the other both are low together for one ``reg_clk`` cycle. Every
+run also reads ``WINDOW``, ``GROUP_MAP``, ``MEASURE`` and ``STATUS`` after
+reset. On the RTL, with and without the register port's patch, the first of
+these runs fails on ``trk_hold``, unknown for one cycle after the one-edge
+reset, and on the grade's netlists both fail,
+because the core serves the register side's unknown request before that side
+is reset.
+
+The register port has a unit bench of its own,
+``tests/unit/reg_port/tb_reg_port.sv``, which starts the reset tree, the port
+and the register block from every combination of their handshake flops and
+synchronizer stages and from 8,000 random states, applies both resets, and
+checks that the core performs no access before the host's first and that
+every register then reads its reset value. ``make check-reg-port`` runs it
+on the RTL with the register port's patch, and ``make
+check-reg-port-selftest`` shows it failing on ``rtl/``.
+
 Design review coverage
 ----------------------
 
