@@ -117,6 +117,8 @@ Clocks
 
 * ``clk`` runs at 909 ps in func and ``reg_clk`` at 5 ns. The two are
   asynchronous, and the chip needs no phase relation between them.
+* The register port needs a ``clk`` period of 1.25 ns or less against the
+  5 ns ``reg_clk`` (Interface, Clocks and resets).
 * In shift both run at 10 ns.
 * Setup uncertainty is 25 ps on ``clk`` and 100 ps on ``reg_clk`` in func,
   and hold uncertainty 8 ps on both.
@@ -196,8 +198,11 @@ Interface, Clocks and resets.
   The fetch and decode neighbour restarts its stream after the reset, with a
   block start for each group.
 * **Register host.** An access that meets a ``reg_rst_n`` reset is abandoned
-  and must be repeated. An access that meets a core reset is performed again
-  by the block without help.
+  and must be repeated. From the edge that samples ``reg_rst_n`` low, the host
+  raises no request that the register side would sample before it leaves
+  reset, because until it enters reset the register side can still
+  acknowledge the old access. An access that meets a core reset is performed
+  again by the block without help.
 * **After scan.** Both resets must be applied after scan shift, before
   functional use.
 
@@ -214,8 +219,9 @@ limits are in the Interface, Memory port.
 The register port is a four-phase request and acknowledge on ``reg_clk``. The
 host keeps ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable while
 ``reg_req`` is high, drops ``reg_req`` after it sees ``reg_ack``, and starts
-the next access only once ``reg_ack`` is low. An unmapped address is
-acknowledged and reads 0.
+the next access only once ``reg_ack`` is low. Around a register-side reset
+the rule under Resets applies as well. An unmapped address is acknowledged
+and reads 0.
 
 Supply
 ------

@@ -31,6 +31,20 @@ cycles at 0.909 ns and 5,838 at 0.833 ns).
 The clocks are asynchronous. In scan shift both run at 10 ns and
 ``scan_en`` is 1.
 
+In functional use the register port needs a ``clk`` period of at most
+1.25 ns, a quarter of the ``reg_clk`` period, less a quarter of the delay of
+the crossing paths. The limit comes from a register-side reset that abandons
+an access just after the register side has raised its request to the core.
+The next access can then complete on the abandoned access's acknowledge.
+The register side reads that acknowledge through two synchronizer flops, so
+the new access completes at the earliest one ``reg_clk`` period after its
+request rises. The core performs an access and captures its read data at the
+fourth ``clk`` edge after the request rises (two synchronizer flops, the serve
+flop and the access flop). With four ``clk`` periods in one ``reg_clk`` period
+the new access has therefore taken effect when the register side completes
+it. Above 1.25 ns it can complete before it takes effect, and a read can then
+return the abandoned access's data, depending on the phase of the two clocks.
+
 Both resets are active low and synchronous to their own clock.
 
 * ``rst_n`` is sampled at every rising edge of ``clk``. The core enters reset
@@ -113,9 +127,10 @@ Instruction intake
 ------------------
 
 An instruction is taken at a rising edge where ``in_valid`` and ``in_ready``
-are both high. ``in_ready`` comes from a flop. Instructions of both groups
-share the port and may be interleaved in any way. Within a group, program
-order is the order of intake. Nothing is reported back for an instruction:
+are both high. Until then the source may withdraw or change its offer.
+``in_ready`` comes from a flop. Instructions of both groups share the port
+and may be interleaved in any way. Within a group, program order is the order
+of intake. Nothing is reported back for an instruction:
 its effects are seen through memory and the counters.
 
 Instruction word
@@ -192,8 +207,10 @@ Code  Name      Class Reads   Result
 0x22  ST        L     a b     memory word at a + imm = b (bi is 0)
 ===== ========= ===== ======= ================================================
 
-Any other code is taken as ``NOP``. The sources that an operation does not
-read are ignored, and operand b is not read from rb when ``bi`` is 1.
+Any other code is taken as ``NOP``. ``NOP``, ``BLOCK`` and the undefined
+codes ignore every field but ``op``, ``pe`` included. The sources that an
+operation does not read are ignored, and operand b is not read from rb when
+``bi`` is 1.
 
 FP32 arithmetic follows IEEE 754 binary32 with these rules:
 
@@ -208,7 +225,8 @@ FP32 arithmetic follows IEEE 754 binary32 with these rules:
 * ``FMIN`` and ``FMAX`` return the other operand when one is NaN, 0x7FC00000
   when both are, and order -0 below +0. They work on the flushed operands, so
   a subnormal comes back as a zero of its sign.
-* Compares are false when either operand is NaN. -0 equals +0.
+* Compares also take subnormal operands as zeros. They are false when either
+  operand is NaN, and -0 equals +0.
 * ``I2F`` rounds to nearest even. ``F2I`` rounds toward zero, saturates to
   -2^31 and 2^31 - 1, and gives 0 for NaN.
 
@@ -231,7 +249,8 @@ clear after reset. In intake order, for each instruction of group g:
 2. A class A instruction with ``pe`` = 0 whose read registers (a, b unless
    ``bi``, c for three sources) are all tagged uniform in g goes to the
    scalar path. It computes its result once and sets the tag of rd. ``MOV``
-   with ``bi``, and ``LUI``, read no register and always go there.
+   with ``bi``, and ``LUI``, read no register and so go there whenever
+   ``pe`` is 0.
 3. Every other instruction is a lane instruction. It is sent to every lane
    of group g. When the map gives group g no lane, it is taken and has no
    effect. The front end sets ``ua``, ``ub``, ``uc`` for each source that
@@ -251,16 +270,20 @@ last earlier uniform instruction to that register, never a later one.
 
 After a ``BLOCK``, the registers of that group hold undefined values until
 written. After a write to the lane map, the registers of both groups hold
-undefined values until written, and every tag is clear.
+undefined values until written, and every tag is clear. Predicates keep their
+values across both.
 
 Skew window
 -----------
 
 Every lane counts the instructions that it has started. For any two lanes of
-one group, the counts never differ by more than the window ``W`` (register
-``WINDOW``). A lane starts an instruction once it is in its buffer, the lane
-has stepped every thread of its previous instruction, no register that it
-reads or writes waits on a load, and the window allows it. A lane ahead by
+one group, the counts differ by at most the window ``W`` (register
+``WINDOW``), except after a write that narrows ``WINDOW`` under traffic. A
+count cannot go back, so such a write can leave a lane more than the new
+``W`` ahead. That lane starts nothing until it is within ``W`` of the slowest
+lane of its group. A lane starts an instruction once it is in its buffer, the
+lane has stepped every thread of its previous instruction, no register that
+it reads or writes waits on a load, and the window allows it. A lane ahead by
 ``W`` then waits until the slowest lane of its group starts its next
 instruction. How soon the lanes reach the window depends on memory traffic,
 since the port takes one request a cycle for all lanes, so a test reads their
@@ -303,6 +326,8 @@ Bits    Field
 127:81  0
 ======= ==========================================================
 
+The tag's rd field carries the instruction's rd field, for a store too.
+
 A return carries the request's tag on ``mem_rsp_tag`` and, on
 ``mem_rsp_data``, the aligned 16-byte block that holds the address. Word w of
 the block (bits ``32w+31`` to ``32w``) is the word at block address plus
@@ -316,7 +341,8 @@ Credits run both ways and are counted from the core leaving reset:
   hand and holds at most 255. The memory must not grant more.
 * The block grants one return credit for each cycle that ``mem_rsp_credit``
   is high: eight just after reset, one a cycle, then one for each return
-  that it has passed on. The memory sends a return only with a credit.
+  that it takes, passed on or dropped. The memory sends a return only with a
+  credit.
 
 The top keeps a count of loads in flight for each lane. A return whose lane
 has none in flight is dropped and sets ``STATUS.return_error``.
@@ -332,30 +358,38 @@ The port is a four-phase handshake on ``reg_clk``.
    ``reg_rdata`` is valid from that edge until the next access's ``reg_ack``.
 3. The host drops ``reg_req`` after it sees ``reg_ack``.
 4. The block drops ``reg_ack`` after it sees ``reg_req`` low. The host may
-   start the next access when ``reg_ack`` is low.
+   start the next access when ``reg_ack`` is low, except around a
+   register-side reset (see below).
 
 The registers are in the core, so an access crosses to ``clk`` and back. The
 core performs an access only after it has seen ``reg_req`` low since the last
 one, and only while it is out of reset.
 
-============================== ==============================================
-Case                           Outcome
-============================== ==============================================
-Core in reset at the request   The access waits, and is performed after the
-                               core leaves reset.
-Core reset during an access    The access is performed again after the core
-                               leaves reset. A write is in effect when
-                               ``reg_ack`` rises, and a read returns the value
-                               at that time.
-Core reset after the access    ``reg_ack`` still rises, but the reset has
-took effect, before            returned a written register to its reset
-``reg_ack`` rises              value. The window is the acknowledge's
-                               crossing, at most 15 ns.
-Register-side reset during an  The access is abandoned. A write may or may not
-access                         have taken effect. The host must repeat it.
-Access in the first cycle      Performed normally.
-after either reset ends
-============================== ==============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Outcome
+   * - Core in reset at the request
+     - The access waits, and is performed after the core leaves reset.
+   * - Core reset during an access
+     - The access is performed again after the core leaves reset. A write is
+       in effect when ``reg_ack`` rises, and a read returns the value at that
+       time.
+   * - Core reset after the access took effect, before ``reg_ack`` rises
+     - ``reg_ack`` still rises, but the reset has returned a written register
+       to its reset value. The window is the acknowledge's crossing, at most
+       15 ns.
+   * - Register-side reset during an access
+     - The access is abandoned. A write may or may not have taken effect. The
+       host must repeat it. From the edge that samples ``reg_rst_n`` low, the
+       host must not raise a request that the register side samples before the
+       edge at which it leaves reset. Until it enters reset the register side
+       can still raise ``reg_ack`` for the old access, which a new request
+       would take as its own.
+   * - Access in the first cycle after either reset ends
+     - Performed normally.
 
 Registers
 ---------
@@ -372,11 +406,16 @@ Address Name         Type Reset        Meaning
 0x03    GROUP_MAP    RW   0xFF00       [15:0] bit l is the group of lane l
 0x04    STATUS       RO   0x3          [0] group 0 idle, [1] group 1 idle
                      W1C  0            [8] return_error, [9] map_refused
-0x08    MEASURE      RW   0            writing n starts a window of n cycles
-0x09    CNT_INTAKE   RO   0            instructions taken at the intake
-0x0A    CNT_BCAST    RO   0            lane instructions sent to the lanes
-0x0B    CNT_UNIFORM  RO   0            uniform instructions completed
-0x0C    CNT_START    RO   0            instructions started, all lanes
+0x08    MEASURE      RW   0            [31:0] writing n starts a window of n
+                                       cycles
+0x09    CNT_INTAKE   RO   0            [31:0] instructions taken at the
+                                       intake, ``NOP`` and undefined codes
+                                       included
+0x0A    CNT_BCAST    RO   0            [31:0] lane instructions sent to the
+                                       lanes, those of a group with no lane
+                                       included
+0x0B    CNT_UNIFORM  RO   0            [31:0] uniform instructions completed
+0x0C    CNT_START    RO   0            [31:0] instructions started, all lanes
 ======= ============ ==== ============ =======================================
 
 ``GROUP_MAP`` bits of lanes that are not built read 0. A map write is taken
