@@ -220,11 +220,11 @@ The models take these rules as given:
 * A block start clears its group's uniform tags in stream order and leaves
   the hazard records alone.
 
-We had to decide the following. The first and the last are not yet in the
-Interface.
+We had to decide the following.
 
-* A group with no lanes takes its lane instructions and drops them. Its
-  slowest position stays at its sent count (see G2 below).
+* A group with no lanes takes its lane instructions and drops them, as the
+  Interface states (Uniform steering). Its slowest position stays at its sent
+  count (see G2 below).
 * A map write also clears the uniform tags of both groups, as the Interface
   states (Uniform steering). Idle means no instruction of the group at the
   head or in the scalar path and every lane started everything sent to it
@@ -236,9 +236,8 @@ Interface.
   in flight. The return credit is granted beside the request, because the
   lane reserved its return space before the request left.
 * The window is a constant of a run. The Interface lets ``WINDOW`` be
-  written at any time, and a write that narrows it under traffic leaves
-  lanes further apart than the new window until the slow lanes catch up.
-  The models do not cover that case.
+  written at any time and states what a write that narrows it under traffic
+  does (Skew window). The models do not cover that case.
 
 What the models leave out
 -------------------------
@@ -361,7 +360,7 @@ broken on purpose:
 
 * G1. With both lanes in group 0, the lane instructions for group 1 filled
   the model's buffer of a group that has no lanes. Fix: a group with no lanes
-  takes and drops them. The Interface does not say what happens to them yet.
+  takes and drops them, as the Interface states.
 * G2. The plan's slowest position steps whenever no lane of the group sits on
   it. A group with no lanes has none, so its slowest position ran ahead of
   its sent count and the modular compares of the group's grant and records

@@ -731,19 +731,17 @@ Readings of the Interface
 
 Where the Interface leaves a choice, the model and bench read it as follows:
 
-* ``CNT_INTAKE`` counts every instruction taken, ``NOP`` and ``BLOCK``
-  included.
 * A lane has started an instruction once it begins its threads, after any
   wait for a pending load, so a lane waiting on a load counts the load and
   not the instruction after it.
-* After ``BLOCK`` the group's predicates are treated as undefined, like its
-  registers, so no program reads one before writing it.
 * A read that meets a core reset returns the old value if ``reg_ack`` rises
   before the core enters reset, the reset value if it rises more than three
   ``reg_clk`` periods after, and either in between.
 * ``FMIN`` and ``FMAX`` return a subnormal operand as a zero of its sign.
 * The register host keeps a request up for two ``reg_clk`` edges after it
-  sees ``reg_rst_n`` low, until the register side is in reset.
+  sees ``reg_rst_n`` low, until the register side is in reset. The register
+  side first samples the host's next request at the edge at which it leaves
+  reset, or later.
 
 What is not covered
 -------------------
@@ -767,4 +765,10 @@ What is not covered
   to one word are never generated, since the Interface gives no order
   between lanes.
 * Timing between the clocks is exercised only at the one phase of
-  ``reg_clk`` and with the given periods.
+  ``reg_clk`` and with the given periods, so the limit on the ``clk`` period
+  in the Interface (Clocks and resets) is not checked.
+* Predicates kept across a ``BLOCK``. The model treats a group's predicates
+  as undefined after a ``BLOCK``, so no program reads one before writing it.
+* An offer withdrawn or changed before it is taken, since the intake model
+  holds ``in_valid`` until the take.
+* The rd field of a store's tag, which the request hash leaves out.
