@@ -359,3 +359,4 @@ include flow/pictures.mk
 include flow/grade.mk
 include scripts/checks.mk
 include flow/reg_port_eco.mk
+include scripts/reg_port_checks.mk

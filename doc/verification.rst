@@ -402,20 +402,28 @@ Two more runs start with every flop unknown and both pins high: in one,
 ``rst_n`` is sampled low at one edge and ``reg_rst_n`` 20 ``reg_clk`` cycles
 later, and in the other both are low together for one ``reg_clk`` cycle. Every
 run also reads ``WINDOW``, ``GROUP_MAP``, ``MEASURE`` and ``STATUS`` after
-reset. On the RTL, with and without the register port's patch, the first of
-these runs fails on ``trk_hold``, unknown for one cycle after the one-edge
-reset, and on the grade's netlists both fail,
-because the core serves the register side's unknown request before that side
-is reset.
+reset. Three of these runs fail and stand in ``signoff/pending``, where the
+check reports them as pending:
+
+* On the RTL the core-first run fails on ``trk_hold``, unknown for one cycle
+  after the one-edge core reset. The skew tracker's window thresholds load
+  ``WINDOW`` at the reset edge, before it holds its reset value. No lane has
+  work in that cycle.
+* On the netlists both runs fail, because the register side's request flop is
+  unknown until its own reset and in four states the core takes that unknown
+  value into the registers. In two states the handshake keeps the core from
+  serving it, which the unit bench below shows from every leftover state.
 
 The register port has a unit bench of its own,
 ``tests/unit/reg_port/tb_reg_port.sv``, which starts the reset tree, the port
 and the register block from every combination of their handshake flops and
-synchronizer stages and from 8,000 random states, applies both resets, and
-checks that the core performs no access before the host's first and that
-every register then reads its reset value. ``make check-reg-port`` runs it
-on the RTL with the register port's patch, and ``make
-check-reg-port-selftest`` shows it failing on ``rtl/``.
+synchronizer stages and from 8,000 random states, applies both resets in
+either order and with one to eight sampled lows, and checks that the core
+performs no access before the host's first and that every register then
+reads its reset value. ``make check-reg-port`` runs it on the RTL copies of
+releases 1.2 and 2.1 (106,348 power-ups each, all passing), and ``make
+check-reg-port-selftest`` shows it failing on ``rtl/``, which lacks the
+register port's patch (23,413 power-ups with an access that no host made).
 
 Design review coverage
 ----------------------

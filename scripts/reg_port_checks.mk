@@ -1,20 +1,17 @@
 # REGISTER PORT
 # The unit bench of the register port and the core's register block, from
 # leftover states of power-up or scan through both resets. check-reg-port runs
-# it on REG_PORT_RTL_LIST, by default a copy of rtl/ with the front-end patch
-# and then the register port's patch. Its self test runs it on rtl/, where it
-# must fail. The simulator command comes from SIMULATE, set in tools/. This
-# file is read after flow/front_end_eco.mk, whose copy rules it takes.
+# it on the RTL copies of releases 1.2 and 2.1 (REG_PORT_BENCH_LISTS). Its self
+# test runs it on rtl/, where it must fail. The simulator command comes from
+# SIMULATE, set in tools/. This file is read after flow/reg_port_eco.mk, whose
+# copies it takes.
 
-REG_PORT_DIR := $(BUILD)/checks/reg_port
-REG_PORT_PATCHES ?= eco/front_end.patch eco/reg_port.patch
-REG_PORT_RTL_LIST ?= $(REG_PORT_DIR)/rtl/files.f
+REG_PORT_BENCH_DIR := $(BUILD)/checks/reg_port
+REG_PORT_BENCH_LISTS ?= $(REG_PORT_RTL_LIST) $(REG_PORT_GRADE_RTL_LIST)
 REG_PORT_BENCH := tests/unit/reg_port/tb_reg_port.sv
 REG_PORT_MODULES := tiu_pkg tiu_sync tiu_reset_tree tiu_reg_port tiu_csr
 REG_PORT_TIMEOUT ?= 600
 REG_PORT_ARGS ?=
-
-$(eval $(call patched_rtl_rules,$(REG_PORT_DIR),$(REG_PORT_PATCHES)))
 
 # $(call reg_port_bench,RTL files list,work folder) writes the bench's files
 # list from the RTL list's copies of the five modules, runs the bench and
@@ -39,14 +36,17 @@ endef
 
 .PHONY: check-reg-port check-reg-port-selftest
 
-check-reg-port: $(REG_PORT_RTL_LIST)
-	@$(call reg_port_bench,$(REG_PORT_RTL_LIST),$(REG_PORT_DIR)/run); \
-	if [ $$status -eq 0 ] && grep -q '^REG_PORT PASS' $(REG_PORT_DIR)/run/bench.log && \
-	   ! grep -q '^REG_PORT FAIL' $(REG_PORT_DIR)/run/bench.log; then \
-	  echo "reg_port: PASS"; \
-	else \
-	  echo "reg_port: FAIL (simulator exit $$status)"; exit 1; \
-	fi
+check-reg-port: $(REG_PORT_BENCH_LISTS)
+	@failed=0; \
+	$(foreach list,$(REG_PORT_BENCH_LISTS),( \
+	  $(call reg_port_bench,$(list),$(REG_PORT_BENCH_DIR)/$(subst /,_,$(dir $(list)))); \
+	  log=$(REG_PORT_BENCH_DIR)/$(subst /,_,$(dir $(list)))/bench.log; \
+	  if [ $$status -eq 0 ] && grep -q '^REG_PORT PASS' $$log && ! grep -q '^REG_PORT FAIL' $$log; then \
+	    echo "reg_port: $(list): PASS"; \
+	  else \
+	    echo "reg_port: $(list): FAIL (simulator exit $$status)"; exit 1; \
+	  fi ) || failed=1; ) \
+	exit $$failed
 
 # The present RTL keeps the retry without the host's request, so the bench
 # must end on its FAIL line there.

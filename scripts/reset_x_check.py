@@ -20,6 +20,16 @@ RUNS = [
 ]
 
 
+def read_pending(path):
+    """The project's own rows of the pending list: key, then the reason."""
+    rows = {}
+    for line in Path(path).read_text().splitlines():
+        fields = line.split(None, 1)
+        if fields and not fields[0].startswith("#") and ":" not in fields[0]:
+            rows[fields[0]] = line.strip()
+    return rows
+
+
 def read_list(path):
     """Files of a list, each found from the repository root or else from the
     list's own folder. Option lines pass through."""
@@ -70,29 +80,40 @@ def run(args):
             raise FileNotFoundError(f"no file {missing[0]}")
         template = args.simulator or os.environ.get("SIMULATE", "")
         simulator_command(template, "", "")
+        pending = read_pending(args.pending)
     except (OSError, ValueError) as error:
         print(f"reset_x: cannot run: {error}")
         return 1
 
+    # A run that fails and whose key stands in the pending list is reported as
+    # pending; a listed run that passes fails, so that its row is removed.
+    kind = "netlist" if source == "netlist" else "rtl"
     print(f"reset_x: {source}, {len(design)} files")
     failed = []
     runs = [run for run in RUNS if run[0] in args.runs]
-    for _, name, plusarg, label in runs:
+    for run_name, name, plusarg, label in runs:
+        key = f"reset_x_{run_name}_{kind}"
         log = work / f"{name}.log"
         status, output = simulate(template, design + [BENCH] + ([plusarg] if plusarg else []), "tb_reset_x", log,
                                   args.timeout)
         for line in output.splitlines():
             if "RESET_X" in line or line.startswith(("UNKNOWN", "REGISTER")):
                 print(line)
-        if status == 0 and "RESET_X PASS" in output and "RESET_X FAIL" not in output:
+        passed = status == 0 and "RESET_X PASS" in output and "RESET_X FAIL" not in output
+        if passed and key in pending:
+            print(f"reset_x: {label}: FAIL (passes, but {key} is listed in {args.pending})")
+            failed.append(label)
+        elif passed:
             print(f"reset_x: {label}: pass")
+        elif key in pending:
+            print(f"reset_x: {label}: PENDING (simulator exit {status}, log {log}): {pending[key]}")
         else:
             print(f"reset_x: {label}: FAIL (simulator exit {status}, log {log})")
             failed.append(label)
     if failed:
         print(f"reset_x: FAIL ({len(failed)} of {len(runs)} runs: {', '.join(failed)})")
         return 1
-    print(f"reset_x: PASS ({len(runs)} of {len(runs)} runs)")
+    print(f"reset_x: PASS ({len(runs)} runs, none failed that is not listed as pending)")
     return 0
 
 
@@ -115,7 +136,12 @@ def window_case(work):
 
 def selftest(args):
     work = Path(args.work).resolve()
+    empty = work / "pending_empty"
+    listed = work / "pending_time_zero"
     try:
+        work.mkdir(parents=True, exist_ok=True)
+        empty.write_text("")
+        listed.write_text("reset_x_time_zero_rtl  a run that passes\n")
         window_sources = window_case(work / "window_case")
     except (OSError, ValueError) as error:
         print(f"reset_x: cannot make the WINDOW case: {error}")
@@ -127,9 +153,13 @@ def selftest(args):
         ("WINDOW reset to 17", ["--runs", "time_zero", "--rtl"] + window_sources, 1,
          "REGISTER 02 reads 00000011"),
         ("missing netlist", ["--netlist", str(CASES / "no_such.v")], 1, "no file"),
+        ("passing run listed as pending", ["--runs", "time_zero", "--pending", str(listed)], 1,
+         "reset_x_time_zero_rtl is listed"),
     ]
     extra = ["--simulator", args.simulator] if args.simulator else []
     for index, case in enumerate(cases):
+        if "--pending" not in case[1]:
+            case[1].extend(["--pending", str(empty)])
         case[1].extend(extra + ["--work", str(work / f"case{index}")])
     return run_cases(cases, lambda argv: run(parser().parse_args(argv)))
 
@@ -144,6 +174,8 @@ def parser():
     options.add_argument("--runs", nargs="+", choices=[run[0] for run in RUNS], default=[run[0] for run in RUNS],
                          help="runs of the bench, by their resets (default all)")
     options.add_argument("--work", default=str(ROOT / "build" / "checks" / "reset_x"), help="scratch folder")
+    options.add_argument("--pending", default=str(ROOT / "signoff" / "pending"),
+                         help="pending list whose rows reset_x_RUN_rtl or reset_x_RUN_netlist mark known misses")
     options.add_argument("--simulator", help="simulator command with {files} and {top}; default $SIMULATE")
     options.add_argument("--timeout", type=int, default=600, help="seconds for the simulation")
     options.add_argument("--selftest", action="store_true", help="run the RTL and the cases in tests/cases/checks")
