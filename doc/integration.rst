@@ -203,8 +203,9 @@ Interface, Clocks and resets.
   reset, because until it enters reset the register side can still
   acknowledge the old access. An access that meets a core reset is performed
   again by the block without help.
-* **After scan.** Both resets must be applied after scan shift, before
-  functional use.
+* **After power-up and scan.** Both resets must be applied after power-up and
+  after scan shift, before functional use, in either order (Interface, Clocks
+  and resets).
 
 Memory and register port
 ------------------------

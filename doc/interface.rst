@@ -78,6 +78,11 @@ Reset               Effect seen at the ports
 =================== ==========================================================
 
 No port accepts a transfer while the logic behind it is in reset.
+
+After power-up or scan shift both resets are needed, in either order, each as
+short as one sampled low level. Once both have ended, every register reads its
+reset value and the core performs only the accesses that the host makes after
+the register side's reset.
 ``in_ready`` first rises one cycle after the core leaves reset, so the
 earliest instruction is taken at the fifth edge after ``rst_n`` is sampled
 high. The first return credit is sent in the cycle after the core leaves
