@@ -9,11 +9,11 @@ configured through a slow register port on the east edge. These notes say
 what the chip must provide and what it receives. The behaviour at the ports
 is specified in the Interface, and the block's design in the Plan.
 
-These notes describe release 1.1. Its partitions are those of release 1.0
+These notes describe release 1.2. Its partitions are those of release 1.0
 (run r16 for the base revision, r24 for the change order, rebuilt byte for
-byte in the release run r34), and its top is the top of release 1.0 after the
-front-end ECO of run r39, which leaves macros, pins, power grid and clock
-tree as they were. The partitions of both revisions passed sign-off in r34.
+byte in the release run r34 and again in r61), and its top is the top of
+release 1.0 after the front-end ECO of run r39 and the register-port ECO of
+run r63, which leave macros, pins, power grid and clock tree as they were. The partitions of both revisions passed sign-off in r34.
 Timing through the SRAMs rests on their typical-only views and is an
 estimate.
 
@@ -40,8 +40,8 @@ Pins
 Every signal pin lies on the west or east edge, next to the spine. The table
 is the summary that ``scripts/pin_order.py`` writes from the top's final DEF
 of r39 (``build/handoff/atacamite_tiu_1_1/pins_summary.txt``, DEF sha256
-c802471c6704). It is the same as for the DEF of release 1.0, since the ECO
-keeps the pins. Positions count from the die's lower edge.
+c802471c6704). It is the same for the DEFs of releases 1.0 and 1.2, since the
+ECOs keep the pins. Positions count from the die's lower edge.
 
 ===== ===== ====== ======= ================= ============== ==================
 Edge  Pins  Inputs Outputs From, to (um)     Span (um)      Layers
@@ -289,7 +289,7 @@ chains of these layouts and read them out as expected
 Hand-off views
 --------------
 
-``make handoff`` builds the views of the four levels of release 1.1 from the
+``make handoff`` builds the views of the four levels of release 1.2 from the
 finished layouts in ``build/``, and fails if any view is missing or empty.
 Each level has a folder under ``build/handoff/`` named after its sign-off
 configuration. The views are not committed.
@@ -299,8 +299,8 @@ Folder                    Level
 ========================= ==========================================================
 ``tiu_lane_pair``         partition, base revision
 ``tiu_lane_pair_eco``     partition, change order
-``atacamite_tiu_1_1``     top after the front-end ECO, with the base partitions
-``atacamite_tiu_1_1_eco`` the same top with the change order's partitions
+``atacamite_tiu_1_2``     top after both ECOs, with the base partitions
+``atacamite_tiu_1_2_eco`` the same top with the change order's partitions
 ========================= ==========================================================
 
 In each folder ``D`` stands for the design, ``tiu_lane_pair`` or
@@ -441,12 +441,12 @@ a file, a missing Liberty view and a GDS that is not one.
 Revisions
 ---------
 
-Release 1.1 delivers two revisions, the base and the change order. They
+Release 1.2 delivers two revisions, the base and the change order. They
 differ only in the bank arbiters' priority term inside the partitions: under
 the change, write-back wins a bank only when two or more write-backs wait,
 and otherwise the oldest collector read wins (``eco/bank_priority.patch``).
-Both tops carry the front-end ECO of release 1.1 (``eco/front_end.patch``),
-which changes no port. Ports, outline, pins, power grid and clock tree are
+Both tops carry the front-end ECO of release 1.1 (``eco/front_end.patch``)
+and the register-port ECO (``eco/reg_port.patch``), which change no port. Ports, outline, pins, power grid and clock tree are
 frozen, so the LEF, the pin table and the budgets hold for both revisions,
 and the top's netlist, SPEF and SDC are the same file in both. The
 partition's GDS, netlist, SPEF and Liberty change, and so do the top's merged
@@ -456,14 +456,16 @@ change order's partition Liberty views have the same 409 pins and 813 timing
 arcs as the base revision's at every corner, and the pin tables
 (``pins.csv``) of both levels are the same file in both revisions.
 
-Speed grade (release 2.0)
+Speed grade (release 2.1)
 -------------------------
 
-Release 2.0 runs ``clk`` at 0.833 ns at SS and is a drop-in for release 1.1:
+Release 2.1 runs ``clk`` at 0.833 ns at SS and is a drop-in for release 1.2:
 the top's outline, ports, pins and pin order are release 1.1's, which the
-top's sign-off proves against release 1.1's DEF. Its partition carries the
-change order's priority, and its top release 1.1's front end. Everything
-else in these notes holds, with these differences:
+sign-off of release 2.0's top proved against release 1.1's DEF, and release
+2.1's top is release 2.0's after the register-port ECO (run r63), which keeps
+them. Its partition carries the change order's priority, and its top release
+1.1's front end and the register-port patch. Everything else in these notes
+holds, with these differences:
 
 * The clock pin of the top sees the partitions' clock pins at 308.8 to
   331.6 ps at SS and 205.7 to 226.3 ps at FF, and the front end's flops next
@@ -471,7 +473,7 @@ else in these notes holds, with these differences:
   the partitions' pins plus their insertion delay (``reports/clock_route.txt``
   of the layout of record).
 * ``make handoff-grade`` builds the views of both levels under
-  ``build/handoff/tiu_lane_pair_1g2`` and ``build/handoff/atacamite_tiu_1g2``,
+  ``build/handoff/tiu_lane_pair_1g2`` and ``build/handoff/atacamite_tiu_2_1``,
   with the file names and kinds given above. Their SPEF is sign-off's own
   extraction of the final DEF, so an integrator's timing and sign-off's agree
   on the wires. ``make handoff-check-grade`` allows 2% of a path plus 3 ps.
