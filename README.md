@@ -262,25 +262,27 @@ and the patches in `eco/`.
 `make ci` is the test command, and `.ci/run` calls it from a clean checkout.
 It runs the own checks' self-tests, then sign-off's source checks (lock,
 design JSON, testbench, mutants, coverage) on the speed grade's partition and
-top beside the grade's whole flow of both levels at full size through
-detailed routing, the ECO stage and GDS. On the finished layouts it then runs,
-side by side, a gate on each level's final reports (router DRC, slack at both
-corners, unrouted nets, supplies, macros, against `signoff/pending`),
-sign-off's early check on each placed layout, the floorplan and scan target
-check, the reserved-band check, the equivalence of each level's last netlist
-with the grade's RTL, and the grade's own checks. Flat timing reads the
-flow's own extraction there, for both corners, since CI makes no sign-off
-run. Each step prints its time.
+release 2.1's top beside the grade's whole flow of both levels at full size
+through detailed routing, the ECO stage and GDS, and the register-port ECO on
+the grade's top. On the finished layouts it then runs, side by side, a gate
+on each level's final reports (router DRC, slack at both corners, unrouted
+nets, supplies, macros, against `signoff/pending`; the ECO's reports at the
+top), sign-off's early check on each placed layout, the floorplan and scan
+target check, the reserved-band check, the equivalence of the partition's
+last netlist and of the ECO top's with their RTL, the register port's unit
+bench and the grade's own checks. Flat timing reads the flow's own
+extraction there, for both corners, since CI makes no sign-off run. Each step
+prints its time.
 
-CI no longer builds releases 1.0 and 1.1. Their flow, the change order's ECO
-and the front-end ECO with its proofs took 21 minutes of each CI run, and
-beside the grade's flow they would double the layout work of a run. Both
+CI does not build releases 1.0, 1.1 and 1.2. Their flow, the change order's
+ECO and the tops' ECOs with their proofs took 21 minutes of each CI run, and
+beside the grade's flow they would double the layout work of a run. These
 releases are frozen, and the grade is built from the same RTL, patches and
 flow scripts, so most landings that would break them fail in CI as well. Of
-the old releases CI keeps sign-off's lock, design and testbench checks on
-their six configurations. A change to what only they use (the settings in
-`flow/tiu_lane_pair`, `flow/atacamite_tiu` and their constraints, the ECO
-scripts, the hand-off of release 1.1) needs `make signoff-1.1` by hand.
+the other releases CI keeps sign-off's lock, design and testbench checks on
+their nine configurations. A change to what only they use (the settings in
+`flow/tiu_lane_pair`, `flow/atacamite_tiu` and their constraints, the hand-off
+of release 1.2) needs `make signoff-1.2` by hand.
 
 Other targets:
 
@@ -300,29 +302,39 @@ Other targets:
   the ECO on release 1.0's routed top, timing and clock figures before and
   after (`reports/eco_timing.txt`), the supply-wiring check, the equivalence
   proof, and the same top with the change order's partitions.
-* `make signoff`: the grade's layouts, the whole sign-off of its partition
-  and then of its top, whose `[frozen]` table starts from release 1.1's top,
-  so that top is built too. Then the own checks and equivalence proofs on the
-  grade, and its hand-off views and hand-off check. `make release` is the
-  same with sign-off's release bars.
-* `make signoff-1.1`: the four levels of release 1.1 one after another
-  (partition, top, change order's partition, its top), release 1.1's own
-  checks, its hand-off views and the hand-off check; `make release-1.1` is
-  the same with the release bars. `make signoff-1.0` signs off release 1.0's
-  tops.
-* `make checks`: the project's own checks on the grade (reset X on RTL and
+* `make reg-port-eco`: the register-port ECO (`flow/reg_port_eco.mk`) on
+  release 1.1's top (release 1.2, `build/reg_port_eco/atacamite_tiu`, and
+  the same top with the change order's partitions) and on release 2.0's top
+  (release 2.1, `build/reg_port_eco/grade/atacamite_tiu_1g2`), each with its
+  supply-wiring check; `make reg-port-eco-timing` gives the timing and clock
+  figures before and after, and `make reg-port-eco-equiv-1.2` and
+  `reg-port-eco-equiv-2.1` the proofs against the patched copies.
+* `make signoff`: release 2.1: the grade's layouts and the register-port ECO
+  on its top, the whole sign-off of the grade's partition and then of the ECO
+  top, whose `[frozen]` table starts from release 2.0's top. Then the own
+  checks, the equivalence proofs of the partition and of the ECO top, and the
+  hand-off views and hand-off check. `make release` is the same with
+  sign-off's release bars. `make signoff-atacamite_tiu_1g2` signs off release
+  2.0's top.
+* `make signoff-1.2`: the four levels of release 1.2 one after another
+  (partition, top, change order's partition, its top), release 1.2's own
+  checks, its hand-off views and the hand-off check; `make release-1.2` is
+  the same with the release bars. `make signoff-1.1` and `make signoff-1.0`
+  sign off the tops of releases 1.1 and 1.0.
+* `make checks`: the project's own checks on release 2.1 (reset X on RTL and
   netlist, Vt mix, utilization and channel density, scan shift through every
   chain, flat timing on sign-off's parasitics, reserved bands); `make
-  checks-1.1` the same on release 1.1; `make check-selftest` shows each
-  failing on a bad input.
-* `make equiv-grade`: the grade's final netlists proved equal to its RTL;
-  `make equiv` does the same for release 1.0's levels.
-* `make handoff`: the hand-off views of the four levels of release 1.1 (GDS,
+  checks-1.2` the same on release 1.2; `make check-reg-port` the register
+  port's unit bench on both releases' RTL; `make check-selftest` and `make
+  check-reg-port-selftest` show each failing on a bad input.
+* `make equiv-grade`: the grade's final netlists (release 2.0) proved equal to
+  its RTL; `make equiv` does the same for release 1.0's levels.
+* `make handoff`: the hand-off views of the four levels of release 1.2 (GDS,
   LEF, netlist, Liberty and SPEF at SS, TT and FF, stand-alone SDC for each
   mode, pin order) under `build/handoff/<level>`; `make handoff-check` reads
   them in timing as an integrator would and compares them with sign-off's
   reports; see `doc/integration.rst`. `make handoff-grade` and `make
-  handoff-check-grade` do the same for the grade.
+  handoff-check-grade` do the same for release 2.1.
 * `make pictures`: the layout pictures of both levels into `build/pictures`
   (`make pictures-doc` copies them to `doc/images`).
 * `make power-sources`: the feed points of both drop analyses, written from
@@ -341,7 +353,7 @@ make.
 | Folder | Contents |
 |---|---|
 | `rtl/` | the RTL, one module per file; `rtl/files.f` lists it, `rtl/sim/` holds simulation models of the SRAMs and the clock gate |
-| `tb/`, `tests/` | the top testbench, generated cases, unit benches of the FMA, the partition and the front end |
+| `tb/`, `tests/` | the top testbench, generated cases, unit benches of the FMA, the partition, the front end and the register port |
 | `model/` | the reference model and the protocol models |
 | `constraints/` | SDC by level and mode |
 | `flow/`, `tools/` | the layout scripts and settings, and what names the tools |
@@ -349,4 +361,4 @@ make.
 | `scripts/` | the project's own checks |
 | `doc/` | the plan (specification), interface, integration notes, design review, verification plan, protocol models |
 | `runs/` | the run table and run records |
-| `eco/` | the RTL patches of the change order and of release 1.1 |
+| `eco/` | the RTL patches of the change order, of release 1.1's front end and of the register port (releases 1.2 and 2.1) |
