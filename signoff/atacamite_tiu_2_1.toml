@@ -123,7 +123,8 @@ reason = "the register-side reset is registered at the east edge and passed down
 [frozen]
 start = "build/atacamite_tiu_1g2/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "the register-port ECO starts from release 2.0's routed top; the partitions, macros, pins, outline and clock tree stay, and no base cell moves"
+except = ["_47533_"]
+reason = "the register-port ECO starts from release 2.0's routed top; the partitions, macros, pins, outline and clock tree stay, and no base cell moves; the patch removes one gate of the handshake's old next-state logic (_47533_, NAND2), which no longer drives anything"
 
 [[goal]]
 figure = "eco_cells"
