@@ -69,6 +69,24 @@ atacamite_tiu_1g2,setup_slack_ns,0.00997
 atacamite_tiu_1g2,synth_cells,29227
 atacamite_tiu_1g2,timed_endpoints,45952
 atacamite_tiu_1g2,wire_length_um,766430
+atacamite_tiu_2_1,bench_combined_thread_ops_per_cycle,16
+atacamite_tiu_2_1,bench_combined_uniform_ops_per_cycle,0.938
+atacamite_tiu_2_1,bench_thread_ops_per_cycle,16
+atacamite_tiu_2_1,bench_uniform_ops_per_cycle,1
+atacamite_tiu_2_1,cell_area_um2,7179.15
+atacamite_tiu_2_1,core_area_um2,20156.6
+atacamite_tiu_2_1,die_area_um2,186540
+atacamite_tiu_2_1,eco_cells,8
+atacamite_tiu_2_1,excepted_endpoints,304
+atacamite_tiu_2_1,exceptions,6
+atacamite_tiu_2_1,hold_slack_ns,0.011392
+atacamite_tiu_2_1,max_delays_ns,0.833
+atacamite_tiu_2_1,period_ns,0.833
+atacamite_tiu_2_1,power_mw,433.58
+atacamite_tiu_2_1,setup_slack_ns,0.009975
+atacamite_tiu_2_1,synth_cells,29366
+atacamite_tiu_2_1,timed_endpoints,45952
+atacamite_tiu_2_1,wire_length_um,766487
 atacamite_tiu_eco,bench_combined_thread_ops_per_cycle,16
 atacamite_tiu_eco,bench_combined_uniform_ops_per_cycle,0.938
 atacamite_tiu_eco,bench_thread_ops_per_cycle,16
