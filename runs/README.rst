@@ -337,6 +337,42 @@ registers after routing (the last line of ``reports/clock_route.txt``).
      - 41,471
      - 7,179
      - 0.20
+   * - r63
+     - dc957d9
+     - atacamite_tiu_1_2
+     - register-port ECO
+     - +23.3
+     - 0
+     - +7.9 (FF)
+     - 
+     - 0
+     - 41,113
+     - 
+     - 0.25
+   * - r63
+     - dc957d9
+     - atacamite_tiu_2_1
+     - register-port ECO (0.833 ns)
+     - +9.9
+     - 0
+     - +11.0 (FF)
+     - 
+     - 0
+     - 41,478
+     - 
+     - 0.20
+   * - r69
+     - 839540c
+     - atacamite_tiu_2_1
+     - sign-off (0.833 ns)
+     - +10.0
+     - 0
+     - +11.4
+     - 
+     - 0
+     - 41,478
+     - 7,179
+     - 0.20
 
 The speed grade's rows (r51 onwards) give setup at 0.833 ns.
 
@@ -382,6 +418,10 @@ Records
   to 13 (three quarters of its windows read), release 1.0's four levels
   signed off again by ``make signoff-1.0``, the flat timing check on both
   partition revisions, the partition's drc over further seeds, and CI.
+* ``r61_r75_register_port.rst``: releases 1.2 and 2.1, the register-port
+  mend: every layout rebuilt byte for byte, the ECO on release 1.1's and
+  release 2.0's tops, the unit bench and four-state runs, the proofs, the
+  whole sign-off of the changed levels with ``--record``, and CI.
 * ``r51_r60_speed_grade.rst``: release 2.0, the speed grade at 1.2 GHz: the
   first flow of both levels at 0.833 ns, release 1.1 rebuilt byte for byte
   and partly signed off again, the port registers, the top's clock trunk,
