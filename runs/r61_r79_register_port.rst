@@ -1,5 +1,5 @@
-r61 to r75: the register-port mend (releases 1.2 and 2.1)
-=========================================================
+r61 to r79: the register-port mend (releases 1.2 and 2.1)
+==========================================================
 
 After power-up or scan the register side's handshake could sit in its retry
 state with leftover held fields (write flag, address, data, which have no
@@ -25,10 +25,21 @@ r61 every layout rebuilt in an empty build folder, compared by md5            ed
 r62 first register-port ECO on both tops                                      dc957d9
 r63 the ECO again with its own setup margin                                   dc957d9
 r64 the grade partition's whole sign-off                                      0fdbec7
-r65 release 2.1's top: whole sign-off with ``--record`` (frozen failed)   abbbde3
+r65 release 2.1's top, whole sign-off with ``--record``: frozen failed        abbbde3
 r66 the unit bench and the four-state reset runs                              eb5222c
 r67 equivalence of both ECO tops, and of release 2.0's top to the new RTL     7acea2d
 r68 timing and clock figures before and after the ECO, by mode and corner     7acea2d
+r69 release 2.1's top, whole sign-off with ``--record``                       839540c
+r70 release 1.2's top, whole sign-off: levels failed                          839540c
+r71 the change order's partition: no design file                              839540c
+r72 release 1.2's top with the change order's partitions, stopped             839540c
+r73 CI from a clean clone with an empty HOME                                  839540c
+r74 release 2.1's own checks, hand-off views and hand-off check               839540c
+r75 release 1.2's own checks and hand-off views                               839540c
+r76 release 1.1's partition (base revision), whole sign-off                   839540c
+r77 release 1.2's top, whole sign-off with ``--record``                       839540c
+r78 the change order's partition, whole sign-off                              839540c
+r79 release 1.2's top with the change order's partitions, with ``--record``   839540c
 === ========================================================================= ========
 
 r61: every layout rebuilt
@@ -202,3 +213,33 @@ each:
    PASS setup func SS: +9.7 ps here, +10.0 ps at sign-off, difference -0.3 ps within -11.9 to +11.9
    HANDOFF atacamite_tiu_2_1: PASS, 23 items, 0 failed
    HANDOFF tiu_lane_pair_1g2: PASS, 23 items, 0 failed
+
+r70 to r72: release 1.2, first attempt
+--------------------------------------
+
+``signoff run signoff/atacamite_tiu_1_2.toml -j 8 --record`` (r70) passed 29
+checks in 44 minutes (setup +30.1 ps, hold +7.0 ps, frozen 7 of 7, register
+match 10,279 of 10,279, mutants 28 and 18, coverage 99.8%) and failed
+levels, since no run of this session had judged the base partition's GDS:
+
+.. code-block:: text
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail tiu_lane_pair: no run of its own has judged this GDS; see 'signoff help levels'
+
+Without the partition's report, its power and drop were the top's alone
+(10.47 mW, 0.52%). r71, the change order's partition, stopped at once: its
+design file had not been made, since the rebuild of r61 asked for the
+change order's layout only. r72 was stopped, since it rests on r71. The
+partitions' sign-off runs come first in ``make signoff-1.2``; r76 to r79 ran
+them in that order.
+
+r75: release 1.2's own checks
+-----------------------------
+
+``make checks-1.2`` without the flat timing check (which needs r76 to r79),
+and ``make handoff``: four-state runs as in r66 on release 1.0's RTL,
+release 1.2's RTL and netlists (three pending rows), SLVT 2.1% and 21.6%,
+utilization 62.2% (partition), scan shift through 8 and 73 chains, the
+reserved bands clear in both partition revisions, every hand-off view of
+the four levels built.
