@@ -70,6 +70,24 @@ atacamite_tiu_1_2,setup_slack_ns,0.030097
 atacamite_tiu_1_2,synth_cells,29107
 atacamite_tiu_1_2,timed_endpoints,45952
 atacamite_tiu_1_2,wire_length_um,734070
+atacamite_tiu_1_2_eco,bench_combined_thread_ops_per_cycle,16
+atacamite_tiu_1_2_eco,bench_combined_uniform_ops_per_cycle,0.938
+atacamite_tiu_1_2_eco,bench_thread_ops_per_cycle,16
+atacamite_tiu_1_2_eco,bench_uniform_ops_per_cycle,1
+atacamite_tiu_1_2_eco,cell_area_um2,7086.43
+atacamite_tiu_1_2_eco,core_area_um2,20156.6
+atacamite_tiu_1_2_eco,die_area_um2,186540
+atacamite_tiu_1_2_eco,eco_cells,9
+atacamite_tiu_1_2_eco,excepted_endpoints,304
+atacamite_tiu_1_2_eco,exceptions,6
+atacamite_tiu_1_2_eco,hold_slack_ns,0.007025
+atacamite_tiu_1_2_eco,max_delays_ns,0.909
+atacamite_tiu_1_2_eco,period_ns,0.909
+atacamite_tiu_1_2_eco,power_mw,410.567
+atacamite_tiu_1_2_eco,setup_slack_ns,0.030097
+atacamite_tiu_1_2_eco,synth_cells,29107
+atacamite_tiu_1_2_eco,timed_endpoints,45952
+atacamite_tiu_1_2_eco,wire_length_um,734070
 atacamite_tiu_1g2,bench_combined_thread_ops_per_cycle,16
 atacamite_tiu_1g2,bench_combined_uniform_ops_per_cycle,0.938
 atacamite_tiu_1g2,bench_thread_ops_per_cycle,16
