@@ -373,6 +373,30 @@ registers after routing (the last line of ``reports/clock_route.txt``).
      - 41,478
      - 7,179
      - 0.20
+   * - r77
+     - 839540c
+     - atacamite_tiu_1_2
+     - sign-off
+     - +30.1
+     - 0
+     - +7.0
+     - 
+     - 0
+     - 41,113
+     - 
+     - 0.25
+   * - r79
+     - 839540c
+     - atacamite_tiu_1_2_eco
+     - sign-off
+     - +30.1
+     - 0
+     - +7.0
+     - 
+     - 0
+     - 41,113
+     - 
+     - 0.25
 
 The speed grade's rows (r51 onwards) give setup at 0.833 ns.
 
@@ -418,7 +442,7 @@ Records
   to 13 (three quarters of its windows read), release 1.0's four levels
   signed off again by ``make signoff-1.0``, the flat timing check on both
   partition revisions, the partition's drc over further seeds, and CI.
-* ``r61_r79_register_port.rst``: releases 1.2 and 2.1, the register-port
+* ``r61_r81_register_port.rst``: releases 1.2 and 2.1, the register-port
   mend: every layout rebuilt byte for byte, the ECO on release 1.1's and
   release 2.0's tops, the unit bench and four-state runs, the proofs, the
   whole sign-off of the changed levels with ``--record``, and CI.

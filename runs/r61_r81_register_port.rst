@@ -1,4 +1,4 @@
-r61 to r79: the register-port mend (releases 1.2 and 2.1)
+r61 to r81: the register-port mend (releases 1.2 and 2.1)
 ==========================================================
 
 After power-up or scan the register side's handshake could sit in its retry
@@ -40,6 +40,8 @@ r76 release 1.1's partition (base revision), whole sign-off                   83
 r77 release 1.2's top, whole sign-off with ``--record``                       839540c
 r78 the change order's partition, whole sign-off                              839540c
 r79 release 1.2's top with the change order's partitions, with ``--record``   839540c
+r80 release 1.2's flat timing check on r76 to r79                             839540c
+r81 release 1.2's hand-off check at all four levels                           839540c
 === ========================================================================= ========
 
 r61: every layout rebuilt
@@ -243,3 +245,35 @@ release 1.2's RTL and netlists (three pending rows), SLVT 2.1% and 21.6%,
 utilization 62.2% (partition), scan shift through 8 and 73 chains, the
 reserved bands clear in both partition revisions, every hand-off view of
 the four levels built.
+
+r76 to r81: sign-off of release 1.2
+-----------------------------------
+
+The four levels one after another with ``-j 14``, as ``make signoff-1.2``
+orders them, and nothing beside them:
+
+.. code-block:: text
+
+   SIGNOFF PASS tiu_lane_pair: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults       (r76, 14 min)
+   SIGNOFF PASS atacamite_tiu_1_2: 30 passed; not applicable: antenna, rebuilt, faults, record           (r77, 28 min)
+   SIGNOFF PASS tiu_lane_pair_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults           (r78, 15 min)
+   SIGNOFF PASS atacamite_tiu_1_2_eco: 30 passed; not applicable: antenna, rebuilt, faults, record       (r79, 28 min)
+   atacamite_tiu_1_2:     setup_slack_ns=0.030097 hold_slack_ns=0.007025 power_mw=410.61 ir_drop_pct 2.032
+                          synth_cells=29107 placed_cells 41113 eco_cells 9
+   atacamite_tiu_1_2_eco: setup_slack_ns=0.030097 hold_slack_ns=0.007025 power_mw=410.57 ir_drop_pct 2.032
+
+Setup, hold, power and drop are release 1.1's (r40). The register match
+proves 10,279 of 10,279 registers, frozen passes 7 of 7 against release
+1.1's top, and coverage misses the same three lines as in r69.
+
+``make check-flat-1.2`` (r80) on these runs: base revision SS setup +30.1
+ps, hold +24.1 ps, FF +204.0 ps and +7.0 ps; with the change order's
+partitions SS setup +28.6 ps, the rest the same. The hand-off check (r81)
+passed at all four levels, 23 items each, the largest setup difference being
+21.5 ps on the change order's bank path within its allowance of 32.6 ps, as
+in release 1.1.
+
+What was not run: ``make signoff``, ``make release``, ``make signoff-1.2``
+and ``make release-1.2`` as single commands from a clean clone (their steps
+were run one by one in the working tree, r64 to r81), and ``make
+signoff-1.1`` and ``make signoff-1.0``.

@@ -32,10 +32,20 @@ every partition. The RTL is unchanged (both patches); synthesis, placement,
 the clock tree and the final extraction were redone for the grade (plan,
 Speed grade).
 
+Releases 1.2 and 2.1 mend the register port (`eco/reg_port.patch`) and take
+the mend into the routed tops of releases 1.1 and 2.0 by the same scripted
+ECO, with partitions, pins, clock tree and power grid as released. After
+power-up or scan the register side's handshake could be left in its retry
+state with leftover address and data, and after a short core reset the core
+performed that write, which no host had made, before the register side's own
+reset. The handshake now leaves the retry state when the host does not hold
+`reg_req`. Release 2.1 (the speed grade) is what `make signoff` builds;
+release 1.2 is delivered with either revision of the partition.
+
 ![Top level of the speed grade after routing](doc/images/atacamite_tiu_1g2_final.png)
 
 The routed top level of the speed grade (commit cc01aac, the layout of run
-r57): eight partitions in two rows, the north row R0 and the south row MX,
+r57, to which release 2.1's ECO adds eight gates and removes one): eight partitions in two rows, the north row R0 and the south row MX,
 each with its register banks, instruction buffers (blue) and bank channels
 (orange), and its signal pins (red) on the edge that faces the 30.24 um
 spine. The spine holds the front end. Cells are drawn as a density map,
@@ -45,6 +55,34 @@ wires are not drawn. The routed partition is in
 pictures` draws them from the final layouts.
 
 ## Targets and results
+
+### Releases 2.1 and 1.2, the register-port ECO
+
+Release 2.1 is release 2.0 with the register-port ECO on its top, and
+release 1.2 is release 1.1 with it. Their partitions are the released ones,
+so the partition rows of the tables below hold for them (the grade's
+partition signed off again in r64 with r56's figures). The record is
+`runs/r61_r81_register_port.rst`.
+
+| Target | Specification | Release 2.1 top (1.2 GHz) | Release 1.2 top, base partitions | Release 1.2 top, change order's partitions | Commit, run |
+|---|---|---|---|---|---|
+| After power-up or scan and both resets, no access that no host made (unit bench from every leftover state) | required by the Interface | 106,348 power-ups, every register at its reset value, no access before the host's first; the RTL without the patch fails 23,413 of them | the same, on release 1.2's RTL | same top | eb5222c r66 |
+| Whole sign-off of the changed level | SIGNOFF PASS | PASS, 30 checks (`--record`) | PASS, 30 checks (`--record`) | PASS, 30 checks (`--record`), on the change order's partition's run r78 (30 checks) | 839540c r69, r77, r79 |
+| ECO: cells added or moved | at most 250 | 8 added, 0 moved (1 removed, 0 resized) | 9 added, 0 moved (1 removed, 0 resized) | same top | dc957d9 r63; r69, r77 |
+| ECO: frozen against the base top (ports, pins, pin order, outline, clock tree, placement) | unchanged | 7 of 7, the one removed gate listed | 7 of 7, the one removed gate listed | 7 of 7 | r69, r77, r79 |
+| ECO netlist equal to the patched RTL (equivalence checker) | proved | EQUIVALENT; release 2.0's netlist against the same RTL NOT-EQUIVALENT | EQUIVALENT | same top | 7acea2d r67 |
+| Register match against the RTL (sign-off) | proved | 10,279 of 10,279 registers | 10,279 of 10,279 registers | 10,279 of 10,279 registers | r69, r77, r79 |
+| Setup and hold, top, every mode and corner, extracted | met at the period | setup +10.0 ps, hold +11.4 ps (release 2.0: the same) | setup +30.1 ps, hold +7.0 ps (release 1.1: the same) | setup +30.1 ps, hold +7.0 ps | r69, r77, r79 |
+| Setup, hold and clock spread before and after the ECO, by mode and corner | unchanged | unchanged within 0.2 ps | unchanged | same top | 7acea2d r68 |
+| Top cells | 30,000 planned | 29,366 synthesized (patched RTL), 41,478 placed | 29,107 synthesized (patched RTL), 41,113 placed | same top | r69, r77 |
+| Power at TT, workload run; static IR drop | drop at most 2.3% | 433.58 mW, 2.14% (as release 2.0) | 410.61 mW, 1.99% VDD and 2.03% VSS (as release 1.1) | 410.57 mW, 2.03% | r69, r77, r79 |
+| Coverage, lines and branches | at least 90% | 99.8% and 99.8%: the bench never reaches the new exit from the retry state (3 lines) | 99.8% and 99.8%, the same 3 lines | 99.8% and 99.8% | r69, r77, r79 |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 28 and 18 | 28 and 18 | 28 and 18 | r69, r77, r79 |
+| DRC and LVS | clean | clean (drc on its default windows) | clean (drc on its default windows) | clean (drc on its default windows) | r69, r77, r79 |
+| Four-state reset runs (own check) | no control output unknown after reset | from time zero: pass on RTL and netlist; both resets together: pass on the RTL; three runs pending (Status) | the same | | 839540c r74, r75, r80 |
+| Own checks: SLVT share, utilization, scan shift, flat timing, reserved bands | as release 2.0 and 1.1 | 14.2% and 24.9%; 73 chains shifted; flat SS setup +9.7 ps, hold +26.5 ps, FF +173.9 and +7.8 ps; bands clear | 2.1% and 21.6%; 73 chains shifted; bands clear in both revisions; flat timing: SS setup +30.1 ps, hold +24.1 ps, FF +204.0 and +7.0 ps (base); SS setup +28.6 ps with the change order's partitions | | 839540c r74, r75, r80 |
+| Hand-off views read in timing by an integrator (own check) | agree with sign-off | PASS at both levels (23 items each); top setup 0.3 ps from sign-off's within 11.9 ps | PASS at all four levels (23 items each); largest setup difference 21.5 ps, on the change order's bank path, within 32.6 ps | | 839540c r74, r81 |
+| CI run time | well inside 180 min | 37 min 15 s with 4 threads and 3 sign-off jobs, beside a whole sign-off run | | | 839540c r73 |
 
 ### Release 2.0, speed grade at 1.2 GHz
 
@@ -123,8 +161,40 @@ give one figure, one is written.
 
 ## Status
 
-Release 2.0, the speed grade, is built and signed off by `make signoff` (and
-`make release`) at the head of this history. Both levels passed their whole
+Release 2.1 is signed off level by level at the head of this history: the
+grade's partition (r64, SIGNOFF PASS, 29 checks) and the ECO top (r69,
+SIGNOFF PASS, 30 checks, with `--record`). The own checks, the ECO's
+equivalence proofs, the hand-off views and the hand-off check passed on them
+(r66, r67, r74). These are the steps of `make signoff`, run one by one in the
+working tree; neither `make signoff` nor `make release` was run as one
+command from a clean clone for release 2.1. Release 1.2 is signed off the same way: the base partition (r76, 29 checks), the top with `--record` (r77, 30), the change order's partition (r78, 30) and the top with its partitions with `--record` (r79, 30), then its own checks and the hand-off check of all four levels (r75, r80, r81); `make signoff-1.2` was not run as one command. CI passed at 839540c
+(r73).
+
+What is open or weaker in releases 2.1 and 1.2:
+
+* Three of the four-state reset runs fail, and stand in `signoff/pending`,
+  where the check reports them as pending. On the RTL, with the core reset
+  first, `trk_hold` is unknown for one cycle after a core reset of one sampled
+  low, because the skew tracker's thresholds load `WINDOW` at the reset edge,
+  before it holds its reset value (no lane has work then; not mended, since it
+  is not the register port's fault). On the netlists, both new orders leave
+  the registers unknown: the register side's request flop is unknown until
+  its own reset, and in four states the core takes that unknown value. The
+  two-state unit bench shows from every leftover state that the core serves
+  nothing before the host's first access.
+* Sign-off's coverage of the ECO top is 99.8% (3 lines): the testbench never
+  takes the retry state's new exit, which only a leftover state reaches. The
+  unit bench takes it.
+* The first whole sign-off of release 2.1's top (r65) failed only frozen
+  placement, on the one gate that the patch removes. The configurations now
+  list it under `except`, and r69 passed.
+* `make signoff-1.1` and `make signoff-1.0` were not run this time; release
+  1.1's and 1.0's layouts were rebuilt byte for byte (r61).
+* What is open for release 2.0 below holds for release 2.1 too, and what is
+  open for release 1.1 for release 1.2.
+
+Release 2.0, the speed grade, was signed off by `make signoff` (and `make
+release`) at a7a109a. Both levels passed their whole
 sign-off with `--record` (r56, r57), and CI passed at cc01aac (r58). `make
 release` in a fresh clone with an empty build folder (r59, 69 min, started at
 02eca88, with d4277ef's record of the top pulled in before the top's
