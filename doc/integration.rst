@@ -117,8 +117,8 @@ Clocks
 
 * ``clk`` runs at 909 ps in func and ``reg_clk`` at 5 ns. The two are
   asynchronous, and the chip needs no phase relation between them.
-* The register port needs a ``clk`` period of 1.25 ns or less against the
-  5 ns ``reg_clk`` (Interface, Clocks and resets).
+* The register port limits the ``clk`` period that may be used with the 5 ns
+  ``reg_clk``: see the Interface, Clocks and resets.
 * In shift both run at 10 ns.
 * Setup uncertainty is 25 ps on ``clk`` and 100 ps on ``reg_clk`` in func,
   and hold uncertainty 8 ps on both.

@@ -23,27 +23,75 @@ clk       0.909 ns     everything except the register-port interface
 reg_clk   5.0 ns       register-port interface (``reg_*``)
 ========= ============ ================================================
 
-``clk`` runs at 0.909 ns in releases 1.0 and 1.1 and at 0.833 ns in the speed
-grade of release 2.0. ``reg_clk`` is 5.0 ns in every release, so a register
-access takes more core cycles at 0.833 ns (the workload run takes 5,812
-cycles at 0.909 ns and 5,838 at 0.833 ns).
+``clk`` runs at 0.909 ns in releases 1.0 to 1.2 and at 0.833 ns in the speed
+grade, releases 2.0 and 2.1. ``reg_clk`` is 5.0 ns in every release, so a
+register access takes more core cycles at 0.833 ns (the workload run takes
+5,812 cycles at 0.909 ns and 5,838 at 0.833 ns).
 
 The clocks are asynchronous. In scan shift both run at 10 ns and
 ``scan_en`` is 1.
 
-In functional use the register port needs a ``clk`` period of at most
-1.25 ns, a quarter of the ``reg_clk`` period, less a quarter of the delay of
-the crossing paths. The limit comes from a register-side reset that abandons
-an access just after the register side has raised its request to the core.
-The next access can then complete on the abandoned access's acknowledge.
-The register side reads that acknowledge through two synchronizer flops, so
-the new access completes at the earliest one ``reg_clk`` period after its
-request rises. The core performs an access and captures its read data at the
-fourth ``clk`` edge after the request rises (two synchronizer flops, the serve
-flop and the access flop). With four ``clk`` periods in one ``reg_clk`` period
-the new access has therefore taken effect when the register side completes
-it. Above 1.25 ns it can complete before it takes effect, and a read can then
-return the abandoned access's data, depending on the phase of the two clocks.
+In functional use, with the 5 ns ``reg_clk``, the register port needs a
+``clk`` period of at most 1.06 ns. This holds for the layouts of releases 1.2
+and 2.1 at any phase of the two clocks.
+
+The limit comes from a register-side reset that abandons an access just after
+the register side has raised its request to the core. The next access can
+then complete on the abandoned access's acknowledge. The register side reads
+that acknowledge through two synchronizer flops, so the new access completes
+at the earliest one ``reg_clk`` period after its request rises. The core
+performs an access and captures its read data at the fourth ``clk`` edge after
+the request reaches it (two synchronizer flops, the serve flop and the access
+flop). The new access has therefore taken effect when the register side
+completes it if four ``clk`` periods and the round trip between the clocks fit
+in one ``reg_clk`` period::
+
+    4 x (clk period) + (round trip) <= (reg_clk period)
+
+The round trip is the delay of the request into the core plus that of the
+acknowledge or the read data back, each with its capturing flop's setup time,
+plus the spread of clock arrival inside each domain and the setup uncertainty
+that the constraints give each clock for jitter. At SS, the slowest corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 14 32
+
+   * - Part of the round trip
+     - Release 1.2
+     - Release 2.1
+     - Source
+   * - Longest crossing path in either direction, setup included, counted
+       for both directions
+     - 2 x 283.5 ps
+     - 2 x 283.3 ps
+     - sign-off timing, group ``path delay`` (r77 and r79; r69)
+   * - ``clk`` spread over the top's registers
+     - 38.8 ps
+     - 40.1 ps
+     - the register-port ECO's clock reports (r68)
+   * - ``reg_clk`` spread over the top's registers
+     - 1.4 ps
+     - 1.3 ps
+     - the register-port ECO's clock reports (r68)
+   * - Setup uncertainty of ``reg_clk`` (100 ps) and ``clk`` (25 ps)
+     - 125 ps
+     - 125 ps
+     - constraints
+   * - Round trip
+     - 732.2 ps
+     - 733.0 ps
+     -
+   * - Largest ``clk`` period, (5 ns - round trip) / 4
+     - 1,066.9 ps
+     - 1,066.7 ps
+     -
+
+The limit is the smaller figure, rounded down. The paths are the same with
+either partition revision of release 1.2 (r77, r79), and its clock spreads are
+those of the base revision's top. With a longer ``clk`` period the new access
+can complete before it takes effect, depending on the ratio and phase of the
+two clocks, and a read can then return the abandoned access's data.
 
 Both resets are active low and synchronous to their own clock.
 

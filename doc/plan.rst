@@ -120,11 +120,16 @@ The speed grade runs ``clk`` at 0.833 ns (see Speed grade).
 a ``tiu_sync``: the request from ``tiu_reg_port`` into the core, and the
 acknowledge and the core-reset status back. The held fields (write flag,
 address and write data in ``reg_clk`` flops, read data in ``clk`` flops) stay
-stable while the level that guards them is up. The constraints bound each held
-field by a maximum delay of one period of the capturing clock, with clock
-latency ignored and no hold check. The reason is that the field is stable for
-at least one such period before the synchronized level lets the other side use
-it.
+stable while the level that guards them is up. The constraints bound every
+path between the two clocks, in either direction, by a maximum delay of one
+``clk`` period (0.909 ns, 0.833 ns in the speed grade), with clock latency
+ignored and no hold check. The reason is that a held field is stable for at
+least one such period before the synchronized level lets the other side use
+it. The bound does not by itself keep the register port's limit on the
+``clk`` period (Interface, Clocks and resets): paths at the bound would leave
+about 0.75 ns (0.79 ns in the speed grade). That limit rests on the layouts'
+paths, which are far shorter, and a new layout needs it worked out again from
+its sign-off timing.
 
 **Resets.** ``rst_n`` resets the ``clk`` domain and ``reg_rst_n`` the
 ``reg_clk`` domain. Both are active low and synchronous to their own clock.

@@ -182,6 +182,13 @@ What is open or weaker in releases 2.1 and 1.2:
   its own reset, and in four states the core takes that unknown value. The
   two-state unit bench shows from every leftover state that the core serves
   nothing before the host's first access.
+* The register port's limit on the `clk` period (1.06 ns with the 5 ns
+  `reg_clk`, Interface, Clocks and resets) is worked out from the crossing
+  paths that sign-off timed (r69, r77, r79) and the ECO's clock spreads (r68);
+  no test runs the port near it. The constraints bound each crossing path by
+  one `clk` period, which alone would leave about 0.75 ns (0.79 ns in the
+  speed grade), below the rated periods: a new layout needs the limit worked
+  out again from its sign-off timing.
 * Sign-off's coverage of the ECO top is 99.8% (3 lines): the testbench never
   takes the retry state's new exit, which only a leftover state reaches. The
   unit bench takes it.
