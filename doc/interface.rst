@@ -522,36 +522,37 @@ mr_tag      in    16     its tag (shared bus)
 Where requests meet
 -------------------
 
-============================= =================================================
-Resource and requests         Outcome
-============================= =================================================
-Instruction buffer: broadcast The write takes the SRAM port in its cycle and
-write against read-ahead      the read takes the next free cycle. One group
-                              gets a broadcast at most every other cycle, so a
-                              read waits at most one cycle and nothing is lost.
-Register bank: write-back     Base revision: a queued write-back always wins
-against collector reads       the bank. Changed revision: a write-back wins
-                              when two or more wait, or when no read of the
-                              bank waits, and otherwise the oldest read wins.
-                              In both, a read never needs a queued write, so
-                              the values seen are the same and only timing
-                              differs (see Write-back wait).
-Uniform write against lane    Program order holds (see Uniform steering). The
-reads of the same register    write waits until every lane of the group has
-                              started the last earlier lane instruction that
-                              read the register or wrote it while tagged
-                              uniform.
-Load return against results   A lane instruction that writes a register with a
-                              load in flight waits for the load, so the later
-                              instruction's value stays. Returns to one thread
-                              pair are merged and the pair is written once.
-Store and load to one address Port order, which is each lane's program order;
-                              the memory keeps it (see Memory port).
-Register access against       See Register port.
-either reset
-Map write against traffic     Taken only while both groups are idle; else
-                              refused and reported.
-============================= =================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Resource and requests
+     - Outcome
+   * - Instruction buffer: broadcast write against read-ahead
+     - The write takes the SRAM port in its cycle and the read takes the next
+       free cycle. One group gets a broadcast at most every other cycle, so a
+       read waits at most one cycle and nothing is lost.
+   * - Register bank: write-back against collector reads
+     - Base revision: a queued write-back always wins the bank. Changed
+       revision: a write-back wins when two or more wait, or when no read of
+       the bank waits, and otherwise the oldest read wins. In both, a read
+       never needs a queued write, so the values seen are the same and only
+       timing differs (see Write-back wait).
+   * - Uniform write against lane reads of the same register
+     - Program order holds (see Uniform steering). The write waits until every
+       lane of the group has started the last earlier lane instruction that
+       read the register or wrote it while tagged uniform.
+   * - Load return against results
+     - A lane instruction that writes a register with a load in flight waits
+       for the load, so the later instruction's value stays. Returns to one
+       thread pair are merged and the pair is written once.
+   * - Store and load to one address
+     - Port order, which is each lane's program order; the memory keeps it (see
+       Memory port).
+   * - Register access against either reset
+     - See Register port.
+   * - Map write against traffic
+     - Taken only while both groups are idle; else refused and reported.
 
 Write-back wait
 ---------------

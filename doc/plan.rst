@@ -524,15 +524,14 @@ Bank channel density
 Each channel is 12 um by 42 um (504 um2) between the two banks of a lane.
 What it must hold (estimate, cell areas of the layout):
 
-=============================== ========= =========
-Content                         Cells     Area
-=============================== ========= =========
-Taps, two on each row            312       9 um2
-Hold buffers, 148 SRAM inputs    740      62 um2
-(five each at 0.084 um2)
-Bank select and write merge      200      36 um2
-Total                           1,252    107 um2, 21%
-=============================== ========= =========
+====================================================== ===== ============
+Content                                                Cells Area
+====================================================== ===== ============
+Taps, two on each row                                    312 9 um2
+Hold buffers, 148 SRAM inputs (five each at 0.084 um2)   740 62 um2
+Bank select and write merge                              200 36 um2
+Total                                                  1,252 107 um2, 21%
+====================================================== ===== ============
 
 The two banks put 278 signal pins on M4 along the channel's long edges. Each
 of those nets turns north or south in the channel, on M3 (333 tracks across
@@ -806,27 +805,36 @@ pins, power grid and clock tree stay as released, under the change order's
 limits above. Each change has its reason in a report of release 1.0 or of the
 ECO's first trial:
 
-============================================ ================================================ ==================
-Change                                       Reason                                           Seen at the ports
-============================================ ================================================ ==================
-``pend_valid_q`` in ``tiu_scalar`` becomes   sign-off's register match reads an unpacked bit  nothing
-a packed vector                              array from the other end than synthesis names
-                                             its registers, so the 1.0 configurations listed
-                                             ``u_scalar`` and ``u_uniformity`` as retimed
-                                             (870 next states unequal in r17 and r19, 278 of
-                                             24,483 compare points on random cycles in r34)
-``record_valid_q`` in ``tiu_uniformity``     the same                                         nothing
-becomes a packed word for each group
-The request queues of ``tiu_mem_arbiter``    synthesis warned of a read past the end of the   nothing
-are read by a choice over their six entries  six entries, so the top's equivalence proof had
-                                             to let an unknown of the RTL take any value
-``group_q`` of ``tiu_broadcast`` is reset    synthesis warned that, from power-up, the cells  nothing
-                                             give unknowns where the RTL has a value, with
-                                             the broadcast group among the selects behind it
-The start count of ``tiu_skew_tracker`` is   with the first four changes the register match  nothing
-summed as a balanced tree                    left three bits of ``start_count_q`` on random
-                                             cycles (trial of r39)
-============================================ ================================================ ==================
+.. list-table::
+   :header-rows: 1
+   :widths: 32 50 18
+
+   * - Change
+     - Reason
+     - Seen at the ports
+   * - ``pend_valid_q`` in ``tiu_scalar`` becomes a packed vector
+     - sign-off's register match reads an unpacked bit array from the other end
+       than synthesis names its registers, so the 1.0 configurations listed
+       ``u_scalar`` and ``u_uniformity`` as retimed (870 next states unequal in
+       r17 and r19, 278 of 24,483 compare points on random cycles in r34)
+     - nothing
+   * - ``record_valid_q`` in ``tiu_uniformity`` becomes a packed word for each
+       group
+     - the same
+     - nothing
+   * - The request queues of ``tiu_mem_arbiter`` are read by a choice over
+       their six entries
+     - synthesis warned of a read past the end of the six entries, so the top's
+       equivalence proof had to let an unknown of the RTL take any value
+     - nothing
+   * - ``group_q`` of ``tiu_broadcast`` is reset
+     - synthesis warned that, from power-up, the cells give unknowns where the
+       RTL has a value, with the broadcast group among the selects behind it
+     - nothing
+   * - The start count of ``tiu_skew_tracker`` is summed as a balanced tree
+     - with the first four changes the register match left three bits of
+       ``start_count_q`` on random cycles (trial of r39)
+     - nothing
 
 The read pointer of a request queue wraps after entry 5, so its codes 6 and 7
 never occur. The choice reads entries 2 and 3 for them, as the 1.0 netlist
