@@ -82,7 +82,7 @@ partition signed off again in r64 with r56's figures). The record is
 | Four-state reset runs (own check) | no control output unknown after reset | from time zero: pass on RTL and netlist; both resets together: pass on the RTL; three runs pending (Status) | the same | | 839540c r74, r75, r80 |
 | Own checks: SLVT share, utilization, scan shift, flat timing, reserved bands | as release 2.0 and 1.1 | 14.2% and 24.9%; 73 chains shifted; flat SS setup +9.7 ps, hold +26.5 ps, FF +173.9 and +7.8 ps; bands clear | 2.1% and 21.6%; 73 chains shifted; bands clear in both revisions; flat timing: SS setup +30.1 ps, hold +24.1 ps, FF +204.0 and +7.0 ps (base); SS setup +28.6 ps with the change order's partitions | | 839540c r74, r75, r80 |
 | Hand-off views read in timing by an integrator (own check) | agree with sign-off | PASS at both levels (23 items each); top setup 0.3 ps from sign-off's within 11.9 ps | PASS at all four levels (23 items each); largest setup difference 21.5 ps, on the change order's bank path, within 32.6 ps | | 839540c r74, r81 |
-| CI run time | well inside 180 min | 37 min 15 s with 4 threads and 3 sign-off jobs, beside a whole sign-off run | | | 839540c r73 |
+| CI run time | well inside 180 min | 21 min 5 s, nothing else running (37 min 15 s at 839540c with 4 threads and 3 sign-off jobs, beside a whole sign-off run, r73) | | | 66b09a2 r82 |
 
 ### Release 2.0, speed grade at 1.2 GHz
 
@@ -168,7 +168,7 @@ equivalence proofs, the hand-off views and the hand-off check passed on them
 (r66, r67, r74). These are the steps of `make signoff`, run one by one in the
 working tree; neither `make signoff` nor `make release` was run as one
 command from a clean clone for release 2.1. Release 1.2 is signed off the same way: the base partition (r76, 29 checks), the top with `--record` (r77, 30), the change order's partition (r78, 30) and the top with its partitions with `--record` (r79, 30), then its own checks and the hand-off check of all four levels (r75, r80, r81); `make signoff-1.2` was not run as one command. CI passed at 839540c
-(r73).
+(r73) and at 66b09a2 (r82, 21 min 5 s).
 
 What is open or weaker in releases 2.1 and 1.2:
 
