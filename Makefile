@@ -320,7 +320,9 @@ release-1.2:
 signoff-atacamite_tiu_1_2: reg-port-eco-1.2 signoff-tiu_lane_pair
 	$(SIGNOFF) run signoff/atacamite_tiu_1_2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-signoff-atacamite_tiu_1_2_eco: reg-port-eco-1.2 signoff-tiu_lane_pair_eco
+# Its frozen check starts from release 1.1's top with the change order's
+# partitions, which only front-end-eco-change-order copies into place.
+signoff-atacamite_tiu_1_2_eco: reg-port-eco-1.2 front-end-eco-change-order signoff-tiu_lane_pair_eco
 	$(SIGNOFF) run signoff/atacamite_tiu_1_2_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # RELEASE 1.1
