@@ -446,9 +446,10 @@ Records
   mend: every layout rebuilt byte for byte, the ECO on release 1.1's and
   release 2.0's tops, the unit bench and four-state runs, the proofs, the
   whole sign-off of the changed levels with ``--record``, and CI.
-* ``r82_register_port_limit_and_ci.rst``: the figures behind the register
-  port's limit on the ``clk`` period, read from earlier runs' reports, and
-  CI.
+* ``r82_r86_clock_limit_and_releases.rst``: the figures behind the register
+  port's limit on the ``clk`` period, read from earlier runs' reports,
+  ``make release`` of release 2.1 and ``make release-1.2`` from clean clones,
+  and CI.
 * ``r51_r60_speed_grade.rst``: release 2.0, the speed grade at 1.2 GHz: the
   first flow of both levels at 0.833 ns, release 1.1 rebuilt byte for byte
   and partly signed off again, the port registers, the top's clock trunk,

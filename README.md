@@ -62,7 +62,8 @@ Release 2.1 is release 2.0 with the register-port ECO on its top, and
 release 1.2 is release 1.1 with it. Their partitions are the released ones,
 so the partition rows of the tables below hold for them (the grade's
 partition signed off again in r64 with r56's figures). The record is
-`runs/r61_r81_register_port.rst`.
+`runs/r61_r81_register_port.rst`, with the single-command releases and the
+register port's clock limit in `runs/r82_r86_clock_limit_and_releases.rst`.
 
 | Target | Specification | Release 2.1 top (1.2 GHz) | Release 1.2 top, base partitions | Release 1.2 top, change order's partitions | Commit, run |
 |---|---|---|---|---|---|
@@ -82,7 +83,8 @@ partition signed off again in r64 with r56's figures). The record is
 | Four-state reset runs (own check) | no control output unknown after reset | from time zero: pass on RTL and netlist; both resets together: pass on the RTL; three runs pending (Status) | the same | | 839540c r74, r75, r80 |
 | Own checks: SLVT share, utilization, scan shift, flat timing, reserved bands | as release 2.0 and 1.1 | 14.2% and 24.9%; 73 chains shifted; flat SS setup +9.7 ps, hold +26.5 ps, FF +173.9 and +7.8 ps; bands clear | 2.1% and 21.6%; 73 chains shifted; bands clear in both revisions; flat timing: SS setup +30.1 ps, hold +24.1 ps, FF +204.0 and +7.0 ps (base); SS setup +28.6 ps with the change order's partitions | | 839540c r74, r75, r80 |
 | Hand-off views read in timing by an integrator (own check) | agree with sign-off | PASS at both levels (23 items each); top setup 0.3 ps from sign-off's within 11.9 ps | PASS at all four levels (23 items each); largest setup difference 21.5 ps, on the change order's bank path, within 32.6 ps | | 839540c r74, r81 |
-| CI run time | well inside 180 min | 21 min 5 s, nothing else running (37 min 15 s at 839540c with 4 threads and 3 sign-off jobs, beside a whole sign-off run, r73) | | | 66b09a2 r82 |
+| Release from a clean clone with an empty build folder, one command | SIGNOFF PASS at every level, every own check, the hand-off check | `make release`: PASS with `--release` (29 and 31 checks), every own check and proof, hand-off check at both levels, in 51 min 53 s | `make release-1.2`: PASS with `--release` at all four levels (29, 31, 30 and 31 checks), own checks, hand-off check at all four levels, in 117 min 54 s | same run | 8a37dfc r83; 9215122 r85 |
+| CI run time | well inside 180 min | 21 min 5 s, nothing else running; 34 min 55 s with 4 threads and 3 sign-off jobs beside r85 | | | 66b09a2 r82; 9215122 r86 |
 
 ### Release 2.0, speed grade at 1.2 GHz
 
@@ -161,14 +163,22 @@ give one figure, one is written.
 
 ## Status
 
-Release 2.1 is signed off level by level at the head of this history: the
-grade's partition (r64, SIGNOFF PASS, 29 checks) and the ECO top (r69,
-SIGNOFF PASS, 30 checks, with `--record`). The own checks, the ECO's
-equivalence proofs, the hand-off views and the hand-off check passed on them
-(r66, r67, r74). These are the steps of `make signoff`, run one by one in the
-working tree; neither `make signoff` nor `make release` was run as one
-command from a clean clone for release 2.1. Release 1.2 is signed off the same way: the base partition (r76, 29 checks), the top with `--record` (r77, 30), the change order's partition (r78, 30) and the top with its partitions with `--record` (r79, 30), then its own checks and the hand-off check of all four levels (r75, r80, r81); `make signoff-1.2` was not run as one command. CI passed at 839540c
-(r73) and at 66b09a2 (r82, 21 min 5 s).
+Release 2.1 is signed off by `make release` as one command: in a fresh
+clone of 8a37dfc with an empty build folder (r83, 51 min 53 s, exit 0) it
+said SIGNOFF PASS with `--release` at the grade's partition (29 checks) and
+the ECO top (31), passed every own check, both equivalence proofs, built the
+hand-off views and passed the hand-off check at both levels, with the final
+DEFs of the layouts of record. Release 1.2 is signed off by `make
+release-1.2` in a fresh clone of 9215122 with an empty build folder (r85,
+117 min 54 s, exit 0): SIGNOFF PASS with `--release` at all four levels
+(`tiu_lane_pair` 29, `atacamite_tiu_1_2` 31, `tiu_lane_pair_eco` 30,
+`atacamite_tiu_1_2_eco` 31 checks), its own checks, the hand-off views and
+the hand-off check at all four levels. The first attempt (r84, at 8a37dfc)
+failed the last level's frozen check on a file that the Makefile did not
+build; 9215122 mends that. The level-by-level runs with `--record` are r64,
+r69 and r76 to r79. CI passed at 9215122 (r86, 34 min 55 s with 4 threads and
+3 sign-off jobs, beside r85) and at 66b09a2 (r82, 21 min 5 s, nothing else
+running).
 
 What is open or weaker in releases 2.1 and 1.2:
 
