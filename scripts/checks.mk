@@ -50,7 +50,20 @@ grade_def = $(if $(filter $(GRADE_TOP),$(1)),$(GRADE_TOP_DIR)/final.def,$(call l
         $(addprefix check-vt-,$(GRADE_LEVELS)) $(addprefix check-util-,$(GRADE_LEVELS)) \
         $(addprefix check-scan-,$(GRADE_LEVELS))
 
-checks: check-reset-x check-reset-x-netlist check-vt check-util check-scan check-flat check-bands
+checks: check-reset-x check-reset-x-netlist check-vt check-util check-scan check-flat check-bands check-metal
+
+# Metal spacing
+# Every gap on M1 to M5 of the whole die, by the edge classes of the kit's
+# design rule manual, on each GDS that sign-off reads (scripts/metal_spacing.py).
+# $(call metal_spacing,gds,name)
+METAL_THREADS ?= 4
+metal_spacing = $(KLAYOUT_PYTHON) scripts/metal_spacing.py $(1) --threads $(METAL_THREADS) \
+                  --report $(CHECKS_DIR)/metal_spacing_$(2).txt
+
+.PHONY: check-metal check-metal-1.2
+check-metal:
+	$(call metal_spacing,$(GRADE_PARTITION_DIR)/final.gds,$(GRADE_PARTITION))
+	$(call metal_spacing,$(GRADE_TOP_DIR)/final.gds,$(GRADE_TOP_RUN))
 
 # Four-state reset
 check-reset-x: $(GRADE_TOP_RTL_LIST)
@@ -140,7 +153,14 @@ check_def = $(if $(filter atacamite_tiu,$(1)),$(TOP_DEF),$(call level_def,$(1)))
         $(addprefix check-util-,$(CHECK_LEVELS)) $(addprefix check-scan-,$(CHECK_LEVELS))
 
 checks-1.2: check-reset-x-1.2 check-reset-x-netlist-1.2 check-vt-1.2 check-util-1.2 check-scan-1.2 check-flat-1.2 \
-            check-bands-1.2
+            check-bands-1.2 check-metal-1.2
+
+# Metal spacing of the four GDS files of release 1.2.
+check-metal-1.2:
+	$(call metal_spacing,$(BUILD)/tiu_lane_pair/final.gds,tiu_lane_pair)
+	$(call metal_spacing,$(REG_PORT_TOP_DIR)/final.gds,atacamite_tiu_1_2)
+	$(call metal_spacing,$(BUILD)/change_order/tiu_lane_pair/final.gds,tiu_lane_pair_eco)
+	$(call metal_spacing,$(BUILD)/reg_port_eco/change_order/atacamite_tiu/final.gds,atacamite_tiu_1_2_eco)
 
 # Four-state reset
 # The RTL of release 1.0 and of release 1.2, and the netlist of release 1.2.
@@ -216,6 +236,7 @@ flat_case = FLAT_TOP_NETLIST=$(FLAT_CASES)/top.v FLAT_PARTITION_NETLIST=$(FLAT_C
 
 check-selftest: THREADS = $(CHECK_THREADS)
 check-selftest:
+	$(KLAYOUT_PYTHON) scripts/metal_spacing.py --selftest
 	$(PYTHON) scripts/utilization.py --selftest
 	$(PYTHON) scripts/vt_mix.py --selftest
 	$(PYTHON) scripts/scan_shift.py --selftest --work $(CHECKS_DIR)/selftest/scan_shift
