@@ -34,7 +34,8 @@ rtl_files = $(shell sed -e 's/[#].*//' -e 's|//.*||' $(RTL_LIST) 2>/dev/null | \
               while read f; do [ -z "$$f" ] && continue; \
               if [ -f "$$f" ]; then echo "$$f"; else echo "$(dir $(RTL_LIST))$$f"; fi; done)
 SYNTH_FILES := flow/platform.mk tools/flow.mk tools/synth.tcl
-LAYOUT_FILES := flow/platform.mk tools/flow.mk tools/layout_settings.tcl flow/scripts/load.tcl
+LAYOUT_FILES := flow/platform.mk tools/flow.mk tools/layout_settings.tcl flow/scripts/load.tcl \
+                flow/scripts/router_tech_lef.py $(BUILD)/platform/asap7_tech_1x_201209.lef
 REPORT_FILES := flow/scripts/reports.tcl flow/scripts/clock_report.tcl
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
@@ -139,20 +140,31 @@ $(foreach l,$(LEVELS),$(eval $(call level_rules,$(l))))
 
 # PARTITION ABSTRACT
 # LEF and one Liberty view a corner, each corner in a session of its own.
+# $(call abstract_lef,folder,stage): the LEF's obstructions end at the
+# outline; from a finished partition its GDS adds the rails and power vias
+# that reach beyond it. A placed partition has neither, and its LEF stays.
+define abstract_lef
+$(if $(filter final,$(2)),\
+  $(KLAYOUT_PYTHON) flow/scripts/abstract_overhang.py --lef $(1)/abstract/$(PARTITION)_outline.lef \
+    --gds $(1)/final.gds --cell $(PARTITION) --out $(1)/abstract/$(PARTITION).lef > $(1)/logs/abstract_overhang.log 2>&1,\
+  cp $(1)/abstract/$(PARTITION)_outline.lef $(1)/abstract/$(PARTITION).lef)
+endef
 abstract-$(PARTITION): $(ABSTRACT_FILES)
 final-$(PARTITION): $(ABSTRACT_FILES)
 
-ABSTRACT_SOURCE := $(PARTITION_DIR)/$(ABSTRACT_STAGE).odb $(if $(filter final,$(ABSTRACT_STAGE)),$(PARTITION_DIR)/final.spef)
+ABSTRACT_SOURCE := $(PARTITION_DIR)/$(ABSTRACT_STAGE).odb \
+                   $(if $(filter final,$(ABSTRACT_STAGE)),$(PARTITION_DIR)/final.spef $(PARTITION_DIR)/final.gds)
 
 $(PARTITION_DIR)/abstract.sha: $(ABSTRACT_SOURCE) FORCE
 	@$(STAMP) $@ --text "$(ABSTRACT_STAGE)" $($(PARTITION)_LAYOUT_FILES) $(ABSTRACT_SOURCE) \
-	  flow/scripts/abstract.tcl
+	  flow/scripts/abstract.tcl flow/scripts/abstract_overhang.py
 
 $(ABSTRACT_FILES) &: $(PARTITION_DIR)/abstract.sha
 	@mkdir -p $(PARTITION_DIR)/abstract
 	$($(PARTITION)_ENV) ABSTRACT_STAGE=$(ABSTRACT_STAGE) CORNER=SS $(call layout,flow/scripts/abstract.tcl,$(PARTITION_DIR)/logs/abstract_SS.log)
 	$($(PARTITION)_ENV) ABSTRACT_STAGE=$(ABSTRACT_STAGE) CORNER=TT $(call layout,flow/scripts/abstract.tcl,$(PARTITION_DIR)/logs/abstract_TT.log)
 	$($(PARTITION)_ENV) ABSTRACT_STAGE=$(ABSTRACT_STAGE) CORNER=FF $(call layout,flow/scripts/abstract.tcl,$(PARTITION_DIR)/logs/abstract_FF.log)
+	$(call abstract_lef,$(PARTITION_DIR),$(ABSTRACT_STAGE))
 
 FORCE:
 
@@ -256,7 +268,7 @@ ci-equiv: ci-flow
 	$(MAKE) reg-port-eco-equiv-2.1
 
 ci-checks: ci-flow
-	$(MAKE) check-reset-x check-reset-x-netlist check-vt check-util check-scan check-flat-flow check-reg-port
+	$(MAKE) check-reset-x check-reset-x-netlist check-vt check-util check-scan check-flat-flow check-reg-port check-metal
 
 # FEED POINTS
 # The static drop analysis of each level is fed where the plan says: the

@@ -124,15 +124,17 @@ CHANGE_ORDER_ABSTRACT := $(addprefix $(CHANGE_ORDER_PARTITION_DIR)/abstract/$(PA
 change-order-abstract: $(CHANGE_ORDER_ABSTRACT)
 
 $(CHANGE_ORDER_PARTITION_DIR)/abstract.sha: $(CHANGE_ORDER_PARTITION_DIR)/final.odb \
-    $(CHANGE_ORDER_PARTITION_DIR)/final.spef FORCE
+    $(CHANGE_ORDER_PARTITION_DIR)/final.spef $(CHANGE_ORDER_PARTITION_DIR)/final.gds FORCE
 	@$(STAMP) $@ $(CHANGE_ORDER_PARTITION_DIR)/final.odb $(CHANGE_ORDER_PARTITION_DIR)/final.spef \
-	  flow/scripts/abstract.tcl $(CHANGE_ORDER_LAYOUT_FILES)
+	  $(CHANGE_ORDER_PARTITION_DIR)/final.gds flow/scripts/abstract.tcl flow/scripts/abstract_overhang.py \
+	  $(CHANGE_ORDER_LAYOUT_FILES)
 
 $(CHANGE_ORDER_ABSTRACT) &: $(CHANGE_ORDER_PARTITION_DIR)/abstract.sha
 	@mkdir -p $(CHANGE_ORDER_PARTITION_DIR)/abstract
 	$(CHANGE_ORDER_ENV) ABSTRACT_STAGE=final CORNER=SS $(call layout,flow/scripts/abstract.tcl,$(CHANGE_ORDER_PARTITION_DIR)/logs/abstract_SS.log)
 	$(CHANGE_ORDER_ENV) ABSTRACT_STAGE=final CORNER=TT $(call layout,flow/scripts/abstract.tcl,$(CHANGE_ORDER_PARTITION_DIR)/logs/abstract_TT.log)
 	$(CHANGE_ORDER_ENV) ABSTRACT_STAGE=final CORNER=FF $(call layout,flow/scripts/abstract.tcl,$(CHANGE_ORDER_PARTITION_DIR)/logs/abstract_FF.log)
+	$(call abstract_lef,$(CHANGE_ORDER_PARTITION_DIR),final)
 
 # BANK PATHS
 # Slack into the bank SRAMs' address and enable pins, before and after, by

@@ -172,13 +172,15 @@ abstract-$(GRADE_PARTITION): $(GRADE_ABSTRACT_FILES)
 final-$(GRADE_PARTITION): $(GRADE_ABSTRACT_FILES)
 
 GRADE_ABSTRACT_SOURCE := $(GRADE_PARTITION_DIR)/$(GRADE_ABSTRACT_STAGE).odb \
-                         $(if $(filter final,$(GRADE_ABSTRACT_STAGE)),$(GRADE_PARTITION_DIR)/final.spef)
+                         $(if $(filter final,$(GRADE_ABSTRACT_STAGE)),$(GRADE_PARTITION_DIR)/final.spef \
+                           $(GRADE_PARTITION_DIR)/final.gds)
 
 $(GRADE_PARTITION_DIR)/abstract.sha: $(GRADE_ABSTRACT_SOURCE) FORCE
 	@$(STAMP) $@ --text "$(GRADE_ABSTRACT_STAGE)" $($(GRADE_PARTITION)_LAYOUT_FILES) $(GRADE_ABSTRACT_SOURCE) \
-	  flow/scripts/abstract.tcl
+	  flow/scripts/abstract.tcl flow/scripts/abstract_overhang.py
 
 $(GRADE_ABSTRACT_FILES) &: $(GRADE_PARTITION_DIR)/abstract.sha
 	@mkdir -p $(GRADE_PARTITION_DIR)/abstract
 	$(foreach corner,SS TT FF,$($(GRADE_PARTITION)_ENV) ABSTRACT_STAGE=$(GRADE_ABSTRACT_STAGE) CORNER=$(corner) \
 	  $(call layout,flow/scripts/abstract.tcl,$(GRADE_PARTITION_DIR)/logs/abstract_$(corner).log) &&) true
+	$(call abstract_lef,$(GRADE_PARTITION_DIR),$(GRADE_ABSTRACT_STAGE))

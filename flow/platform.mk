@@ -6,7 +6,17 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR := $(PLATFORM_DIR)/lef
 
-export TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+# The router reads a copy of the kit's technology LEF whose M3 line-end rule
+# keeps the design rule manual's 25 nm from every edge of 36 nm or less
+# (flow/scripts/router_tech_lef.py gives the reason). The copy is written
+# while make reads this file, so that every stage and every stamp finds it;
+# this file is among the stamped layout inputs, so a change of the edit
+# lays every level out again.
+BUILD ?= build
+KIT_TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+export TECH_LEF := $(abspath $(BUILD))/platform/asap7_tech_1x_201209.lef
+ROUTER_TECH_LEF_STATUS := $(shell python3 flow/scripts/router_tech_lef.py --in $(KIT_TECH_LEF) --out $(TECH_LEF) 2>&1 || echo failed)
+$(if $(ROUTER_TECH_LEF_STATUS),$(error the router's technology LEF: $(ROUTER_TECH_LEF_STATUS)))
 export SC_LEF := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
                  $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
                  $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef

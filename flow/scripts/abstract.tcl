@@ -50,7 +50,9 @@ if {$corner eq "SS"} {
   set lef_in [open $raw_lef]
   set lef_lines [split [read $lef_in] "\n"]
   close $lef_in
-  set lef_out [open $abstract_dir/$design.lef w]
+  # The make recipe then adds the block's metal beyond the outline to these
+  # obstructions, from its GDS (flow/scripts/abstract_overhang.py).
+  set lef_out [open $abstract_dir/${design}_outline.lef w]
   set in_obs 0
   set layer ""
   foreach line $lef_lines {
