@@ -17,8 +17,11 @@ REG_PORT_GRADE_TOP_DIR := $(REG_PORT_GRADE_DIR)/$(GRADE_TOP)
 # Both tops were signed off with setup slack to spare but under the flow's
 # 10 ps margin at places (the grade's top at +10.0 ps), so the ECO repairs
 # setup only where the patch makes it negative, and moves no base cell for
-# the rest.
+# the rest. The same holds for hold: the grade's top reads +3.9 ps at FF on
+# the ECO's extraction, under the flow's 5 ps, and at that margin the round
+# resized and moved ten of its hold buffers, which the frozen check refuses.
 REG_PORT_SETUP_MARGIN := 0.0
+REG_PORT_HOLD_MARGIN := 0.0
 
 .PHONY: reg-port-eco reg-port-eco-rtl reg-port-eco-designs reg-port-eco-1.2 reg-port-eco-2.1 \
         reg-port-eco-equiv-1.2 reg-port-eco-equiv-2.1 reg-port-eco-timing
@@ -86,12 +89,12 @@ $(1)/target.v: $(1)/target.sha
 	$$($(2)) $$(call layout,flow/scripts/change_order_netlist.tcl,$$(@D)/logs/target.log)
 
 $(1)/final.sha: $(1)/base.odb $(1)/target.v FORCE
-	@$$(STAMP) $$@ --text "$$(REG_PORT_SETUP_MARGIN)" $(1)/base.odb $(1)/target.v \
+	@$$(STAMP) $$@ --text "$$(REG_PORT_SETUP_MARGIN) $$(REG_PORT_HOLD_MARGIN)" $(1)/base.odb $(1)/target.v \
 	  flow/scripts/change_order.tcl $$(CHANGE_ORDER_TOOL_SETTINGS) flow/scripts/final_checks.tcl \
 	  flow/scripts/signoff_parasitics.tcl $$(GRADE_FINAL_TIMING_SETTINGS) $$(REPORT_FILES) $$($(5))
 
 $(1)/final.odb $(1)/final.def $(1)/final.v $(1)/final.spef &: $(1)/final.sha
-	$$($(2)) ECO_SETUP_MARGIN=$$(REG_PORT_SETUP_MARGIN) \
+	$$($(2)) ECO_SETUP_MARGIN=$$(REG_PORT_SETUP_MARGIN) ECO_HOLD_MARGIN=$$(REG_PORT_HOLD_MARGIN) \
 	  $$(call layout,flow/scripts/change_order.tcl,$(1)/logs/change_order.log)
 
 $(1)/gds.sha: $(1)/final.def $(7) FORCE

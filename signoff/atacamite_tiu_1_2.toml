@@ -122,8 +122,8 @@ reason = "the register-side reset is registered at the east edge and passed down
 [frozen]
 start = "build/front_end_eco/atacamite_tiu/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["_47367_"]
-reason = "the register-port ECO starts from release 1.1's routed top; the partitions, macros, pins, outline and clock tree stay, and no base cell moves; the patch removes one gate of the handshake's old next-state logic (_47367_, AO21), which no longer drives anything"
+except = ["_47367_", "rebuffer804"]
+reason = "the register-port ECO starts from release 1.1's routed top; the partitions, macros, pins, outline and clock tree stay, and no base cell moves; the patch removes one gate of the handshake's old next-state logic (_47367_, AO21), which no longer drives anything, and the inverter whose only load was that gate (rebuffer804, from release 1.0's timing repair)"
 
 [[goal]]
 figure = "eco_cells"

@@ -177,11 +177,15 @@ report_corner_timing $::env(REPORTS_DIR)/change_order_patch_timing.txt $load_cor
 # REPAIR ON EXTRACTED WIRES
 # Each side is repaired only where it misses its margin. The last steps of
 # setup repair can change the clock tree, which is frozen, so they are left out.
-# An ECO on a signed-off top can set its own setup margin (ECO_SETUP_MARGIN, in
-# ps), so that the round mends only what the patch breaks. At the flow's
-# margin it would resize and move base cells on paths that sign-off passed.
+# An ECO on a signed-off top can set its own setup and hold margins
+# (ECO_SETUP_MARGIN, ECO_HOLD_MARGIN, in ps), so that the round mends only
+# what the patch breaks. At the flow's margins it would resize and move base
+# cells on paths that sign-off passed.
 if {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne ""} {
   set setup_margin $::env(ECO_SETUP_MARGIN)
+}
+if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
+  set hold_margin $::env(ECO_HOLD_MARGIN)
 }
 puts $log "setup margin $setup_margin ps, hold margin $hold_margin ps"
 set repair_cells [cell_state $block $fill_masters]
