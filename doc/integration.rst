@@ -9,11 +9,14 @@ configured through a slow register port on the east edge. These notes say
 what the chip must provide and what it receives. The behaviour at the ports
 is specified in the Interface, and the block's design in the Plan.
 
-These notes describe release 1.2. Its partitions are those of release 1.0
-(run r16 for the base revision, r24 for the change order, rebuilt byte for
-byte in the release run r34 and again in r61), and its top is the top of
-release 1.0 after the front-end ECO of run r39 and the register-port ECO of
-run r63, which leave macros, pins, power grid and clock tree as they were. The partitions of both revisions passed sign-off in r34.
+These notes describe release 1.2 as laid out at commit 6071fd3. Every level
+was laid out again at c2262de with the router's M3 line-end rule and the
+partition's obstructions beyond its outline (the plan, Power), after a
+whole-die spacing check found gaps that the drc windows had not read. The
+top is release 1.0's top after the front-end ECO of release 1.1 and the
+register-port ECO, which leave macros, pins, power grid and clock tree as
+they were. Run r94 signed off the four levels of this layout; figures below
+that name an earlier run (r34, r39) are of the layouts before, and say so.
 Timing through the SRAMs rests on their typical-only views and is an
 estimate.
 
@@ -39,9 +42,10 @@ Pins
 
 Every signal pin lies on the west or east edge, next to the spine. The table
 is the summary that ``scripts/pin_order.py`` writes from the top's final DEF
-of r39 (``build/handoff/atacamite_tiu_1_1/pins_summary.txt``, DEF sha256
-c802471c6704). It is the same for the DEFs of releases 1.0 and 1.2, since the
-ECOs keep the pins. Positions count from the die's lower edge.
+of release 1.1's top at 6071fd3 (``scripts/pin_order.py`` on
+``build/front_end_eco/atacamite_tiu/final.def``, sha256 b04623f73185), the
+same as for the layouts of r39. It is the same for the DEFs of releases 1.0
+and 1.2, since the ECOs keep the pins. Positions count from the die's lower edge.
 
 ===== ===== ====== ======= ================= ============== ==================
 Edge  Pins  Inputs Outputs From, to (um)     Span (um)      Layers
@@ -73,7 +77,8 @@ order along the edge, and ``pins_summary.txt`` gives the span of every bus.
 The generator fails on a pin that touches no edge, or more than one.
 
 The partition's 409 signal pins are all on M5 on its south edge in its own
-frame, from 0.828 to 156.588 um (partition DEF of r16, sha256 0f3dc48ae691).
+frame, from 0.828 to 156.588 um (partition DEF at 6071fd3, sha256
+c861a050460e).
 Only the top's wiring meets them.
 
 Budgets
@@ -125,8 +130,8 @@ Clocks
 
 The chip's tree must bring its registers that face the block to the block's
 insertion delay. These are the latencies from each clock pin, midway between
-early and late arrival, in the ECO's timing reports of run r39
-(``build/front_end_eco/atacamite_tiu/reports/eco_clock_final_func_SS.txt``
+early and late arrival, in the register-port ECO's timing reports of run
+r92 (``build/reg_port_eco/atacamite_tiu/reports/eco_clock_final_func_SS.txt``
 and ``_FF.txt``), measured with the ``BUFx2_ASAP7_75t_L`` that the
 constraints put on each clock pin. The first column counts the top's own
 flops, the second those of them that meet a data port.
@@ -134,25 +139,25 @@ flops, the second those of them that meet a data port.
 =========== ====== ============================== ===============================
 Clock       Corner Top registers, mean (range)    Port registers, mean (range)
 =========== ====== ============================== ===============================
-``clk``     SS     540.8 ps (526.6 to 565.5)      536.8 ps (526.9 to 550.0)
-``clk``     FF     337.7 ps (323.5 to 354.9)      337.9 ps (332.2 to 343.5)
-``reg_clk`` SS     75.1 ps (74.4 to 75.8)         75.1 ps (74.4 to 75.8)
-``reg_clk`` FF     43.1 ps (42.4 to 43.8)         43.1 ps (42.4 to 43.8)
+``clk``     SS     548.7 ps (522.0 to 570.4)      529.7 ps (522.7 to 563.0)
+``clk``     FF     343.4 ps (323.6 to 360.4)      328.2 ps (325.7 to 354.9)
+``reg_clk`` SS     73.6 ps (73.1 to 74.3)         73.6 ps (73.1 to 74.3)
+``reg_clk`` FF     42.2 ps (41.7 to 42.9)         42.1 ps (41.7 to 42.9)
 =========== ====== ============================== ===============================
 
-The counts are 10,196 ``clk`` flops (373 on port paths) and 83 ``reg_clk``
-flops (78 on port paths). The budgets count from the first column. The
+The counts are 10,196 ``clk`` flops (372 on port paths) and 83 ``reg_clk``
+flops (79 on port paths). The budgets count from the first column. The
 Liberty views carry the minimum and maximum clock tree paths against the clock
 pin's slew, without the driving cell, so a chip tool that reads them needs no
-figure from this table. Every figure here and below is the same as in
-release 1.0 (``eco_clock_base_func_SS.txt`` and ``_FF.txt`` of r39), because
-the ECO leaves the clock tree as it was.
+figure from this table. Every figure here and below is the same before the
+register-port ECO (``eco_clock_base_func_SS.txt`` and ``_FF.txt`` of r92),
+because the ECOs leave the clock tree as it was.
 
 Partition clock pins
 ~~~~~~~~~~~~~~~~~~~~
 
 Each partition's flops sit behind its own clock pin and tree. The table gives,
-from the same reports of r39, the latency at each partition's clock pin, that
+from the same reports of r92, the latency at each partition's clock pin, that
 plus the insertion delay in the partition's Liberty view (midway between its
 minimum and maximum, at the slew on the pin), and the mean latency of the
 top's flops that meet the partition's data pins, counted from that sum. Each
@@ -161,21 +166,21 @@ partition has 753 such flops.
 ========= ======== ============== ============ ======== ============== ============
 Partition SS pin   SS pin + view  SS top flops FF pin   FF pin + view  FF top flops
 ========= ======== ============== ============ ======== ============== ============
-u_pair0   378.3 ps 577.3 ps       -40.1 ps     258.5 ps 382.1 ps       -48.2 ps
-u_pair1   384.8 ps 584.0 ps       -47.6 ps     264.4 ps 388.1 ps       -55.3 ps
-u_pair2   349.6 ps 548.6 ps       -11.4 ps     235.1 ps 358.7 ps       -24.4 ps
-u_pair3   344.2 ps 543.1 ps       -5.2 ps      229.9 ps 353.4 ps       -18.9 ps
-u_pair4   378.2 ps 577.2 ps       -38.5 ps     258.4 ps 382.0 ps       -47.2 ps
-u_pair5   384.8 ps 583.9 ps       -47.1 ps     264.4 ps 388.1 ps       -54.5 ps
-u_pair6   349.3 ps 548.2 ps       -6.2 ps      234.8 ps 358.4 ps       -20.4 ps
-u_pair7   344.2 ps 543.1 ps       -2.3 ps      229.9 ps 353.5 ps       -16.0 ps
+u_pair0   390.4 ps 589.3 ps       -38.8 ps     267.8 ps 391.4 ps       -47.9 ps
+u_pair1   397.6 ps 596.6 ps       -50.1 ps     274.1 ps 397.8 ps       -56.8 ps
+u_pair2   367.6 ps 566.5 ps       -15.8 ps     250.1 ps 373.7 ps       -29.8 ps
+u_pair3   361.4 ps 560.1 ps       -6.0 ps      244.3 ps 367.8 ps       -21.8 ps
+u_pair4   390.4 ps 589.2 ps       -44.4 ps     267.8 ps 391.3 ps       -53.7 ps
+u_pair5   397.6 ps 596.6 ps       -51.1 ps     274.1 ps 397.7 ps       -59.2 ps
+u_pair6   367.7 ps 566.6 ps       -15.4 ps     250.1 ps 373.8 ps       -29.1 ps
+u_pair7   361.4 ps 560.1 ps       -5.4 ps      244.2 ps 367.7 ps       -20.8 ps
 ========= ======== ============== ============ ======== ============== ============
 
-The clock pins' latencies spread over 40.6 ps at SS (344.2 to 384.8 ps) and
-34.5 ps at FF (229.9 to 264.4 ps). The top's flops next to every partition
+The clock pins' latencies spread over 36.2 ps at SS (361.4 to 397.6 ps) and
+29.9 ps at FF (244.2 to 274.1 ps). The top's flops next to every partition
 are clocked at about the mean of the top's registers, so they run early
-against that partition's own flops, by up to 47.6 ps at SS and 55.3 ps at FF
-(``u_pair1``). A chip flow that times the block from its netlist with the
+against that partition's own flops, by up to 51.1 ps at SS and 59.2 ps at FF
+(``u_pair5``). A chip flow that times the block from its netlist with the
 partitions' views must allow for both. The early arrival takes hold margin
 from the paths into a partition and setup margin from the paths out of it.
 The block's sign-off and its own flat timing check cover these paths, and
@@ -327,7 +332,9 @@ Stamps and logs stay in ``build/handoff/work/``. A few points about the views:
   revision merged in.
 * A partition's LEF and Liberty views are copies of its abstract, which the
   top's sign-off of the same revision reads. The LEF leaves the top's
-  reserved M6 bands open. The top's LEF is written from its final layout in the same way,
+  reserved M6 bands open. Its obstructions also cover the rails and power
+  vias that reach up to 23 nm past its north and south edges (the plan,
+  Power), so a router that reads it keeps its spacing to them. The top's LEF is written from its final layout in the same way,
   with no band, and serves both tops.
 * A top's Liberty view is written in a session of its own corner, from the
   flow's constraints (``flow.sdc``) without any driving cell, so that its arcs
@@ -462,16 +469,16 @@ Speed grade (release 2.1)
 Release 2.1 runs ``clk`` at 0.833 ns at SS and is a drop-in for release 1.2:
 the top's outline, ports, pins and pin order are release 1.1's, which the
 sign-off of release 2.0's top proved against release 1.1's DEF, and release
-2.1's top is release 2.0's after the register-port ECO (run r63), which keeps
-them. Its partition carries the change order's priority, and its top release
+2.1's top is release 2.0's after the register-port ECO, which keeps them
+(both laid out at 6071fd3, signed off in r87 and r89). Its partition carries the change order's priority, and its top release
 1.1's front end and the register-port patch. Everything else in these notes
 holds, with these differences:
 
-* The clock pin of the top sees the partitions' clock pins at 308.8 to
-  331.6 ps at SS and 205.7 to 226.3 ps at FF, and the front end's flops next
-  to the partitions at -9.4 to +22.3 ps (SS) and -28.1 to -0.8 ps (FF) from
-  the partitions' pins plus their insertion delay (``reports/clock_route.txt``
-  of the layout of record).
+* The clock pin of the top sees the partitions' clock pins at 318.6 to
+  340.1 ps at SS and 214.9 to 233.6 ps at FF, and the front end's flops next
+  to the partitions at -5.8 to +23.1 ps (SS) and -22.3 to +3.1 ps (FF) from
+  the partitions' pins plus their insertion delay
+  (``build/atacamite_tiu_1g2/reports/clock_route.txt`` at 6071fd3).
 * ``make handoff-grade`` builds the views of both levels under
   ``build/handoff/tiu_lane_pair_1g2`` and ``build/handoff/atacamite_tiu_2_1``,
   with the file names and kinds given above. Their SPEF is sign-off's own

@@ -63,33 +63,34 @@ that the constraints give each clock for jitter. At SS, the slowest corner:
      - Source
    * - Longest crossing path in either direction, setup included, counted
        for both directions
-     - 2 x 283.5 ps
-     - 2 x 283.3 ps
-     - sign-off timing, group ``path delay`` (r77 and r79; r69)
+     - 2 x 239.3 ps
+     - 2 x 251.5 ps
+     - sign-off timing, group ``path delay`` (r94; r89)
    * - ``clk`` spread over the top's registers
-     - 38.8 ps
-     - 40.1 ps
-     - the register-port ECO's clock reports (r68)
+     - 48.4 ps
+     - 41.8 ps
+     - the register-port ECO's clock reports (r92)
    * - ``reg_clk`` spread over the top's registers
-     - 1.4 ps
-     - 1.3 ps
-     - the register-port ECO's clock reports (r68)
+     - 1.2 ps
+     - 2.0 ps
+     - the register-port ECO's clock reports (r92)
    * - Setup uncertainty of ``reg_clk`` (100 ps) and ``clk`` (25 ps)
      - 125 ps
      - 125 ps
      - constraints
    * - Round trip
-     - 732.2 ps
-     - 733.0 ps
+     - 653.2 ps
+     - 671.8 ps
      -
    * - Largest ``clk`` period, (5 ns - round trip) / 4
-     - 1,066.9 ps
-     - 1,066.7 ps
+     - 1,086.7 ps
+     - 1,082.0 ps
      -
 
-The limit is the smaller figure, rounded down. The paths are the same with
-either partition revision of release 1.2 (r77, r79), and its clock spreads are
-those of the base revision's top. With a longer ``clk`` period the new access
+The figures are those of the layouts at commit 6071fd3, and release 1.2's
+are those of its top with the base partitions. Both lie above the stated
+limit of 1.06 ns, which was worked out on the earlier layouts of both
+releases (1,066.7 ps for release 2.1) and is kept. With a longer ``clk`` period the new access
 can complete before it takes effect, depending on the ratio and phase of the
 two clocks, and a read can then return the abandoned access's data.
 

@@ -636,6 +636,22 @@ periods and M5 pairs every 5.4 um, and read 0.84% of static drop against the
 0.7% share (run r06). The finer grid takes about a third of the free M6 tracks
 and 12% of M5.
 
+The rails of the first and last rows lie on the partition's north and south
+edges, so half of each rail, and the power vias stacked on it up to M5, lie
+outside the outline: 9 nm on M1, M2, V1 and V2, 12 nm on V3, M4 and V4, 17 nm
+on M3 and 23 nm on M5. The partition's LEF carries those shapes as
+obstructions beyond its outline, read from its GDS, so that the top's router
+keeps its spacing to them; the top's rows stop one row short of the
+partitions, so its own rails never meet them.
+
+**Routing rules.** The router reads the kit's technology LEF with one rule
+changed: on M3 every edge under 37 nm is a line end that keeps 25 nm, as the
+design rule manual's tip-to-side rule asks of edges of 36 nm or less (section
+3.12, M1-M3 design rules). The kit's rule covers only edges under 25 nm, at
+18 nm, which left 21 nm beside the 34 nm sides of the power vias' M3 pads.
+M1 and M2 keep the kit's rule: the whole-die spacing check found no gap under
+the manual's rules on them.
+
 **Top.** The top adds M7 straps over the partitions, a dense M8 and M9 mesh
 and the spine's own M5 and M6 grid. The M7 straps cross every partition's M6
 power pins every 10.752 um, and those crossings are where the partition is
