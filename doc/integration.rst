@@ -408,9 +408,13 @@ as the SDC carries them. An SDC without its uncertainties or derates raises
 the partition's hold or setup slacks here above sign-off's by more than these
 bounds.
 
-Against sign-off's timing of the same layouts, the check gave these worst
-slacks here and at sign-off, for the partitions of r34 in both revisions and
-the top of r39 with the base partitions:
+On the layouts at 6071fd3 the check passed at all four levels (r94); its
+largest setup difference was 33.1 ps below sign-off on the change order's
+partition, within 49.8 ps, and 5.8 ps at the tops, within 34.7 ps. The table
+below is from the earlier layouts: against sign-off's timing of the same
+layouts, the check gave these worst slacks here and at sign-off, for the
+partitions of r34 in both revisions and the top of r39 with the base
+partitions:
 
 ================== ============ ==================== ==============
 Level              Mode, corner Setup (ps)           Hold (ps)

@@ -87,8 +87,9 @@ that the constraints give each clock for jitter. At SS, the slowest corner:
      - 1,082.0 ps
      -
 
-The figures are those of the layouts at commit 6071fd3, and release 1.2's
-are those of its top with the base partitions. Both lie above the stated
+The figures are those of the layouts at commit 6071fd3. Release 1.2's
+crossing paths are the same with either partition revision (r94), and its
+clock spreads are those of the base revision's top. Both lie above the stated
 limit of 1.06 ns, which was worked out on the earlier layouts of both
 releases (1,066.7 ps for release 2.1) and is kept. With a longer ``clk`` period the new access
 can complete before it takes effect, depending on the ratio and phase of the

@@ -450,6 +450,11 @@ Records
   port's limit on the ``clk`` period, read from earlier runs' reports,
   ``make release`` of release 2.1 and ``make release-1.2`` from clean clones,
   and CI.
+* ``r87_r94_metal_spacing.rst``: the whole-die metal spacing check and the
+  gaps it found, every level laid out again with the router's M3 line-end
+  rule and the partition's obstructions beyond its outline, the whole
+  sign-off of releases 2.1 and 1.2 with ``--record``, drc with another seed,
+  the own checks, proofs and hand-off check, and CI.
 * ``r51_r60_speed_grade.rst``: release 2.0, the speed grade at 1.2 GHz: the
   first flow of both levels at 0.833 ns, release 1.1 rebuilt byte for byte
   and partly signed off again, the port registers, the top's clock trunk,

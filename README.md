@@ -59,32 +59,36 @@ pictures` draws them from the final layouts.
 ### Releases 2.1 and 1.2, the register-port ECO
 
 Release 2.1 is release 2.0 with the register-port ECO on its top, and
-release 1.2 is release 1.1 with it. Their partitions are the released ones,
-so the partition rows of the tables below hold for them (the grade's
-partition signed off again in r64 with r56's figures). The record is
-`runs/r61_r81_register_port.rst`, with the single-command releases and the
-register port's clock limit in `runs/r82_r86_clock_limit_and_releases.rst`.
+release 1.2 is release 1.1 with it. At c2262de every level was laid out
+again, so that no metal gap falls under the design rule manual's spacing
+(Status); the figures below are those of the layouts at 6071fd3, from runs
+r87 to r94 (`runs/r87_r94_metal_spacing.rst`), except where a row names an
+earlier commit. The grade's partition signed off in r87 (setup +35.3 ps,
+hold +7.7 ps, 52.76 mW, drop 0.448%). The register-port mend's record is
+`runs/r61_r81_register_port.rst`, with the single-command releases of the
+earlier layouts in `runs/r82_r86_clock_limit_and_releases.rst`.
 
 | Target | Specification | Release 2.1 top (1.2 GHz) | Release 1.2 top, base partitions | Release 1.2 top, change order's partitions | Commit, run |
 |---|---|---|---|---|---|
 | After power-up or scan and both resets, no access that no host made (unit bench from every leftover state) | required by the Interface | 106,348 power-ups, every register at its reset value, no access before the host's first; the RTL without the patch fails 23,413 of them | the same, on release 1.2's RTL | same top | eb5222c r66 |
-| Whole sign-off of the changed level | SIGNOFF PASS | PASS, 30 checks (`--record`) | PASS, 30 checks (`--record`) | PASS, 30 checks (`--record`), on the change order's partition's run r78 (30 checks) | 839540c r69, r77, r79 |
-| ECO: cells added or moved | at most 250 | 8 added, 0 moved (1 removed, 0 resized) | 9 added, 0 moved (1 removed, 0 resized) | same top | dc957d9 r63; r69, r77 |
-| ECO: frozen against the base top (ports, pins, pin order, outline, clock tree, placement) | unchanged | 7 of 7, the one removed gate listed | 7 of 7, the one removed gate listed | 7 of 7 | r69, r77, r79 |
-| ECO netlist equal to the patched RTL (equivalence checker) | proved | EQUIVALENT; release 2.0's netlist against the same RTL NOT-EQUIVALENT | EQUIVALENT | same top | 7acea2d r67 |
-| Register match against the RTL (sign-off) | proved | 10,279 of 10,279 registers | 10,279 of 10,279 registers | 10,279 of 10,279 registers | r69, r77, r79 |
-| Setup and hold, top, every mode and corner, extracted | met at the period | setup +10.0 ps, hold +11.4 ps (release 2.0: the same) | setup +30.1 ps, hold +7.0 ps (release 1.1: the same) | setup +30.1 ps, hold +7.0 ps | r69, r77, r79 |
-| Setup, hold and clock spread before and after the ECO, by mode and corner | unchanged | unchanged within 0.2 ps | unchanged | same top | 7acea2d r68 |
-| Top cells | 30,000 planned | 29,366 synthesized (patched RTL), 41,478 placed | 29,107 synthesized (patched RTL), 41,113 placed | same top | r69, r77 |
-| Power at TT, workload run; static IR drop | drop at most 2.3% | 433.58 mW, 2.14% (as release 2.0) | 410.61 mW, 1.99% VDD and 2.03% VSS (as release 1.1) | 410.57 mW, 2.03% | r69, r77, r79 |
-| Coverage, lines and branches | at least 90% | 99.8% and 99.8%: the bench never reaches the new exit from the retry state (3 lines) | 99.8% and 99.8%, the same 3 lines | 99.8% and 99.8% | r69, r77, r79 |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 28 and 18 | 28 and 18 | 28 and 18 | r69, r77, r79 |
-| DRC and LVS | clean | clean (drc on its default windows) | clean (drc on its default windows) | clean (drc on its default windows) | r69, r77, r79 |
-| Four-state reset runs (own check) | no control output unknown after reset | from time zero: pass on RTL and netlist; both resets together: pass on the RTL; three runs pending (Status) | the same | | 839540c r74, r75, r80 |
-| Own checks: SLVT share, utilization, scan shift, flat timing, reserved bands | as release 2.0 and 1.1 | 14.2% and 24.9%; 73 chains shifted; flat SS setup +9.7 ps, hold +26.5 ps, FF +173.9 and +7.8 ps; bands clear | 2.1% and 21.6%; 73 chains shifted; bands clear in both revisions; flat timing: SS setup +30.1 ps, hold +24.1 ps, FF +204.0 and +7.0 ps (base); SS setup +28.6 ps with the change order's partitions | | 839540c r74, r75, r80 |
-| Hand-off views read in timing by an integrator (own check) | agree with sign-off | PASS at both levels (23 items each); top setup 0.3 ps from sign-off's within 11.9 ps | PASS at all four levels (23 items each); largest setup difference 21.5 ps, on the change order's bank path, within 32.6 ps | | 839540c r74, r81 |
-| Release from a clean clone with an empty build folder, one command | SIGNOFF PASS at every level, every own check, the hand-off check | `make release`: PASS with `--release` (29 and 31 checks), every own check and proof, hand-off check at both levels, in 51 min 53 s | `make release-1.2`: PASS with `--release` at all four levels (29, 31, 30 and 31 checks), own checks, hand-off check at all four levels, in 117 min 54 s | same run | 8a37dfc r83; 9215122 r85 |
-| CI run time | well inside 180 min | 21 min 5 s, nothing else running; 34 min 55 s with 4 threads and 3 sign-off jobs beside r85 | | | 66b09a2 r82; 9215122 r86 |
+| Whole sign-off of the changed level | SIGNOFF PASS | PASS, 30 checks (`--record`) | PASS, 30 checks (`--record`); its partition PASS, 28 checks (`--record`, setup +36.1 ps, hold +8.1 ps) | PASS, 30 checks (`--record`), on the change order's partition (PASS, 29 checks, `--record`, setup +34.8 ps, hold +8.1 ps) | 6071fd3 r89, r94 |
+| Metal spacing over the whole die, M1 to M5, by the design rule manual's edge classes (own check) | no gap under its rule | 0 at the top and 0 in the partition (9f6f921: 29,346 and 3,396) | 0 at the top and 0 in the partition | 0 and 0 | 6071fd3 r93, r94 |
+| DRC and LVS | clean | clean (drc on its default 381 of 1,904 windows; seed 2, the draw that the report of the 14 nm gap named, clean too) | clean (drc on its default windows) | clean (drc on its default windows) | 6071fd3 r89, r90, r94 |
+| ECO: cells added or moved | at most 250 | 9 added, 0 moved (1 removed, 1 resized in place) | 9 added, 0 moved (2 removed, 0 resized) | same top | 6071fd3 r89, r94 |
+| ECO: frozen against the base top (ports, pins, pin order, outline, clock tree, placement) | unchanged | 7 of 7, the one removed gate listed | 7 of 7, the removed gate and the inverter it left dead listed | 7 of 7 | 6071fd3 r89, r94 |
+| ECO netlist equal to the patched RTL (equivalence checker) | proved | EQUIVALENT | EQUIVALENT (`make reg-port-eco-equiv-1.2`) | same top | 6071fd3 r93, r94 |
+| Register match against the RTL (sign-off) | proved | 10,279 of 10,279 registers | 10,279 of 10,279 registers | 10,279 of 10,279 registers | 6071fd3 r89, r94 |
+| Setup and hold, top, every mode and corner, extracted | met at the period | setup +18.6 ps, hold +9.1 ps | setup +15.7 ps, hold +4.0 ps | setup +15.7 ps, hold +4.0 ps | 6071fd3 r89, r94 |
+| Setup, hold and clock spread before and after the ECO, by mode and corner | unchanged | unchanged within 0.2 ps | unchanged within 0.2 ps | same top | 6071fd3 r92 |
+| Top cells | 30,000 planned | 29,366 synthesized (patched RTL), 41,357 placed | 29,107 synthesized (patched RTL), 41,700 placed | same top | 6071fd3 r89, r94 |
+| Power at TT, workload run; static IR drop | drop at most 2.3% | 433.45 mW, 2.14% | 410.56 mW, 2.03% | 410.52 mW, 2.03% | 6071fd3 r89, r94 |
+| Coverage, lines and branches | at least 90% | 99.8% and 99.8%: the bench never reaches the new exit from the retry state (3 lines) | 99.8% and 99.8%, the same 3 lines | 99.8% and 99.8% | 6071fd3 r89, r94 |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 28 and 18 | 28 and 18 | 28 and 18 | 6071fd3 r89, r94 |
+| Four-state reset runs (own check) | no control output unknown after reset | from time zero: pass on RTL and netlist; both resets together: pass on the RTL; three runs pending (Status) | the same on RTL and netlist | | 6071fd3 r93, r94 |
+| Own checks: SLVT share, utilization, scan shift, flat timing, reserved bands | as release 2.0 and 1.1 | 14.2% and 20.1%; 73 chains shifted; flat SS setup +18.6 ps, hold +23.4 ps, FF +177.7 and +7.7 ps; bands clear | 2.1% and 17.7%; 73 chains shifted; bands clear in both revisions; flat timing SS setup +15.6 ps, hold +24.8 ps, FF +178.1 and +4.3 ps, the same with the change order's partitions | | 6071fd3 r93, r94 |
+| Hand-off views read in timing by an integrator (own check) | agree with sign-off | PASS at both levels (23 items each); largest setup difference 21.5 ps below sign-off, on an output path of the partition at TT, within 35.3 ps; at the top 1.4 ps within 6.6 ps | PASS at all four levels (23 items each); largest setup difference 33.1 ps below sign-off, on the change order's partition, within 49.8 ps | | 6071fd3 r93, r94 |
+| Release from a clean clone with an empty build folder, one command | SIGNOFF PASS at every level, every own check, the hand-off check | not run on these layouts; on the layouts before, `make release` passed in 51 min 53 s (8a37dfc r83) | not run on these layouts; `make release-1.2` passed in 117 min 54 s (9215122 r85) | same run | 8a37dfc r83; 9215122 r85 |
+| CI run time | well inside 180 min | 60 min 6 s from a clean clone with an empty HOME, with 4 threads and 3 sign-off jobs beside the sign-off runs r89, r90 and r94; 40 min 26 s at c2262de beside r87 (r88) | | | 6071fd3 r91 |
 
 ### Release 2.0, speed grade at 1.2 GHz
 
@@ -163,22 +167,34 @@ give one figure, one is written.
 
 ## Status
 
-Release 2.1 is signed off by `make release` as one command: in a fresh
-clone of 8a37dfc with an empty build folder (r83, 51 min 53 s, exit 0) it
-said SIGNOFF PASS with `--release` at the grade's partition (29 checks) and
-the ECO top (31), passed every own check, both equivalence proofs, built the
-hand-off views and passed the hand-off check at both levels, with the final
-DEFs of the layouts of record. Release 1.2 is signed off by `make
-release-1.2` in a fresh clone of 9215122 with an empty build folder (r85,
-117 min 54 s, exit 0): SIGNOFF PASS with `--release` at all four levels
-(`tiu_lane_pair` 29, `atacamite_tiu_1_2` 31, `tiu_lane_pair_eco` 30,
-`atacamite_tiu_1_2_eco` 31 checks), its own checks, the hand-off views and
-the hand-off check at all four levels. The first attempt (r84, at 8a37dfc)
-failed the last level's frozen check on a file that the Makefile did not
-build; 9215122 mends that. The level-by-level runs with `--record` are r64,
-r69 and r76 to r79. CI passed at 9215122 (r86, 34 min 55 s with 4 threads and
-3 sign-off jobs, beside r85) and at 66b09a2 (r82, 21 min 5 s, nothing else
-running).
+Releases 2.1 and 1.2 are laid out again at 6071fd3. A whole-die check of
+metal spacing by the design rule manual's edge classes (`make check-metal`,
+`scripts/metal_spacing.py`, an own check) found on the earlier layouts
+3,396 gaps of 21 nm on M3 in each partition and 2,177 more in the top's own
+metal, each between the 34 nm side of a power via's M3 pad and a signal wire
+(the manual asks 25 nm), and one of 14 nm at (511.785, 122.334) um, where a
+top-level via met a partition's M3 pad that reaches 17 nm past the
+partition's outline. Sign-off's drc showed none of them: its deck drops a
+gap at an edge of 36 nm or less, and it reads a fifth of the top's windows.
+Two changes mend them (c2262de, plan, Power): the router reads M3's
+line-end rule as the manual gives it, and the partition's LEF covers its
+rails and power vias beyond its outline. Every level was laid out again from
+the RTL; the check now finds no gap on M1 to M5 in any of the six GDS files
+of the two releases (r93, r94). On the new base the register-port ECO first
+resized and moved ten hold buffers, which the frozen check refused (r87);
+6071fd3 gives the ECO a hold margin of 0, as its setup margin was, and names
+in release 1.2's frozen table the inverter that the patch leaves dead.
+
+At 6071fd3 release 2.1 signed off with `--record` at both levels (the grade's
+partition in r87, unchanged by 6071fd3; the ECO top in r89, SIGNOFF PASS,
+30 checks), and drc with seed 2 passed at the top (r90). Its own checks, both
+equivalence proofs, hand-off views and hand-off check ran in r93.
+Release 1.2 signed off with `--record` at all four levels in r94 (`make
+signoff-1.2`, 117 min: SIGNOFF PASS at `tiu_lane_pair` 28 checks,
+`atacamite_tiu_1_2` 30, `tiu_lane_pair_eco` 29, `atacamite_tiu_1_2_eco` 30),
+with its own checks, the hand-off views and the hand-off check at all four
+levels. CI passed at 6071fd3 (r91, 60 min 6 s with 4 threads and 3 sign-off jobs, beside sign-off runs). `make release` and
+`make release-1.2` from a clean clone were not run on these layouts.
 
 What is open or weaker in releases 2.1 and 1.2:
 
@@ -194,7 +210,7 @@ What is open or weaker in releases 2.1 and 1.2:
   nothing before the host's first access.
 * The register port's limit on the `clk` period (1.06 ns with the 5 ns
   `reg_clk`, Interface, Clocks and resets) is worked out from the crossing
-  paths that sign-off timed (r69, r77, r79) and the ECO's clock spreads (r68);
+  paths that sign-off timed (r89, r94) and the ECO's clock spreads (r92);
   no test runs the port near it. The constraints bound each crossing path by
   one `clk` period, which alone would leave about 0.75 ns (0.79 ns in the
   speed grade), below the rated periods: a new layout needs the limit worked
@@ -205,8 +221,26 @@ What is open or weaker in releases 2.1 and 1.2:
 * The first whole sign-off of release 2.1's top (r65) failed only frozen
   placement, on the one gate that the patch removes. The configurations now
   list it under `except`, and r69 passed.
-* `make signoff-1.1` and `make signoff-1.0` were not run this time; release
-  1.1's and 1.0's layouts were rebuilt byte for byte (r61).
+* The metal spacing check measures only spacing on M1 to M5 (on M1 to M3
+  the manual's side-to-side, tip-to-side, tip-to-tip and corner rules; on M4
+  and M5 24 nm across and 40 nm along the routing direction). Every other
+  rule, the M4 and M5 tips on neighbouring tracks, their run length and M6 to
+  M9 included, is read only by sign-off's drc in its sampled windows (381 of
+  the top's 1,904 for each seed).
+* Releases 1.0, 1.1 and 2.0 are laid out differently at this commit (their
+  tables below record the earlier layouts) and were not signed off again.
+  On the new release 1.0 top the front-end ECO of release 1.1 resizes nine
+  base cells and moves one (its reports at 6071fd3), which release 1.1's
+  frozen check would refuse; `make signoff-1.1`, `make signoff-1.0` and `make
+  signoff-atacamite_tiu_1g2` were not run.
+* On the new layouts release 1.2's partition clock pins spread 36.2 ps at SS
+  (40.6 before), and the front end's flops next to them run up to 51.1 ps
+  (SS) and 59.2 ps (FF) early (47.6 and 55.3 before; integration notes). The
+  grade's pins spread 21.5 ps at SS (22.7 before).
+* The router's M3 rule is the manual's tip-to-side rule on a 1 nm grid:
+  edges under 37 nm keep 25 nm, which also asks 25 nm of an edge of 36 to
+  37 nm, and end to end it keeps 31 nm where the manual allows 27 nm between
+  two ends of 24 to 36 nm.
 * What is open for release 2.0 below holds for release 2.1 too, and what is
   open for release 1.1 for release 1.2.
 
@@ -357,7 +391,7 @@ nets, supplies, macros, against `signoff/pending`; the ECO's reports at the
 top), sign-off's early check on each placed layout, the floorplan and scan
 target check, the reserved-band check, the equivalence of the partition's
 last netlist and of the ECO top's with their RTL, the register port's unit
-bench and the grade's own checks. Flat timing reads the flow's own
+bench and the grade's own checks, the whole-die metal spacing check among them. Flat timing reads the flow's own
 extraction there, for both corners, since CI makes no sign-off run. Each step
 prints its time.
 
@@ -410,7 +444,8 @@ Other targets:
   sign off the tops of releases 1.1 and 1.0.
 * `make checks`: the project's own checks on release 2.1 (reset X on RTL and
   netlist, Vt mix, utilization and channel density, scan shift through every
-  chain, flat timing on sign-off's parasitics, reserved bands); `make
+  chain, flat timing on sign-off's parasitics, reserved bands, and `make
+  check-metal`, the metal spacing of each GDS over the whole die); `make
   checks-1.2` the same on release 1.2; `make check-reg-port` the register
   port's unit bench on both releases' RTL; `make check-selftest` and `make
   check-reg-port-selftest` show each failing on a bad input.
